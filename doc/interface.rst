@@ -216,10 +216,13 @@ counts bytes per round. For example, a flow of 10.0 Gbit/s carries
 1.25e9 / 33.203e6 = 37.65 bytes per round, which is an egress rate of 0x025A6666
 and an ingress rate of 1.1765 cells per round plus the clock tolerance.
 
-Each flow has an active and a shadow word of each rate. A rate write goes to the
-shadow word. At the next round boundary after the write, the shadow becomes
-active. A ramp step writes both shadow words and both become active at the same
-round boundary.
+Each flow has an active and a shadow word of each rate, and each rate table has
+its own bank bit per flow. A rate write goes to the shadow word, and its bank bit
+flips at the next round boundary. A ramp step writes both shadow words and flips
+both bank bits at the same boundary. Both tables are read for flow f one cycle
+ahead of its slot, so flows 1 to 31 use the new words from the round after the
+boundary, and flow 0, whose words are read in slot 31, one round later. The
+ingress and egress loops of one flow always change rate in the same round.
 
 4 Ingress
 =========
@@ -262,10 +265,11 @@ ingress is disabled are discarded.
 -------------------
 
 Each cycle at most one cell leaves on ``fab_tx``. A released data cell comes
-first, then a configuration answer, then a credit-only cell when credit is owed
-and nothing else is sent. Every cell that leaves carries at most one credit
-return. The return chosen is a pending absolute return if any flow has one, else
-the whole owed credit of one flow with owed credit, taken in round-robin order.
+first, then a configuration answer, then a credit-only cell when a credit return
+is pending and nothing else is sent. In cycles with nothing to send, ``fab_tx_valid``
+is low. Every cell that leaves carries at most one credit return. Flow f's return
+is offered from its slot until a cell carries it: its absolute return if one is
+pending, else its whole owed credit.
 
 5 Egress
 ========
@@ -296,13 +300,15 @@ Each flow's egress is in one of four states, shown in ``FLOW_STATUS``.
        ``EGRESS_DISABLED_DROPS``.
    * - Flush
      - 1
-     - Entered when egress is enabled. The region is emptied and an absolute
-       credit of 0 is returned. Data cells are dropped and counted in
-       ``EGRESS_DISABLED_DROPS``. Lasts ``DRAIN_CYCLES`` cycles.
+     - Entered at the flow's next slot after egress is enabled. The region is
+       emptied and an absolute credit of 0 is returned. Data cells are dropped
+       and counted in ``EGRESS_DISABLED_DROPS``. Lasts ceil(``DRAIN_CYCLES`` / 32)
+       rounds, and at least one.
    * - Fill
      - 2
-     - An absolute credit of ``high`` minus the fill is returned on entry. Cells are
-       stored. Playout waits until the fill reaches ``start_level``.
+     - An absolute credit of ``high`` minus the fill, taken when the return is
+       sent, is returned on entry. Cells are stored. Playout waits until the fill
+       reaches ``start_level``.
    * - Run
      - 3
      - Cells are played out at the egress rate.
@@ -348,8 +354,10 @@ Ready flows are served in round-robin order, at most one cell a cycle, and only
 in cycles with no fabric data write and with room in the egress FIFO. Serving a
 flow sends its oldest cell as one 32-byte word with ``tdest`` = f, takes 32 bytes
 from the allowance, lowers the fill by one and owes the far end one cell of
-credit (but see 6.3). A ready flow whose fill falls to zero in Run counts one
-underrun in ``UNDERRUNS`` and returns to Fill, without a new absolute credit.
+credit (but see 6.3). When a serve in Run takes the last stored cell and no cell
+is stored in the same cycle, one underrun is counted in ``UNDERRUNS`` and the flow
+returns to Fill, without a new absolute credit. The allowance is cleared in Idle
+and held in Flush and Fill.
 
 5.5 Line transmit
 -----------------
@@ -420,7 +428,9 @@ Raising ``high`` by one cell owes the far end one more cell of credit. Lowering 
 must not leave the fill plus the far end's credit above the new ``high``, so it is
 done by withholding one cell of credit: ``high`` falls by one when owed credit is
 reduced by one, or, with none owed, when the next cell is played out without
-owing credit. ``high`` never rises above ``size``.
+owing credit. ``THRESHOLDS`` shows the old ``high`` until then. At most one
+lowering waits, and a raise cancels it. ``high`` never rises above ``size``.
+Moves are applied in the flow's slot.
 
 7 Configuration
 ===============
@@ -460,7 +470,10 @@ given below. Payload bits not listed are 0 in answers and ignored in requests.
 -------------
 
 Registers are 32 bits wide, word-addressed. Unused bits read as 0. A read of an
-address not listed returns 0 with ``error`` set. Counters are 16 bits, saturate,
+address not listed returns 0 with ``error`` set. A write to ``ENGINE_COUNT``,
+``FLOW_STATUS``, ``IN_RATE_NOW`` or ``OUT_RATE_NOW`` is not done and sets ``error``.
+A counter event in the same cycle as a clearing write is counted. The four
+waiting answers include the one being sent. Counters are 16 bits, saturate,
 and are cleared by a write of any value. All registers take their reset values
 on a core reset.
 
@@ -604,7 +617,10 @@ Each engine e has the registers below at 0x0400 + 16e.
      - RO
      - Egress rate of the engine's last step
 
-A write to ``ENGINE_CONTROL`` with bit 0 clear only clears ``rejected``. The other
+A write to ``ENGINE_CONTROL`` with bit 0 clear only clears ``rejected``. A
+rejected start is answered without ``error``, and an accepted start clears
+``rejected``. ``busy`` falls at the round boundary after the last step's bank bits
+have flipped and its threshold move is done. The other
 engine registers reset to 0.
 
 8 Resets
@@ -613,11 +629,16 @@ engine registers reset to 0.
 8.1 Reset of one domain
 -----------------------
 
-Each reset is asserted asynchronously and released synchronously to its own
-clock, and must be held low for at least 16 cycles of the slowest running clock.
-While a domain is in reset, no port of that domain accepts a transfer, and after
-it a port takes its first transfer on the third rising edge of its clock after
-the reset pin rises. The effect of each reset alone is given below.
+Each reset pin is asynchronous. Its synchronizer asserts the domain's reset at
+once and releases it on the second rising edge of the domain's clock, and the
+registers clear at the first rising edge after assertion, so ``ltx_tvalid`` and
+``fab_tx_valid`` fall at that edge. A reset must be held low for at least 16
+cycles of the slowest running clock. While a domain is in reset, no port of that
+domain accepts a transfer, and after it a port takes its first transfer on the
+third rising edge of its clock after the reset pin rises. Line words are also
+dropped until the end of a core reset has been seen in ``clk_lrx``, which takes
+at most three ``clk_lrx`` edges after the core reset ends inside the block. The
+effect of each reset alone is given below.
 
 .. list-table::
    :header-rows: 1

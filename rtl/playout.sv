@@ -1,0 +1,311 @@
+// =============================================================
+// playout.sv
+// Egress rate loop and cell playout to the FIFO
+// =============================================================
+
+module playout
+  import dubline_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        reset_core,
+  input  logic        scan_enable,
+
+  // Flow round
+  input  logic [4:0]  round_slot,
+  input  logic [4:0]  next_slot,
+  input  logic [31:0] slot_hot,
+
+  // Rate table write port
+  input  logic [31:0] playout_bank,
+  input  logic        rate_write,
+  input  logic [5:0]  rate_write_address,
+  input  logic [31:0] rate_write_data,
+
+  // Active rate read in each slot
+  output logic        rate_read_valid,
+  output logic [4:0]  rate_read_flow,
+  output logic [31:0] rate_read_data,
+
+  // Flow state from the reassembly
+  input  logic [31:0] flow_run,
+  input  logic [31:0] flow_idle,
+  input  logic [31:0] fill_nonzero,
+  input  logic [31:0] fill_over_one,
+  input  logic [1:0]  rate_class,
+
+  // Serve requests
+  input  logic        serve_block,
+  output logic        serve_valid,
+  output logic [31:0] serve_hot,
+
+  // Egress FIFO
+  output logic        egress_write,
+  output logic [4:0]  egress_flow,
+  input  logic [6:0]  egress_free
+);
+
+  localparam logic [1:0] CLASS_SLOW = 2'd1;
+  localparam logic [1:0] CLASS_FAST = 2'd2;
+
+  // One cell of allowance, 32 bytes in Q12.20
+  localparam int CELL_BIT = 25;
+
+  // ===========================================================
+  // Rate table
+  // ===========================================================
+
+  logic [63:0] table_read_data;
+  logic [1:0]  update_class;
+  logic [31:0] update_hot;
+
+  regfile_64x64 u_rate_table (
+    .write_clock   (clk_core),
+    .write_enable  (rate_write),
+    .write_address (rate_write_address),
+    .write_data    ({32'd0, rate_write_data}),
+    .read_clock    (clk_core),
+    .read_enable   (1'b1),
+    .read_address  ({next_slot, playout_bank[next_slot]}),
+    .read_data     (table_read_data)
+  );
+
+  // The word of flow f arrives in slot f and is registered with its class
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      rate_read_valid <= 1'b0;
+      update_hot      <= 32'd0;
+    end else begin
+      rate_read_valid <= 1'b1;
+      update_hot      <= slot_hot;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    rate_read_flow <= round_slot;
+    rate_read_data <= table_read_data[31:0];
+    update_class   <= rate_class;
+  end
+
+  // ===========================================================
+  // Allowance
+  // ===========================================================
+
+  // The slot's rate is added in two steps: the sum in the cycle after the
+  // word and the allowance are registered, and the saturated value written
+  // in the next. A cell served in any of these three cycles takes its 32
+  // bytes after the saturation, because the slot write replaces the serve
+  // path's decrement.
+  logic [31:0] allowance [FLOWS];
+  logic [31:0] allowance_ready;
+  logic [31:0] allowance_twice;
+  logic        last_valid;
+  logic [31:0] last_hot;
+  logic [31:0] slot_allowance;
+  logic [31:0] update_allowance;
+  logic        slot_serve;
+  logic        update_serve;
+  logic        sum_serve;
+  logic [1:0]  sum_served;
+  logic        slower;
+  logic [33:0] correction;
+  logic [33:0] allowance_sum;
+  logic [33:0] sum;
+  logic [31:0] sum_hot;
+  logic        sum_run;
+  logic        sum_idle;
+  logic        write_serve;
+  logic [31:0] saturated;
+  logic [31:0] update_value;
+  logic [6:0]  served_cells;
+
+  always_comb begin
+    slot_allowance = '0;
+    served_cells = '0;
+    for (int i = 0; i < FLOWS; i++) begin
+      slot_allowance = slot_allowance | (allowance[i] & {32{slot_hot[i]}});
+      served_cells = served_cells | (allowance[i][31:CELL_BIT] & {7{last_hot[i]}});
+    end
+  end
+
+  // The allowance is read in the slot, a cycle before the sum
+  assign slot_serve = last_valid & ((last_hot & slot_hot) != 32'd0);
+  assign sum_serve = last_valid & ((last_hot & update_hot) != 32'd0);
+
+  always_ff @(posedge clk_core) begin
+    update_allowance <= slot_allowance;
+    update_serve     <= slot_serve;
+  end
+
+  // Fill correction of one part in 4096, added as one more operand. A
+  // subtraction is the inverted operand with a carry in.
+  assign slower = (update_class == CLASS_SLOW);
+
+  always_comb begin
+    if (slower) begin
+      correction = ~{14'd0, rate_read_data[31:12]};
+    end else if (update_class == CLASS_FAST) begin
+      correction = {14'd0, rate_read_data[31:12]};
+    end else begin
+      correction = 34'd0;
+    end
+  end
+
+  assign allowance_sum = {2'd0, update_allowance} + {2'd0, rate_read_data} + correction +
+                         {33'd0, slower};
+
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      sum_hot <= 32'd0;
+    end else begin
+      sum_hot <= update_hot;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    sum        <= allowance_sum;
+    sum_served <= 2'(update_serve) + 2'(sum_serve);
+  end
+
+  assign sum_run     = ((flow_run & sum_hot) != 32'd0);
+  assign sum_idle    = ((flow_idle & sum_hot) != 32'd0);
+  assign write_serve = last_valid & ((last_hot & sum_hot) != 32'd0);
+  assign saturated   = (sum[33:32] != 2'd0) ? 32'hFFFF_FFFF : sum[31:0];
+
+  always_comb begin
+    if (sum_idle) begin
+      update_value = 32'd0;
+    end else begin
+      update_value = {saturated[31:CELL_BIT] - 7'(sum_served) - 7'(write_serve),
+                      saturated[CELL_BIT-1:0]};
+    end
+  end
+
+  for (genvar f = 0; f < FLOWS; f++) begin : flow
+
+    logic                 update_here;
+    logic                 serve_here;
+    logic                 bytes_clock;
+    logic [31-CELL_BIT:0] cells_register;
+    logic [CELL_BIT-1:0]  bytes_register;
+
+    // Flows in Flush or Fill keep their allowance
+    assign update_here = sum_hot[f] & (sum_run | sum_idle);
+    assign serve_here  = last_valid & last_hot[f];
+
+    always_ff @(posedge clk_core) begin
+      if (update_here) begin
+        cells_register <= update_value[31:CELL_BIT];
+      end else if (serve_here) begin
+        cells_register <= served_cells - 7'd1;
+      end
+    end
+
+    // The fraction changes once a round, on a gated clock
+    clock_gate u_bytes_gate (
+      .clk         (clk_core),
+      .enable      (update_here),
+      .test_enable (scan_enable),
+      .gated_clk   (bytes_clock)
+    );
+
+    always_ff @(posedge bytes_clock) begin
+      bytes_register <= update_value[CELL_BIT-1:0];
+    end
+
+    assign allowance[f] = {cells_register, bytes_register};
+    assign allowance_ready[f] = (cells_register != 7'd0);
+    assign allowance_twice[f] = (cells_register[31-CELL_BIT:1] != 6'd0);
+
+  end
+
+  // ===========================================================
+  // Round-robin service
+  // ===========================================================
+
+  logic [31:0] ready;
+  logic [31:0] ready_upper;
+  logic [31:0] upper_above;
+  logic [31:0] ready_above;
+  logic        upper_any;
+  logic [31:0] upper_mask;
+  logic [6:0]  committed;
+  logic        room;
+  logic [4:0]  last_flow;
+
+  function automatic logic [31:0] above_lowest(input logic [31:0] bits);
+    logic [31:0] spread;
+    spread = bits << 1;
+    for (int shift = 1; shift < 32; shift = shift * 2) begin
+      spread = spread | (spread << shift);
+    end
+    return spread;
+  endfunction
+
+  // The flow served in the previous cycle still counts that cell in its
+  // fill and allowance, which both fall at the end of this cycle.
+  for (genvar f = 0; f < FLOWS; f++) begin : ready_flag
+    logic served_last;
+    assign served_last = last_valid & last_hot[f];
+    assign ready[f] = flow_run[f] & (served_last ? allowance_twice[f] & fill_over_one[f] :
+                                                   allowance_ready[f] & fill_nonzero[f]);
+  end
+
+  // Lowest ready flow at or above the mask, else the lowest ready flow.
+  // Both picks are formed at once and chosen at the end.
+  assign ready_upper = ready & upper_mask;
+  assign upper_above = above_lowest(ready_upper);
+  assign ready_above = above_lowest(ready);
+  assign upper_any   = (ready_upper != 32'd0);
+  assign serve_hot   = upper_any ? ready_upper & ~upper_above : ready & ~ready_above;
+
+  assign room = committed < egress_free;
+  assign serve_valid = (ready != 32'd0) & room & !serve_block;
+
+  // Flows above the one served come first next time
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      upper_mask <= 32'hFFFF_FFFF;
+    end else if (serve_valid) begin
+      upper_mask <= upper_any ? upper_above : ready_above;
+    end
+  end
+
+  // ===========================================================
+  // Words to the egress FIFO
+  // ===========================================================
+
+  // The buffer is read in the cycle after the serve and its word goes
+  // to the FIFO in the cycle after that.
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      last_valid   <= 1'b0;
+      last_hot     <= 32'd0;
+      egress_write <= 1'b0;
+    end else begin
+      last_valid   <= serve_valid;
+      last_hot     <= serve_hot;
+      egress_write <= last_valid;
+    end
+  end
+
+  always_comb begin
+    last_flow = '0;
+    for (int i = 0; i < FLOWS; i++) begin
+      last_flow = last_flow | (5'(i) & {5{last_hot[i]}});
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    egress_flow <= last_flow;
+  end
+
+  // Words committed and not yet counted in egress_free
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      committed <= 7'd0;
+    end else begin
+      committed <= committed + 7'(serve_valid) - 7'(egress_write);
+    end
+  end
+
+endmodule

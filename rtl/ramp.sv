@@ -1,0 +1,687 @@
+// =============================================================
+// ramp.sv
+// Ramp engines, rate table writes and bank bits
+// =============================================================
+
+module ramp
+  import dubline_pkg::*;
+#(
+  parameter int RAMP_ENGINES = 8
+) (
+  input  logic        clk_core,
+  input  logic        reset_core,
+  input  logic        scan_enable,
+
+  // Flow round
+  input  logic [4:0]  next_slot,
+  input  logic        round_last,
+
+  // Configuration
+  input  logic [15:0] ramp_tick,
+  input  logic [31:0] egress_enable,
+
+  // Active words read by the two rate loops
+  input  logic        pacer_read_valid,
+  input  logic [4:0]  pacer_read_flow,
+  input  logic [31:0] pacer_read_data,
+  input  logic        playout_read_valid,
+  input  logic [4:0]  playout_read_flow,
+  input  logic [31:0] playout_read_data,
+
+  // Engine registers
+  input  logic        engine_write,
+  input  logic [3:0]  engine_index,
+  input  logic [2:0]  engine_offset,
+  input  logic [31:0] engine_data,
+  input  logic [3:0]  engine_read_index,
+  input  logic [2:0]  engine_read_offset,
+  output logic [31:0] engine_read_data,
+
+  // Rate writes of the configuration agent
+  input  logic        rate_request,
+  input  logic        rate_table,
+  input  logic [4:0]  rate_flow,
+  input  logic [31:0] rate_data,
+  output logic        rate_grant,
+  input  logic [4:0]  query_flow,
+  output logic        query_owned,
+
+  // Threshold moves, for the flow of next_slot
+  output logic        move_valid,
+  output logic [7:0]  move_low,
+  output logic [7:0]  move_high,
+  input  logic        move_done,
+  input  logic        move_at_target,
+
+  // Rate tables
+  output logic [31:0] pacer_bank,
+  output logic        pacer_rate_write,
+  output logic [5:0]  pacer_rate_address,
+  output logic [31:0] pacer_rate_data,
+  output logic [31:0] playout_bank,
+  output logic        playout_rate_write,
+  output logic [5:0]  playout_rate_address,
+  output logic [31:0] playout_rate_data
+);
+
+  localparam int REQUESTERS = RAMP_ENGINES + 1;
+
+  localparam logic [2:0] IDLE    = 3'd0;
+  localparam logic [2:0] SAMPLE  = 3'd1;
+  localparam logic [2:0] RUN     = 3'd2;
+  localparam logic [2:0] REQUEST = 3'd3;
+  localparam logic [2:0] COMPUTE = 3'd4;
+  localparam logic [2:0] WRITE   = 3'd5;
+  localparam logic [2:0] STEP    = 3'd6;
+
+  localparam int MINIMUM_TICK = 64;
+
+  // Each reach test is the sign of one three-operand sum: rate + step -
+  // target for a rising rate and target + step - rate for a falling one.
+  // The result carries a flag set when the target is reached. Both moved
+  // rates are formed and picked by an AND-OR, so that synthesis keeps the
+  // two adders in parallel with the compare.
+  function automatic logic [32:0] step_toward(input logic [31:0] rate,
+                                              input logic [31:0] target,
+                                              input logic [31:0] increment);
+    logic        rising;
+    logic        rising_short;
+    logic        falling_short;
+    logic        take_up;
+    logic        take_down;
+    logic [31:0] rate_up;
+    logic [31:0] rate_down;
+    rising        = rate < target;
+    rising_short  = 1'(({2'd0, rate} + {2'd0, increment} - {2'd0, target}) >> 33);
+    falling_short = 1'(({2'd0, target} + {2'd0, increment} - {2'd0, rate}) >> 33);
+    rate_up       = rate + increment;
+    rate_down     = rate - increment;
+    take_up       = rising & rising_short;
+    take_down     = !rising & falling_short;
+    return {!take_up & !take_down,
+            (rate_up & {32{take_up}}) | (rate_down & {32{take_down}}) |
+            (target & {32{!take_up & !take_down}})};
+  endfunction
+
+  // ===========================================================
+  // Ramp tick
+  // ===========================================================
+
+  logic [15:0] tick_count;
+  logic [15:0] tick_period;
+  logic        tick;
+
+  assign tick_period = (ramp_tick < 16'(MINIMUM_TICK)) ? 16'(MINIMUM_TICK) : ramp_tick;
+  assign tick = (tick_count >= tick_period - 16'd1);
+
+  always_ff @(posedge clk_core) begin
+    if (reset_core | tick) begin
+      tick_count <= 16'd0;
+    end else begin
+      tick_count <= tick_count + 16'd1;
+    end
+  end
+
+  // ===========================================================
+  // Engine registers seen by the shared logic
+  // ===========================================================
+
+  logic [2:0]  engine_state [RAMP_ENGINES];
+  logic [4:0]  engine_flow  [RAMP_ENGINES];
+  logic [31:0] in_target    [RAMP_ENGINES];
+  logic [31:0] in_step      [RAMP_ENGINES];
+  logic [31:0] out_target   [RAMP_ENGINES];
+  logic [31:0] out_step     [RAMP_ENGINES];
+  logic [7:0]  low_target   [RAMP_ENGINES];
+  logic [7:0]  high_target  [RAMP_ENGINES];
+  logic [31:0] in_rate_now  [RAMP_ENGINES];
+  logic [31:0] out_rate_now [RAMP_ENGINES];
+  logic [6:0]  control_bits [RAMP_ENGINES];
+  logic [RAMP_ENGINES-1:0] busy;
+  logic [RAMP_ENGINES-1:0] owns_query;
+  logic [RAMP_ENGINES-1:0] owns_start;
+  logic [RAMP_ENGINES-1:0] requesting;
+  logic [RAMP_ENGINES-1:0] move_match;
+
+  logic [4:0] start_flow;
+  logic       start_allowed;
+
+  assign start_flow = engine_data[12:8];
+  assign start_allowed = (owns_start == '0) & egress_enable[start_flow];
+  assign query_owned = (owns_query != '0);
+
+  // ===========================================================
+  // Write-port arbiter
+  // ===========================================================
+
+  // Engines are requesters 0 to RAMP_ENGINES-1 and the configuration
+  // agent is the last one. One grant a cycle, round robin.
+  logic [REQUESTERS-1:0] arbiter_request;
+  logic [REQUESTERS-1:0] arbiter_upper;
+  logic [REQUESTERS-1:0] arbiter_candidates;
+  logic [REQUESTERS-1:0] arbiter_above;
+  logic [REQUESTERS-1:0] arbiter_mask;
+  logic [REQUESTERS-1:0] grant_hot;
+
+  function automatic logic [REQUESTERS-1:0] above_lowest(input logic [REQUESTERS-1:0] bits);
+    logic [REQUESTERS-1:0] spread;
+    spread = bits << 1;
+    for (int shift = 1; shift < REQUESTERS; shift = shift * 2) begin
+      spread = spread | (spread << shift);
+    end
+    return spread;
+  endfunction
+
+  assign arbiter_request = {rate_request, requesting};
+  assign arbiter_upper = arbiter_request & arbiter_mask;
+  assign arbiter_candidates = (arbiter_upper != '0) ? arbiter_upper : arbiter_request;
+  assign arbiter_above = above_lowest(arbiter_candidates);
+  assign grant_hot = arbiter_candidates & ~arbiter_above;
+  assign rate_grant = grant_hot[RAMP_ENGINES];
+
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      arbiter_mask <= '1;
+    end else if (arbiter_request != '0) begin
+      arbiter_mask <= arbiter_above;
+    end
+  end
+
+  // ===========================================================
+  // Step of the granted requester
+  // ===========================================================
+
+  // The grant is registered, the granted engine's operands are selected
+  // and registered in the next cycle, and the step is computed into the
+  // table write registers in the one after. A configuration write takes
+  // the same two cycles.
+  logic [RAMP_ENGINES-1:0] issue_engine;
+  logic                    issue_config;
+  logic                    issue_table;
+  logic [4:0]              issue_config_flow;
+  logic [31:0]             issue_config_data;
+  logic [4:0]              issue_engine_flow;
+  logic [31:0]             issue_in_rate;
+  logic [31:0]             issue_in_target;
+  logic [31:0]             issue_in_step;
+  logic [31:0]             issue_out_rate;
+  logic [31:0]             issue_out_target;
+  logic [31:0]             issue_out_step;
+  logic                    write_engine;
+  logic                    write_config;
+  logic                    write_table;
+  logic [4:0]              write_flow;
+  logic [31:0]             operand_in_rate;
+  logic [31:0]             operand_in_target;
+  logic [31:0]             operand_in_step;
+  logic [31:0]             operand_out_rate;
+  logic [31:0]             operand_out_target;
+  logic [31:0]             operand_out_step;
+  logic [31:0]             step_in_rate;
+  logic [31:0]             step_out_rate;
+  logic                    step_in_reached;
+  logic                    step_out_reached;
+  logic                    step_final;
+
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      issue_engine <= '0;
+      issue_config <= 1'b0;
+    end else begin
+      issue_engine <= grant_hot[RAMP_ENGINES-1:0];
+      issue_config <= rate_grant;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rate_grant) begin
+      issue_table       <= rate_table;
+      issue_config_flow <= rate_flow;
+      issue_config_data <= rate_data;
+    end
+  end
+
+  always_comb begin
+    issue_engine_flow = '0;
+    issue_in_rate     = '0;
+    issue_in_target   = '0;
+    issue_in_step     = '0;
+    issue_out_rate    = '0;
+    issue_out_target  = '0;
+    issue_out_step    = '0;
+    for (int e = 0; e < RAMP_ENGINES; e++) begin
+      issue_engine_flow = issue_engine_flow | (engine_flow[e]  & {5{issue_engine[e]}});
+      issue_in_rate     = issue_in_rate     | (in_rate_now[e]  & {32{issue_engine[e]}});
+      issue_in_target   = issue_in_target   | (in_target[e]    & {32{issue_engine[e]}});
+      issue_in_step     = issue_in_step     | (in_step[e]      & {32{issue_engine[e]}});
+      issue_out_rate    = issue_out_rate    | (out_rate_now[e] & {32{issue_engine[e]}});
+      issue_out_target  = issue_out_target  | (out_target[e]   & {32{issue_engine[e]}});
+      issue_out_step    = issue_out_step    | (out_step[e]     & {32{issue_engine[e]}});
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      write_engine <= 1'b0;
+      write_config <= 1'b0;
+    end else begin
+      write_engine <= (issue_engine != '0);
+      write_config <= issue_config;
+    end
+  end
+
+  // The configuration data stays in its issue register until written
+  always_ff @(posedge clk_core) begin
+    write_table        <= issue_table;
+    write_flow         <= issue_config ? issue_config_flow : issue_engine_flow;
+    operand_in_rate    <= issue_in_rate;
+    operand_in_target  <= issue_in_target;
+    operand_in_step    <= issue_in_step;
+    operand_out_rate   <= issue_out_rate;
+    operand_out_target <= issue_out_target;
+    operand_out_step   <= issue_out_step;
+  end
+
+  assign {step_in_reached, step_in_rate}   = step_toward(operand_in_rate, operand_in_target, operand_in_step);
+  assign {step_out_reached, step_out_rate} = step_toward(operand_out_rate, operand_out_target, operand_out_step);
+  assign step_final = step_in_reached & step_out_reached;
+
+  // ===========================================================
+  // Bank bits and table writes
+  // ===========================================================
+
+  // A write goes to the shadow word as seen in the cycle of the write.
+  // Its flip waits for the round boundary after that cycle, so a word
+  // becomes active only once it has been written.
+  logic        pacer_issue;
+  logic        playout_issue;
+  logic [31:0] pacer_flip;
+  logic [31:0] playout_flip;
+  logic [31:0] write_decoded;
+  logic [31:0] pacer_bank_next;
+  logic [31:0] playout_bank_next;
+
+  assign pacer_issue = write_engine | (write_config & !write_table);
+  assign playout_issue = write_engine | (write_config & write_table);
+  assign write_decoded = 32'd1 << write_flow;
+  assign pacer_bank_next = round_last ? pacer_bank ^ pacer_flip : pacer_bank;
+  assign playout_bank_next = round_last ? playout_bank ^ playout_flip : playout_bank;
+
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      pacer_bank   <= 32'd0;
+      playout_bank <= 32'd0;
+      pacer_flip   <= 32'd0;
+      playout_flip <= 32'd0;
+    end else begin
+      pacer_bank   <= pacer_bank_next;
+      playout_bank <= playout_bank_next;
+      pacer_flip   <= (round_last ? 32'd0 : pacer_flip) | (pacer_issue ? write_decoded : 32'd0);
+      playout_flip <= (round_last ? 32'd0 : playout_flip) | (playout_issue ? write_decoded : 32'd0);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      pacer_rate_write   <= 1'b0;
+      playout_rate_write <= 1'b0;
+    end else begin
+      pacer_rate_write   <= pacer_issue;
+      playout_rate_write <= playout_issue;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    pacer_rate_address   <= {write_flow, !pacer_bank_next[write_flow]};
+    pacer_rate_data      <= write_config ? issue_config_data : step_in_rate;
+    playout_rate_address <= {write_flow, !playout_bank_next[write_flow]};
+    playout_rate_data    <= write_config ? issue_config_data : step_out_rate;
+  end
+
+  // ===========================================================
+  // Threshold moves
+  // ===========================================================
+
+  // The move is prepared one cycle before the reassembly reads the flow,
+  // and its result returns two cycles after that.
+  logic [4:0]              move_flow;
+  logic [RAMP_ENGINES-1:0] move_engine;
+  logic [RAMP_ENGINES-1:0] result_engine;
+  logic [7:0]              match_low;
+  logic [7:0]              match_high;
+
+  assign move_flow = next_slot + 5'd1;
+
+  always_comb begin
+    match_low = '0;
+    match_high = '0;
+    for (int e = 0; e < RAMP_ENGINES; e++) begin
+      match_low = match_low | (low_target[e] & {8{move_match[e]}});
+      match_high = match_high | (high_target[e] & {8{move_match[e]}});
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      move_valid    <= 1'b0;
+      move_engine   <= '0;
+      result_engine <= '0;
+    end else begin
+      move_valid    <= (move_match != '0);
+      move_engine   <= move_match;
+      result_engine <= move_engine;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    move_low  <= match_low;
+    move_high <= match_high;
+  end
+
+  // ===========================================================
+  // Engines
+  // ===========================================================
+
+  for (genvar e = 0; e < RAMP_ENGINES; e++) begin : engine
+
+    logic        selected;
+    logic        write_control;
+    logic        write_in_target;
+    logic        write_in_step;
+    logic        write_out_target;
+    logic        write_out_step;
+    logic        write_thresholds;
+    logic        start;
+    logic        writing;
+    logic        written;
+    logic        pacer_sample;
+    logic        playout_sample;
+    logic        in_sampled;
+    logic        out_sampled;
+    logic        tick_pending;
+    logic        flip_wait;
+    logic        move_wait;
+    logic        rates_final;
+    logic        thresholds_final;
+    logic        rejected;
+    logic        result_here;
+    logic [31:0] register_data;
+    logic        in_target_clock;
+    logic        in_step_clock;
+    logic        out_target_clock;
+    logic        out_step_clock;
+    logic        thresholds_clock;
+    logic        in_rate_clock;
+    logic        out_rate_clock;
+    logic [31:0] in_target_register;
+    logic [31:0] in_step_register;
+    logic [31:0] out_target_register;
+    logic [31:0] out_step_register;
+    logic [7:0]  low_target_register;
+    logic [7:0]  high_target_register;
+    logic [31:0] in_rate_register;
+    logic [31:0] out_rate_register;
+
+    assign selected         = engine_write & (engine_index == 4'(e));
+    assign write_control    = selected & (engine_offset == 3'd0);
+    assign write_in_target  = selected & (engine_offset == 3'd1);
+    assign write_in_step    = selected & (engine_offset == 3'd2);
+    assign write_out_target = selected & (engine_offset == 3'd3);
+    assign write_out_step   = selected & (engine_offset == 3'd4);
+    assign write_thresholds = selected & (engine_offset == 3'd5);
+    assign start            = write_control & engine_data[0];
+    assign writing          = (engine_state[e] == WRITE);
+    assign result_here      = move_done & result_engine[e];
+
+    assign busy[e]       = (engine_state[e] != IDLE);
+    assign owns_query[e] = busy[e] & (engine_flow[e] == query_flow);
+    assign owns_start[e] = busy[e] & (engine_flow[e] == start_flow);
+    assign requesting[e] = (engine_state[e] == REQUEST);
+    assign move_match[e] = (engine_state[e] == STEP) & move_wait & (engine_flow[e] == move_flow);
+
+    // Active rates, taken in the flow's first slot after the start
+    assign pacer_sample   = (engine_state[e] == SAMPLE) & !in_sampled & pacer_read_valid &
+                            (pacer_read_flow == engine_flow[e]);
+    assign playout_sample = (engine_state[e] == SAMPLE) & !out_sampled & playout_read_valid &
+                            (playout_read_flow == engine_flow[e]);
+
+    // Control
+    always_ff @(posedge clk_core) begin
+      if (reset_core) begin
+        engine_state[e] <= IDLE;
+        engine_flow[e]  <= 5'd0;
+        rejected        <= 1'b0;
+      end else begin
+        if (start & !busy[e] & start_allowed) begin
+          engine_state[e] <= SAMPLE;
+          engine_flow[e]  <= start_flow;
+          rejected        <= 1'b0;
+        end else if (start) begin
+          rejected <= 1'b1;
+        end else if (write_control) begin
+          rejected <= 1'b0;
+        end
+
+        case (engine_state[e])
+          SAMPLE: begin
+            if ((in_sampled | pacer_sample) & (out_sampled | playout_sample)) begin
+              engine_state[e] <= RUN;
+            end
+          end
+          RUN: begin
+            if (tick_pending) begin
+              engine_state[e] <= REQUEST;
+            end
+          end
+          REQUEST: begin
+            if (grant_hot[e]) begin
+              engine_state[e] <= COMPUTE;
+            end
+          end
+          COMPUTE: begin
+            engine_state[e] <= WRITE;
+          end
+          WRITE: begin
+            engine_state[e] <= STEP;
+          end
+          STEP: begin
+            if (!flip_wait & !move_wait) begin
+              engine_state[e] <= (rates_final & thresholds_final) ? IDLE : RUN;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+
+    // A tick that comes during a step is kept for the next one
+    always_ff @(posedge clk_core) begin
+      if (reset_core | !busy[e]) begin
+        in_sampled   <= 1'b0;
+        out_sampled  <= 1'b0;
+        tick_pending <= 1'b0;
+        flip_wait    <= 1'b0;
+        move_wait    <= 1'b0;
+      end else begin
+        in_sampled  <= in_sampled | pacer_sample;
+        out_sampled <= out_sampled | playout_sample;
+
+        if (tick) begin
+          tick_pending <= 1'b1;
+        end else if ((engine_state[e] == RUN) & tick_pending) begin
+          tick_pending <= 1'b0;
+        end
+
+        if (writing) begin
+          flip_wait <= 1'b1;
+        end else if (round_last) begin
+          flip_wait <= 1'b0;
+        end
+
+        if (writing) begin
+          move_wait <= 1'b1;
+        end else if (result_here) begin
+          move_wait <= 1'b0;
+        end
+      end
+    end
+
+    // The step's rates are taken back from the table write registers
+    always_ff @(posedge clk_core) begin
+      if (reset_core) begin
+        written <= 1'b0;
+      end else begin
+        written <= writing;
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (writing) begin
+        rates_final <= step_final;
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (result_here) begin
+        thresholds_final <= move_at_target;
+      end
+    end
+
+    // Registers written by configuration, on gated clocks
+    assign register_data = reset_core ? 32'd0 : engine_data;
+
+    clock_gate u_in_target_gate (
+      .clk         (clk_core),
+      .enable      (reset_core | write_in_target),
+      .test_enable (scan_enable),
+      .gated_clk   (in_target_clock)
+    );
+
+    clock_gate u_in_step_gate (
+      .clk         (clk_core),
+      .enable      (reset_core | write_in_step),
+      .test_enable (scan_enable),
+      .gated_clk   (in_step_clock)
+    );
+
+    clock_gate u_out_target_gate (
+      .clk         (clk_core),
+      .enable      (reset_core | write_out_target),
+      .test_enable (scan_enable),
+      .gated_clk   (out_target_clock)
+    );
+
+    clock_gate u_out_step_gate (
+      .clk         (clk_core),
+      .enable      (reset_core | write_out_step),
+      .test_enable (scan_enable),
+      .gated_clk   (out_step_clock)
+    );
+
+    clock_gate u_thresholds_gate (
+      .clk         (clk_core),
+      .enable      (reset_core | write_thresholds),
+      .test_enable (scan_enable),
+      .gated_clk   (thresholds_clock)
+    );
+
+    always_ff @(posedge in_target_clock) begin
+      in_target_register <= register_data;
+    end
+
+    always_ff @(posedge in_step_clock) begin
+      in_step_register <= register_data;
+    end
+
+    always_ff @(posedge out_target_clock) begin
+      out_target_register <= register_data;
+    end
+
+    always_ff @(posedge out_step_clock) begin
+      out_step_register <= register_data;
+    end
+
+    always_ff @(posedge thresholds_clock) begin
+      low_target_register  <= register_data[7:0];
+      high_target_register <= register_data[23:16];
+    end
+
+    // Rates of the last step
+    clock_gate u_in_rate_gate (
+      .clk         (clk_core),
+      .enable      (reset_core | pacer_sample | written),
+      .test_enable (scan_enable),
+      .gated_clk   (in_rate_clock)
+    );
+
+    clock_gate u_out_rate_gate (
+      .clk         (clk_core),
+      .enable      (reset_core | playout_sample | written),
+      .test_enable (scan_enable),
+      .gated_clk   (out_rate_clock)
+    );
+
+    always_ff @(posedge in_rate_clock) begin
+      if (reset_core) begin
+        in_rate_register <= 32'd0;
+      end else if (written) begin
+        in_rate_register <= pacer_rate_data;
+      end else begin
+        in_rate_register <= pacer_read_data;
+      end
+    end
+
+    always_ff @(posedge out_rate_clock) begin
+      if (reset_core) begin
+        out_rate_register <= 32'd0;
+      end else if (written) begin
+        out_rate_register <= playout_rate_data;
+      end else begin
+        out_rate_register <= playout_read_data;
+      end
+    end
+
+    assign in_target[e]    = in_target_register;
+    assign in_step[e]      = in_step_register;
+    assign out_target[e]   = out_target_register;
+    assign out_step[e]     = out_step_register;
+    assign low_target[e]   = low_target_register;
+    assign high_target[e]  = high_target_register;
+    assign in_rate_now[e]  = in_rate_register;
+    assign out_rate_now[e] = out_rate_register;
+    assign control_bits[e] = {engine_flow[e], rejected, busy[e]};
+
+  end
+
+  // ===========================================================
+  // Register reads
+  // ===========================================================
+
+  logic [RAMP_ENGINES-1:0] read_engine;
+  logic [7:0]              read_offset;
+
+  assign read_offset = 8'd1 << engine_read_offset;
+
+  always_comb begin
+    for (int e = 0; e < RAMP_ENGINES; e++) begin
+      read_engine[e] = (engine_read_index == 4'(e));
+    end
+  end
+
+  always_comb begin
+    engine_read_data = 32'd0;
+    for (int e = 0; e < RAMP_ENGINES; e++) begin
+      engine_read_data = engine_read_data |
+        ({19'd0, control_bits[e][6:2], 6'd0, control_bits[e][1:0]} & {32{read_engine[e] & read_offset[0]}}) |
+        (in_target[e]                                  & {32{read_engine[e] & read_offset[1]}}) |
+        (in_step[e]                                    & {32{read_engine[e] & read_offset[2]}}) |
+        (out_target[e]                                 & {32{read_engine[e] & read_offset[3]}}) |
+        (out_step[e]                                   & {32{read_engine[e] & read_offset[4]}}) |
+        ({8'd0, high_target[e], 8'd0, low_target[e]}   & {32{read_engine[e] & read_offset[5]}}) |
+        (in_rate_now[e]                                & {32{read_engine[e] & read_offset[6]}}) |
+        (out_rate_now[e]                               & {32{read_engine[e] & read_offset[7]}});
+    end
+  end
+
+endmodule

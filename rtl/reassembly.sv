@@ -1,0 +1,834 @@
+// =============================================================
+// reassembly.sv
+// Per-flow regions, fill loop and credit returns
+// =============================================================
+
+module reassembly
+  import dubline_pkg::*;
+(
+  input  logic         clk_core,
+  input  logic         reset_core,
+  input  logic         scan_enable,
+
+  // Fabric data cells
+  input  logic         cell_valid,
+  input  logic [4:0]   cell_flow,
+  input  logic [255:0] cell_payload,
+
+  // Configuration
+  input  logic [31:0]  egress_enable,
+  input  logic [15:0]  drain_cycles,
+  input  logic         region_write,
+  input  logic         threshold_write,
+  input  logic [4:0]   config_flow,
+  input  logic [23:0]  config_data,
+  output logic         config_ready,
+
+  // Status reads
+  input  logic         status_request,
+  input  logic [4:0]   status_flow,
+  output logic         status_valid,
+  output logic [7:0]   status_start,
+  output logic [7:0]   status_size,
+  output logic [7:0]   status_low,
+  output logic [7:0]   status_start_level,
+  output logic [7:0]   status_high,
+  output logic [7:0]   status_fill,
+  output logic [1:0]   status_state,
+
+  // Flow round
+  input  logic [4:0]   round_slot,
+  input  logic [31:0]  slot_hot,
+  input  logic [31:0]  next_hot,
+
+  // Threshold moves, for the flow of the next slot
+  input  logic         move_valid,
+  input  logic [7:0]   move_low,
+  input  logic [7:0]   move_high,
+  output logic         move_done,
+  output logic         move_at_target,
+
+  // Playout
+  output logic         serve_block,
+  input  logic         serve_valid,
+  input  logic [31:0]  serve_hot,
+  output logic [31:0]  flow_run,
+  output logic [31:0]  flow_idle,
+  output logic [31:0]  fill_nonzero,
+  output logic [31:0]  fill_over_one,
+  output logic [1:0]   rate_class,
+  output logic [255:0] read_data,
+
+  // Credit returns
+  output logic         return_valid,
+  output logic         return_absolute,
+  output logic [4:0]   return_flow,
+  output logic [7:0]   return_count,
+  input  logic         return_ready,
+
+  // Counter events
+  output logic         disabled_drop,
+  output logic         overflow_drop,
+  output logic         underrun
+);
+
+  localparam logic [1:0] IDLE  = 2'd0;
+  localparam logic [1:0] FLUSH = 2'd1;
+  localparam logic [1:0] FILL  = 2'd2;
+  localparam logic [1:0] RUN   = 2'd3;
+
+  localparam logic [1:0] CLASS_NORMAL = 2'd0;
+  localparam logic [1:0] CLASS_SLOW   = 2'd1;
+  localparam logic [1:0] CLASS_FAST   = 2'd2;
+
+  localparam logic [8:0] OWED_MAX = 9'd255;
+
+  // ===========================================================
+  // Per-flow state
+  // ===========================================================
+
+  // Owed credit is signed. A value of -1 marks a lowering of high that
+  // waits for the next played cell, and the visible high is then high + 1.
+  logic [7:0]  region_start  [FLOWS];
+  logic [7:0]  region_size   [FLOWS];
+  logic [7:0]  start_level   [FLOWS];
+  logic [7:0]  low           [FLOWS];
+  logic [7:0]  high          [FLOWS];
+  logic [7:0]  fill          [FLOWS];
+  logic [7:0]  write_pointer [FLOWS];
+  logic [7:0]  read_address  [FLOWS];
+  logic [8:0]  owed          [FLOWS];
+  logic [10:0] drain_rounds  [FLOWS];
+  logic [1:0]  state         [FLOWS];
+  logic [31:0] absolute_pending;
+  logic [31:0] accepting;
+  logic [31:0] room_for_cell;
+
+  // ===========================================================
+  // Events on the second port: serve, flow entry, status read
+  // ===========================================================
+
+  logic        event_serve;
+  logic        event_entry;
+  logic        event_status;
+  logic [31:0] event_hot;
+  logic        status_busy;
+  logic        status_issue;
+  logic        ahead_entry;
+
+  assign status_issue = status_request & !status_busy;
+
+  // A serve is refused while a data cell is in the fill loop, because
+  // that cell takes the buffer port in the cycle the serve would read.
+  assign serve_block = cell_valid | ahead_entry | status_issue;
+
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      event_serve  <= 1'b0;
+      event_entry  <= 1'b0;
+      event_status <= 1'b0;
+      event_hot    <= 32'd0;
+    end else begin
+      event_entry  <= ahead_entry;
+      event_status <= !ahead_entry & status_issue;
+      event_serve  <= !ahead_entry & !status_issue & serve_valid;
+      if (ahead_entry) begin
+        event_hot <= next_hot;
+      end else if (status_issue) begin
+        event_hot <= 32'd1 << status_flow;
+      end else begin
+        event_hot <= serve_hot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      status_busy <= 1'b0;
+    end else if (!status_request) begin
+      status_busy <= 1'b0;
+    end else if (status_issue & !ahead_entry) begin
+      status_busy <= 1'b1;
+    end
+  end
+
+  // ===========================================================
+  // Fill loop
+  // ===========================================================
+
+  logic [31:0] cell_hot;
+  logic [7:0]  cell_fill;
+  logic [7:0]  cell_pointer;
+  logic [7:0]  cell_size;
+  logic [7:0]  cell_start;
+  logic        cell_accepted;
+  logic        event_same;
+  logic        store;
+  logic [7:0]  fill_up;
+  logic [7:0]  pointer_increment;
+  logic [7:0]  size_less_one;
+  logic [7:0]  pointer_next;
+  logic        slot_move;
+  logic        slot_visible_up;
+  logic        slot_visible_down;
+
+  assign cell_hot = 32'd1 << cell_flow;
+
+  always_comb begin
+    cell_fill    = '0;
+    cell_pointer = '0;
+    cell_size    = '0;
+    cell_start   = '0;
+    for (int i = 0; i < FLOWS; i++) begin
+      cell_fill    = cell_fill    | (fill[i]          & {8{cell_hot[i]}});
+      cell_pointer = cell_pointer | (write_pointer[i] & {8{cell_hot[i]}});
+      cell_size    = cell_size    | (region_size[i]   & {8{cell_hot[i]}});
+      cell_start   = cell_start   | (region_start[i]  & {8{cell_hot[i]}});
+    end
+  end
+
+  // The room test runs per flow beside the counters, so the store
+  // decision is a one-bit select and not a compare after the mux.
+  assign cell_accepted = ((cell_hot & accepting) != 32'd0);
+  assign store = cell_valid & ((cell_hot & room_for_cell) != 32'd0);
+  assign event_same = ((event_hot & cell_hot) != 32'd0);
+
+  assign fill_up = cell_fill + 8'd1;
+  assign pointer_increment = cell_pointer + 8'd1;
+  assign size_less_one = cell_size - 8'd1;
+  assign pointer_next = (cell_pointer == size_less_one) ? 8'd0 : pointer_increment;
+
+  // Drop counts
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      disabled_drop <= 1'b0;
+      overflow_drop <= 1'b0;
+    end else begin
+      disabled_drop <= cell_valid & !cell_accepted;
+      overflow_drop <= cell_valid & cell_accepted & !store;
+    end
+  end
+
+  // ===========================================================
+  // Buffer write stage
+  // ===========================================================
+
+  logic         write_cell;
+  logic [7:0]   write_start;
+  logic [7:0]   write_offset;
+  logic [255:0] write_payload;
+
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      write_cell <= 1'b0;
+    end else begin
+      write_cell <= store;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    write_start   <= cell_start;
+    write_offset  <= cell_pointer;
+    write_payload <= cell_payload;
+  end
+
+  // ===========================================================
+  // Second port: serve, entry and status
+  // ===========================================================
+
+  logic [7:0] event_fill;
+  logic [7:0] event_read_address;
+  logic [7:0] event_size;
+  logic [7:0] event_start;
+  logic [8:0] event_owed;
+  logic [7:0] event_low;
+  logic [7:0] event_start_level;
+  logic [7:0] event_high;
+  logic [1:0] event_state;
+  logic       event_negative;
+  logic [7:0] read_increment;
+  logic [7:0] region_end;
+  logic [7:0] serve_fill_bus;
+  logic [7:0] serve_address_bus;
+  logic [8:0] serve_owed_bus;
+  logic       underrun_now;
+
+  always_comb begin
+    event_fill         = '0;
+    event_read_address = '0;
+    event_size         = '0;
+    event_start        = '0;
+    event_owed         = '0;
+    event_low          = '0;
+    event_start_level  = '0;
+    event_high         = '0;
+    event_state        = '0;
+    for (int i = 0; i < FLOWS; i++) begin
+      event_fill         = event_fill         | (fill[i]         & {8{event_hot[i]}});
+      event_read_address = event_read_address | (read_address[i] & {8{event_hot[i]}});
+      event_size         = event_size         | (region_size[i]  & {8{event_hot[i]}});
+      event_start        = event_start        | (region_start[i] & {8{event_hot[i]}});
+      event_owed         = event_owed         | (owed[i]         & {9{event_hot[i]}});
+      event_low          = event_low          | (low[i]          & {8{event_hot[i]}});
+      event_start_level  = event_start_level  | (start_level[i]  & {8{event_hot[i]}});
+      event_high         = event_high         | (high[i]         & {8{event_hot[i]}});
+      event_state        = event_state        | (state[i]        & {2{event_hot[i]}});
+    end
+  end
+
+  assign event_negative = event_owed[8] & (event_state != IDLE);
+
+  // Read addresses are kept absolute, so a read needs no add
+  assign read_increment = event_read_address + 8'd1;
+  assign region_end = event_start + event_size;
+  assign serve_fill_bus = event_fill - 8'd1;
+
+  always_comb begin
+    if (event_entry | (read_increment == region_end)) begin
+      serve_address_bus = event_start;
+    end else begin
+      serve_address_bus = read_increment;
+    end
+  end
+
+  assign serve_owed_bus = (event_owed == OWED_MAX) ? OWED_MAX : event_owed + 9'd1;
+
+  // A cell stored in the same cycle keeps the fill up
+  assign underrun_now = event_serve & (event_state == RUN) & (event_fill == 8'd1) &
+                        !(store & event_same);
+
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      underrun <= 1'b0;
+    end else begin
+      underrun <= underrun_now;
+    end
+  end
+
+  // Status
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      status_valid <= 1'b0;
+    end else begin
+      status_valid <= event_status;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (event_status) begin
+      status_start       <= event_start;
+      status_size        <= event_size;
+      status_low         <= event_low;
+      status_start_level <= event_start_level;
+      status_high        <= event_high + {7'd0, event_negative};
+      status_fill        <= (event_state == IDLE) ? 8'd0 : event_fill;
+      status_state       <= event_state;
+    end
+  end
+
+  // ===========================================================
+  // Buffer, bytes 0 to 15 and 16 to 31 at one address
+  // ===========================================================
+
+  logic       buffer_enable;
+  logic [7:0] buffer_address;
+
+  assign buffer_enable  = write_cell | event_serve;
+  assign buffer_address = write_cell ? write_start + write_offset : event_read_address;
+
+  sram_256x128 u_buffer_low (
+    .clk          (clk_core),
+    .enable       (buffer_enable),
+    .write_enable (write_cell),
+    .address      (buffer_address),
+    .write_data   (write_payload[127:0]),
+    .read_data    (read_data[127:0])
+  );
+
+  sram_256x128 u_buffer_high (
+    .clk          (clk_core),
+    .enable       (buffer_enable),
+    .write_enable (write_cell),
+    .address      (buffer_address),
+    .write_data   (write_payload[255:128]),
+    .read_data    (read_data[255:128])
+  );
+
+  // ===========================================================
+  // Slot stage, one cycle ahead of the flow's slot
+  // ===========================================================
+
+  logic [7:0]  ahead_fill;
+  logic [7:0]  ahead_low;
+  logic [7:0]  ahead_start_level;
+  logic [7:0]  ahead_high;
+  logic [7:0]  ahead_size;
+  logic [8:0]  ahead_owed;
+  logic [1:0]  ahead_state;
+  logic [10:0] ahead_drain;
+  logic        ahead_absolute;
+  logic        ahead_enabled;
+  logic        ahead_negative;
+  logic        ahead_positive;
+  logic        ahead_fresh;
+  logic [7:0]  ahead_visible;
+  logic [7:0]  middle;
+  logic [1:0]  ahead_class;
+  logic        ahead_flush_done;
+  logic        ahead_fill_to_run;
+  logic [10:0] drain_initial;
+  logic        low_up;
+  logic        low_down;
+  logic        raise;
+  logic        lower;
+  logic        visible_up;
+  logic        visible_down;
+  logic        owed_up;
+  logic        owed_down;
+  logic        low_at_target;
+  logic        high_at_target;
+  logic        ahead_take;
+  logic [7:0]  absolute_count;
+  logic        carry_serve;
+
+  always_comb begin
+    ahead_fill        = '0;
+    ahead_low         = '0;
+    ahead_start_level = '0;
+    ahead_high        = '0;
+    ahead_size        = '0;
+    ahead_owed        = '0;
+    ahead_state       = '0;
+    ahead_drain       = '0;
+    for (int i = 0; i < FLOWS; i++) begin
+      ahead_fill        = ahead_fill        | (fill[i]         & {8{next_hot[i]}});
+      ahead_low         = ahead_low         | (low[i]          & {8{next_hot[i]}});
+      ahead_start_level = ahead_start_level | (start_level[i]  & {8{next_hot[i]}});
+      ahead_high        = ahead_high        | (high[i]         & {8{next_hot[i]}});
+      ahead_size        = ahead_size        | (region_size[i]  & {8{next_hot[i]}});
+      ahead_owed        = ahead_owed        | (owed[i]         & {9{next_hot[i]}});
+      ahead_state       = ahead_state       | (state[i]        & {2{next_hot[i]}});
+      ahead_drain       = ahead_drain       | (drain_rounds[i] & {11{next_hot[i]}});
+    end
+  end
+
+  assign ahead_absolute = ((absolute_pending & next_hot) != 32'd0);
+  assign ahead_enabled  = ((egress_enable & next_hot) != 32'd0);
+
+  assign ahead_negative = ahead_owed[8] & (ahead_state != IDLE);
+  assign ahead_positive = !ahead_owed[8] & (ahead_owed != 9'd0);
+  assign ahead_fresh    = !ahead_state[1] | ahead_absolute;
+  assign ahead_visible  = ahead_high + {7'd0, ahead_negative};
+
+  // Fill correction class
+  assign middle = (ahead_start_level >> 1) + (ahead_visible >> 1) +
+                  {7'd0, ahead_start_level[0] & ahead_visible[0]};
+
+  always_comb begin
+    if (ahead_fill < ahead_low) begin
+      ahead_class = CLASS_SLOW;
+    end else if (ahead_fill > middle) begin
+      ahead_class = CLASS_FAST;
+    end else begin
+      ahead_class = CLASS_NORMAL;
+    end
+  end
+
+  // Flow state steps
+  assign ahead_entry       = (ahead_state == IDLE) & ahead_enabled;
+  assign ahead_flush_done  = (ahead_state == FLUSH) & (ahead_drain <= 11'd1);
+  assign ahead_fill_to_run = (ahead_state == FILL) & (ahead_fill >= ahead_start_level);
+
+  // The flush is counted in whole rounds, at least one
+  assign drain_initial = 11'(({1'b0, drain_cycles} + 17'd31) >> 5);
+
+  // Threshold move. Lowering high with credit held by the far end takes
+  // one owed cell, or marks the next played cell to go unreturned (owed
+  // of -1). The steps are decided here and applied in the slot.
+  assign low_up   = move_valid & (ahead_low < move_low);
+  assign low_down = move_valid & (ahead_low > move_low);
+  assign raise    = move_valid & (ahead_visible < move_high) & (ahead_visible < ahead_size);
+  assign lower    = move_valid & (ahead_visible > move_high) & (ahead_fresh | !ahead_negative);
+
+  assign visible_up   = raise & (ahead_fresh | !ahead_negative);
+  assign visible_down = lower & (ahead_fresh | ahead_positive);
+  assign owed_up      = raise & !ahead_fresh;
+  assign owed_down    = lower & !ahead_fresh;
+
+  // Targets reached after the move, as equalities on the values read
+  assign low_at_target = ({1'b0, ahead_low} == {1'b0, move_low}) |
+                         ({1'b0, ahead_low} + 9'd1 == {1'b0, move_low}) |
+                         ({1'b0, ahead_low} == {1'b0, move_low} + 9'd1);
+  assign high_at_target = visible_up   ? ({1'b0, ahead_visible} + 9'd1 == {1'b0, move_high}) :
+                          visible_down ? ({1'b0, ahead_visible} == {1'b0, move_high} + 9'd1) :
+                                         (ahead_visible == move_high);
+
+  // Credit return, in a slot without a move
+  assign ahead_take = !move_valid & (ahead_state != IDLE) & (ahead_absolute | ahead_positive);
+
+  always_comb begin
+    if ((ahead_state == FLUSH) | (ahead_visible <= ahead_fill)) begin
+      absolute_count = 8'd0;
+    end else begin
+      absolute_count = ahead_visible - ahead_fill;
+    end
+  end
+
+  // A serve of this flow in the current cycle is added on again in the
+  // slot, because the slot writes owed from the value read here.
+  assign carry_serve = event_serve & ((event_hot & next_hot) != 32'd0);
+
+  // ===========================================================
+  // Slot stage, in the flow's slot
+  // ===========================================================
+
+  logic        slot_entry;
+  logic        slot_flush_done;
+  logic        slot_fill_to_run;
+  logic        slot_drain_write;
+  logic [10:0] slot_drain_next;
+  logic [7:0]  slot_low;
+  logic [7:0]  slot_high;
+  logic [8:0]  slot_owed;
+  logic        slot_low_up;
+  logic        slot_low_down;
+  logic        slot_raise;
+  logic        slot_lower;
+  logic        slot_owed_up;
+  logic        slot_owed_down;
+  logic [7:0]  slot_low_next;
+  logic [7:0]  slot_high_next;
+  logic [2:0]  slot_owed_step;
+  logic        slot_take;
+  logic        slot_take_absolute;
+  logic [7:0]  slot_count;
+  logic        slot_carry;
+  logic        take_now;
+  logic        serve_same_slot;
+  logic [8:0]  slot_owed_base;
+  logic [9:0]  slot_owed_sum;
+  logic [8:0]  slot_owed_bus;
+
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      slot_entry       <= 1'b0;
+      slot_flush_done  <= 1'b0;
+      slot_fill_to_run <= 1'b0;
+      slot_drain_write <= 1'b0;
+      slot_move        <= 1'b0;
+      slot_take        <= 1'b0;
+      slot_carry       <= 1'b0;
+    end else begin
+      slot_entry       <= ahead_entry;
+      slot_flush_done  <= ahead_flush_done;
+      slot_fill_to_run <= ahead_fill_to_run;
+      slot_drain_write <= ahead_entry | (ahead_state == FLUSH);
+      slot_move        <= move_valid;
+      slot_take        <= ahead_take;
+      slot_carry       <= carry_serve;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    slot_drain_next    <= ahead_entry ? drain_initial : ahead_drain - 11'd1;
+    slot_low           <= ahead_low;
+    slot_high          <= ahead_high;
+    slot_owed          <= ahead_owed;
+    slot_low_up        <= low_up;
+    slot_low_down      <= low_down;
+    slot_raise         <= raise;
+    slot_lower         <= lower;
+    slot_owed_up       <= owed_up;
+    slot_owed_down     <= owed_down;
+    slot_visible_up    <= visible_up;
+    slot_visible_down  <= visible_down;
+    slot_take_absolute <= ahead_absolute;
+    slot_count         <= ahead_absolute ? absolute_count : ahead_owed[7:0];
+    rate_class         <= ahead_class;
+    move_at_target     <= low_at_target & high_at_target;
+  end
+
+  assign move_done = slot_move;
+
+  // The return register is free or is taken in this cycle
+  assign take_now = slot_take & (!return_valid | return_ready);
+  assign serve_same_slot = event_serve & ((event_hot & slot_hot) != 32'd0);
+
+  // Steps of the move
+  always_comb begin
+    if (slot_low_up) begin
+      slot_low_next = slot_low + 8'd1;
+    end else if (slot_low_down) begin
+      slot_low_next = slot_low - 8'd1;
+    end else begin
+      slot_low_next = slot_low;
+    end
+  end
+
+  always_comb begin
+    if (slot_raise) begin
+      slot_high_next = slot_high + 8'd1;
+    end else if (slot_lower) begin
+      slot_high_next = slot_high - 8'd1;
+    end else begin
+      slot_high_next = slot_high;
+    end
+  end
+
+  // Owed credit written in the slot: the value read ahead, moved by the
+  // step, plus the serves of this flow in the two cycles since the read
+  always_comb begin
+    if (slot_entry | (take_now & !slot_take_absolute)) begin
+      slot_owed_base = 9'd0;
+    end else begin
+      slot_owed_base = slot_owed;
+    end
+  end
+
+  assign slot_owed_step = 3'(slot_carry & !slot_entry) + 3'(serve_same_slot & !slot_entry) +
+                          3'(slot_owed_up) - 3'(slot_owed_down);
+  assign slot_owed_sum = {slot_owed_base[8], slot_owed_base} + {{7{slot_owed_step[2]}}, slot_owed_step};
+
+  always_comb begin
+    if (!slot_owed_sum[9] & (slot_owed_sum[8:0] > OWED_MAX)) begin
+      slot_owed_bus = OWED_MAX;
+    end else begin
+      slot_owed_bus = slot_owed_sum[8:0];
+    end
+  end
+
+  // Return register
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      return_valid    <= 1'b0;
+      return_absolute <= 1'b0;
+      return_flow     <= 5'd0;
+      return_count    <= 8'd0;
+    end else if (take_now) begin
+      return_valid    <= 1'b1;
+      return_absolute <= slot_take_absolute;
+      return_flow     <= round_slot;
+      return_count    <= slot_count;
+    end else if (return_ready) begin
+      return_valid    <= 1'b0;
+    end
+  end
+
+  // ===========================================================
+  // Threshold and region writes
+  // ===========================================================
+
+  logic        config_write;
+  logic [31:0] config_hot;
+  logic [15:0] limit_bus;
+  logic [15:0] region_bus;
+  logic [7:0]  start_level_bus;
+
+  // A configuration write waits while a move owns the threshold bus
+  assign config_ready = !slot_move;
+  assign config_write = (region_write | threshold_write) & config_ready;
+  assign config_hot = 32'd1 << config_flow;
+
+  always_comb begin
+    if (reset_core) begin
+      limit_bus = 16'd0;
+    end else if (slot_move) begin
+      limit_bus = {slot_high_next, slot_low_next};
+    end else begin
+      limit_bus = {config_data[23:16], config_data[7:0]};
+    end
+  end
+
+  assign region_bus      = reset_core ? 16'd0 : config_data[15:0];
+  assign start_level_bus = reset_core ? 8'd0 : config_data[15:8];
+
+  // ===========================================================
+  // Per-flow registers
+  // ===========================================================
+
+  for (genvar f = 0; f < FLOWS; f++) begin : flow
+
+    logic        slot_here;
+    logic        cell_here;
+    logic        event_here;
+    logic        serve_here;
+    logic        entry_here;
+    logic        store_here;
+    logic        region_enable;
+    logic        start_level_enable;
+    logic        limit_enable;
+    logic        drain_enable;
+    logic        region_clock;
+    logic        start_level_clock;
+    logic        limit_clock;
+    logic        drain_clock;
+    logic [7:0]  start_register;
+    logic [7:0]  size_register;
+    logic [7:0]  start_level_register;
+    logic [7:0]  low_register;
+    logic [7:0]  high_register;
+    logic [10:0] drain_register;
+    logic        negative_here;
+    logic [8:0]  room_difference;
+    logic        room_now;
+    logic        room_up;
+    logic        room_down;
+    logic        move_here;
+    logic        room_here;
+
+    assign slot_here  = slot_hot[f];
+    assign cell_here  = cell_valid & cell_hot[f];
+    assign event_here = event_hot[f];
+    assign serve_here = event_serve & event_here;
+    assign entry_here = event_entry & event_here;
+
+    // A cell stored and a cell served in one cycle leave the fill as it is
+    assign store_here = cell_here & room_for_cell[f];
+
+    always_ff @(posedge clk_core) begin
+      if (entry_here) begin
+        fill[f] <= 8'd0;
+      end else if (store_here & !serve_here) begin
+        fill[f] <= fill_up;
+      end else if (serve_here & !store_here) begin
+        fill[f] <= serve_fill_bus;
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (entry_here) begin
+        write_pointer[f] <= 8'd0;
+      end else if (store_here) begin
+        write_pointer[f] <= pointer_next;
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (serve_here | entry_here) begin
+        read_address[f] <= serve_address_bus;
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (slot_here) begin
+        owed[f] <= slot_owed_bus;
+      end else if (serve_here) begin
+        owed[f] <= serve_owed_bus;
+      end
+    end
+
+    // Egress state
+    always_ff @(posedge clk_core) begin
+      if (reset_core | !egress_enable[f]) begin
+        state[f] <= IDLE;
+      end else if (slot_here & slot_entry) begin
+        state[f] <= FLUSH;
+      end else if (slot_here & slot_flush_done) begin
+        state[f] <= FILL;
+      end else if (slot_here & slot_fill_to_run) begin
+        state[f] <= RUN;
+      end else if (underrun_now & event_here) begin
+        state[f] <= FILL;
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (reset_core | !egress_enable[f]) begin
+        absolute_pending[f] <= 1'b0;
+      end else if (slot_here & (slot_entry | slot_flush_done)) begin
+        absolute_pending[f] <= 1'b1;
+      end else if (slot_here & take_now & slot_take_absolute) begin
+        absolute_pending[f] <= 1'b0;
+      end
+    end
+
+    // Rarely written registers, on gated clocks
+    assign region_enable      = reset_core | (config_write & region_write & config_hot[f]);
+    assign start_level_enable = reset_core | (config_write & threshold_write & config_hot[f]);
+    assign limit_enable       = start_level_enable | (slot_move & slot_here);
+    assign drain_enable       = slot_drain_write & slot_here;
+
+    clock_gate u_region_gate (
+      .clk         (clk_core),
+      .enable      (region_enable),
+      .test_enable (scan_enable),
+      .gated_clk   (region_clock)
+    );
+
+    clock_gate u_start_level_gate (
+      .clk         (clk_core),
+      .enable      (start_level_enable),
+      .test_enable (scan_enable),
+      .gated_clk   (start_level_clock)
+    );
+
+    clock_gate u_limit_gate (
+      .clk         (clk_core),
+      .enable      (limit_enable),
+      .test_enable (scan_enable),
+      .gated_clk   (limit_clock)
+    );
+
+    clock_gate u_drain_gate (
+      .clk         (clk_core),
+      .enable      (drain_enable),
+      .test_enable (scan_enable),
+      .gated_clk   (drain_clock)
+    );
+
+    always_ff @(posedge region_clock) begin
+      start_register <= region_bus[7:0];
+      size_register  <= region_bus[15:8];
+    end
+
+    always_ff @(posedge start_level_clock) begin
+      start_level_register <= start_level_bus;
+    end
+
+    always_ff @(posedge limit_clock) begin
+      low_register  <= limit_bus[7:0];
+      high_register <= limit_bus[15:8];
+    end
+
+    always_ff @(posedge drain_clock) begin
+      drain_register <= slot_drain_next;
+    end
+
+    assign region_start[f] = start_register;
+    assign region_size[f]  = size_register;
+    assign start_level[f]  = start_level_register;
+    assign low[f]          = low_register;
+    assign high[f]         = high_register;
+    assign drain_rounds[f] = drain_register;
+
+    // Room for a cell against the visible high, as moved in this cycle
+    assign negative_here   = owed[f][8] & (state[f] != IDLE);
+    assign room_difference = {1'b0, high[f]} - {1'b0, fill[f]};
+    assign room_now        = !room_difference[8] & (negative_here | (room_difference != 9'd0));
+    assign room_up         = !room_difference[8] | (negative_here & (room_difference == 9'h1FF));
+    assign room_down       = !room_difference[8] & ((room_difference[7:1] != 7'd0) |
+                                                    (negative_here & room_difference[0]));
+    assign move_here       = slot_move & slot_here;
+
+    always_comb begin
+      if (move_here & slot_visible_up) begin
+        room_here = room_up;
+      end else if (move_here & slot_visible_down) begin
+        room_here = room_down;
+      end else begin
+        room_here = room_now;
+      end
+    end
+
+    assign accepting[f]     = state[f][1];
+    assign room_for_cell[f] = state[f][1] & room_here;
+
+    // Flags for the playout
+    assign flow_run[f]      = (state[f] == RUN);
+    assign flow_idle[f]     = (state[f] == IDLE);
+    assign fill_nonzero[f]  = (fill[f] != 8'd0);
+    assign fill_over_one[f] = (fill[f][7:1] != 7'd0);
+
+  end
+
+endmodule
