@@ -1,0 +1,180 @@
+.. =============================================================
+.. design_review.rst
+.. Review of the architecture plan
+.. =============================================================
+
+======================================
+Dubline-HAO Design Review
+======================================
+
+The architecture plan was reviewed against the requirements by working concrete
+cases through it step by step and recomputing its budgets, and only faults shown
+by a failing case were kept. Findings R1 to R11 came from that review, and C1 to
+C6 from working the plan's own cases further.
+
+1 Findings
+==========
+
+Each finding is listed below with its severity, the fix now in the design or the
+reason for none, and what covers it. Testbench runs are named by their
+``+test=NAME`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - With every port registered, a word taken at edge n reaches the output
+       logic at edge n+1, so it is sent twice or lost. The only compliant
+       registered form offers a word every other cycle, 225 M words/s against
+       450 M.
+     - serious
+     - ``ltx_tready`` drives the output and skid register enables through a
+       buffer tree (about 1,160 ps), and the lane read path offers a word in
+       every clk_ltx cycle.
+     - workload (``ltx_tready`` high, 1000 words per kcycle), random_ready
+       (every word once)
+   * - R2
+     - A flow at one word per line cycle completes a cell every 2.36 core
+       cycles. With credit only at its slot, a cell waits up to 31 cycles while
+       about 13 more complete, and the third finds no slot. A clk_lrx 20 ppm
+       fast reaches this within 0.2 ms.
+     - serious
+     - Credit is granted at the slot for the coming round and carried up to
+       ceil(rate) + 2 cells. The ingress rate exceeds the line rate by the clock
+       tolerance, and paced cells go first at ``fabric_tx``.
+     - ppm (clk_lrx at +20 and -20 ppm, flows starting at every slot phase, no
+       third slot needed)
+   * - R3
+     - Flow 3 has high 12, fill 6 and six credits at the far end. A step lowers
+       high to 11, the six cells arrive back to back, and the fill reaches 12.
+       A cell in the cycle of the threshold write adds one more.
+     - serious
+     - High falls only by withholding returned credit, one cell per credit, and
+       a threshold write takes effect in the fill loop's cycle.
+     - ramp (ramp-down with all credit at the far end returned in one burst,
+       fill never above high)
+   * - R4
+     - Eight flows with both slots full release in slots 0 to 7. If releases go
+       first, the packer waits 16 cycles while 6.8 words arrive into four
+       entries, and a disabled flow stalls it the same way. The 3-bit pointers
+       then corrupt every flow.
+     - serious
+     - Packer writes always take the cell store port and release reads wait. A
+       completed cell with no free slot, or of a disabled flow, is dropped and
+       counted, so the packer never stalls.
+     - collision (releases against packer writes, a disabled flow in the line
+       stream, FIFO never above four words)
+   * - R5
+     - A 64-cell burst blocks playout reads for 60.2 ns (27.1 line cycles)
+       while the egress FIFO is near empty at full load, so 13 to 27 mapper
+       slots go empty and are never made up.
+     - serious
+     - After any reset that reaches the egress FIFO, ``ltx_tvalid`` stays low
+       until the FIFO has held 32 words. The allowance is carried across a
+       stall.
+     - workload (full line load with a 64-cell burst, 1000 words per kcycle),
+       burst
+   * - R6
+     - Holding the egress FIFO's core side in reset stalls the playout while
+       cells keep arriving, so a region is at high within 0.28 us. Afterwards
+       the flow underflows or stays at high.
+     - serious
+     - During ``rst_ltx_n`` the core side accepts and discards the playout's
+       words, so fills and credit stay in step. The FIFO restarts empty and the
+       lead applies again.
+     - reset_ltx (every fill within its thresholds through and after the reset)
+   * - R7
+     - A word is on the ``ltx_`` pins with ``ltx_tready`` low when
+       ``rst_core_n`` asserts, and clearing the output register drops
+       ``ltx_tvalid`` without a transfer.
+     - minor
+     - A core reset clears only the FIFO's read side. The word on the pins
+       stays until taken, at most one more follows from the skid register, and
+       then ``ltx_tvalid`` falls.
+     - reset_core (AXI4-Stream assertion on ``ltx_``, ``ltx_tready`` low at the
+       reset)
+   * - R8
+     - The locked size of 100,000 cells passes a synthesis of up to 150,000
+       cells, three times the estimate.
+     - reported serious, not taken
+     - None. The locked value is a ceiling on the synthesized netlist, twice the
+       estimate because synthesis settings alone move the count by half. The
+       size of about 50,000 placed cells is met through ``RAMP_ENGINES``.
+     - placed-cell figure in the README target table
+   * - R9
+     - An ``ltx_`` output flop 30 ps early with a BUFx2 into 11 fF reaches the
+       pin 25 ps too soon at FF for the 40 ps owed plus 10 ps of uncertainty.
+       ``fab_tx_`` misses by about 13 ps.
+     - minor
+     - An output may carry a delay cell between its flop and its pin.
+     - whole sign-off run (timing)
+   * - R10
+     - The sign-off run adds 6, 4 and 2 mW to the macros' Liberty power of about
+       37 mW, so it sees about 65 mW of macros where the grid was sized for 28.
+     - minor
+     - The straps are sized for about 65 mW of macros, with the register files
+       as the worst points. The limit is unchanged.
+     - static IR drop in the sign-off run
+   * - R11
+     - Four 28 um egress lanes stacked are 112 um against a 105 um half, so the
+       column runs into the line receive pins.
+     - minor
+     - Two columns of two, with their backs abutted.
+     - floorplan check in CI
+   * - C1
+     - With 32 equal flows at full load, each allowance grows about 12.3 bytes
+       a round. Words of one flow that never cross a cell boundary then make at
+       least 32 short words a round against 13.6 line words, so egress carries
+       less than half the load.
+     - serious
+     - The allowance is carried until it covers a whole cell, and only whole
+       32-byte cells leave as words.
+     - workload (32 flows at full load, bytes per flow checked)
+   * - C2
+     - The playout rate takes no account of the fill. A 10 Gbit/s flow in a
+       16-cell region whose source runs 20 ppm fast gains 780 cells/s and fills
+       the region in about 10 ms, and one 20 ppm slow empties it.
+     - serious
+     - The allowance is corrected by 1/4096 (244 ppm) below low and above the
+       mark midway between start level and high. Playout starts at the start
+       level.
+     - fill_tracking
+   * - C3
+     - A flow has high 8, six cells held and two credits at the far end when
+       ``rst_core_n`` asserts alone. Afterwards the block either grants up to
+       ten, or the flow keeps two or hangs.
+     - serious
+     - Flush discards cells sent on old credit for ``DRAIN_CYCLES``, then an
+       absolute credit replaces the far end's balance.
+     - reset_core (far end still running)
+   * - C4
+     - A foreign reset asserted asynchronously into synchronous-reset logic
+       clears flops on different edges or leaves them metastable, and a cleared
+       Gray pointer is seen as a jump of several bits.
+     - serious
+     - A foreign reset is synchronized on both edges, and a FIFO pointer is
+       cleared only after the other side has stopped.
+     - reset_lrx, reset_ltx and reset_core at varied phases, and the crossings
+       check of the sign-off run
+   * - C5
+     - The fabric sends 64 cells, one idle cycle, 64 cells, then nothing. No
+       run exceeds 64 cells and the average is the line rate, yet the playout
+       gets one read in 129 cycles against 54 needed, and ``ltx_tvalid`` is low
+       for about 21 line cycles.
+     - serious
+     - The arrival bound holds over every window, at most 32 + n/2 data cells
+       in any n core cycles, and the testbench asserts it.
+     - burst
+   * - C6
+     - Ingress releases cells without fabric credit, so a far end that lowers
+       high by withholding credit is overrun.
+     - serious
+     - Ingress counts returned fabric credit per flow and releases a cell only
+       with both pacing and fabric credit.
+     - credit

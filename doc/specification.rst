@@ -1,0 +1,841 @@
+.. =============================================================
+.. specification.rst
+.. Block specification, floorplan and clocking
+.. =============================================================
+
+======================================
+Dubline-HAO Block Specification
+======================================
+
+1 Design
+========
+
+Dubline-HAO is the hitless ODUflex resize controller of one 100G port of the
+packet-fabric OTN switch. The switch has 24 copies of it. Each copy sits between
+the line-side ODU mapper and demapper on its west edge and the cell fabric on its
+east edge, and carries up to 32 ODUflex flows. Ingress line words are packed into
+32-byte cells and paced to the fabric at each flow's ingress rate. Egress fabric
+cells are reassembled in per-flow regions and played out to the line at each
+flow's egress rate. Ramp engines step a flow's ingress and egress rates together,
+so that a resize takes no hit.
+
+The block is hardened flat as one level, ``dubline_hao``, in ASAP7 at 1.0625 GHz
+(SS, 0.63 V, 100 C). It is placed as about 50,000 standard cells and nine SRAM
+macros. A flat block keeps the 941 ps core paths and the hold repair free of
+partition boundaries. The behaviour at the ports and in the registers is defined
+in the Dubline-HAO Interface Specification and is not repeated here.
+
+1.1 Function
+------------
+
+On ingress, line words of up to 32 bytes arrive on ``lrx_`` at one word per
+``clk_lrx`` cycle, with no back-pressure. The bytes of each flow are joined into
+cells, and a completed cell waits in one of the flow's two cell slots. A
+sigma-delta per flow grants pacing credit at the flow's ingress rate, and the far
+end grants fabric credit. A stored cell is released when the flow holds both.
+
+On egress, 320-bit fabric cells (a 64-bit header and 32 bytes of payload) are
+written into the flow's region of a 256-cell buffer. A second sigma-delta per flow
+gives each flow a byte allowance at its egress rate, corrected by the region's
+fill. A flow whose allowance covers a whole cell sends that cell as one 32-byte
+word to ``ltx_``. Every cell played out owes the far end one cell of credit, which
+returns in the header of a cell on ``fab_tx``. Each flow passes through the
+states Idle, Flush, Fill and Run. On entry to Fill an absolute credit replaces
+the far end's balance.
+
+The ramp engines each own one flow's resize at a time. On every ramp tick an
+engine writes the next ingress and egress rates into the shadow words of both
+rate tables, and both become active at the same round boundary. The engine also
+moves the region's low and high thresholds. Configuration requests arrive as
+fabric cells and are answered on the fabric.
+
+The number of ramp engines, ``RAMP_ENGINES``, is the sizing parameter. Its
+default is 8 and it is legal from 4 to 12. Each engine is about 1,000 cells. The
+value used for sign-off is set from the first synthesis; see the README.
+
+1.2 Throughput
+--------------
+
+The block must sustain the rates below. A 32-cycle flow round lasts 30.12 ns,
+which is 13.55 line cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Rate
+     - Per core cycle
+   * - Line receive
+     - One word per ``clk_lrx`` cycle, 450 M words/s
+     - 0.42
+   * - Line transmit
+     - One 32-byte word per ``clk_ltx`` cycle while ``ltx_tready`` is high
+     - 0.42
+   * - Fabric receive
+     - Up to one cell per core cycle in bursts, at most 32 + n/2 data cells in
+       any n core cycles
+     - up to 1
+   * - Fabric transmit
+     - At most one cell per core cycle
+     - up to 1
+   * - Resize
+     - One in flight per ramp engine
+     -
+
+The line clocks run at 450 MHz because ODU4 over 256 bits needs 409 MHz. Each
+line direction therefore has 10% of headroom over a full port.
+
+2 Units and pipeline
+====================
+
+The units are listed below in data-flow order. Cell counts are planning figures
+at ``RAMP_ENGINES`` = 8, replaced by the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+     - Storage
+     - Cells
+   * - ``line_rx``
+     - clk_lrx, clk_core
+     - Port register, four-entry flop FIFO, 3-bit Gray write pointer into
+       clk_core
+     - 4 x 294 flops
+     - 2,500
+   * - ``packer``
+     - clk_core
+     - Residue per flow (32 x 31 bytes), byte rotator and merge, one word
+       every two core cycles, never stalls
+     - flops
+     - 16,000
+   * - ``cell_store``
+     - clk_core
+     - Two complete-cell slots per flow, written when a cell completes and read
+       on release
+     - 64x256 SRAM
+     - 1,500
+   * - ``pacer``
+     - clk_core
+     - Sigma-delta per flow, pacing credit, fabric credit per flow, round-robin
+       release
+     - 64x64 register file
+     - 3,500
+   * - ``fabric_tx``
+     - clk_core
+     - Output register, choice of data cell, answer or credit-only cell, header
+       with one credit return
+     - flops
+     - 2,000
+   * - ``fabric_rx``, ``config``
+     - clk_core
+     - Port register, header decode, configuration agent and registers, queue of
+       four answers
+     - flops
+     - 5,000
+   * - ``reassembly``
+     - clk_core
+     - Regions and thresholds, one-cycle fill loop, flow states, owed and
+       absolute credit
+     - 2 x 256x128 SRAM
+     - 4,000
+   * - ``playout``
+     - clk_core
+     - Sigma-delta per flow with fill correction, round-robin cell reads, one
+       whole cell per word
+     - 64x64 register file
+     - 4,000
+   * - ``egress_fifo``, ``line_tx``
+     - clk_core, clk_ltx
+     - 64-entry FIFO, 7-bit Gray pointers both ways, output and skid registers,
+       32-word lead
+     - 4 x 64x64 register file, 64 x 5 flops
+     - 2,200
+   * - ``ramp``, ``flow_round``
+     - clk_core
+     - Round counter, ``RAMP_ENGINES`` engines, tick divider, bank bits of both
+       rate tables, shared write-port arbiter
+     - flops
+     - 8 x 1,000
+
+2.1 Ingress path
+----------------
+
+A line word is captured in the ``lrx_`` port register and written into the
+four-entry FIFO in clk_lrx. Its write pointer crosses to clk_core as Gray code
+through two synchronizer stages, and the FIFO entries are read in clk_core behind
+it. The writer never tests full, because its view of the read pointer lags by the
+synchronizer round trip. The packer takes a word every two core cycles, which is
+531 M words/s against 450 M arriving, so no word waits more than about 2.5 line
+cycles and at most three entries are used.
+
+Each flow's partial cell is kept in flops because the cell store is
+single-ported. A line word leaves 2.36 core cycles. Residues held in the SRAM
+would need a read and a write per word and a read per released cell, which is
+three accesses per word. With residues in flops the SRAM takes one write per
+completed cell and one read per release, at most 0.85 accesses per core cycle at
+full line rate. A packer write always takes the port and a release read waits a
+cycle. A completed cell whose flow has no free slot, or whose ingress is
+disabled, is dropped and counted, so the packer never stalls and the line receive
+FIFO cannot overrun.
+
+The pacer visits flow f in slot f of every 32-cycle round. It grants pacing
+credit for the coming round and carries unused credit up to ceil(rate) + 2
+cells, so a cell seldom waits for its slot. The flow's ingress rate word is set
+above its line rate by at least the line clock tolerance. Fabric credit per flow
+is counted from the credit returns in received headers. The release arbiter
+reads the oldest cell of a ready flow, and the cell goes from the SRAM output to
+the ``fab_tx`` output register. Paced cells take priority over configuration
+answers and credit-only cells there.
+
+2.2 Egress path
+---------------
+
+A fabric cell is captured in the ``fab_rx`` port register and its header is
+decoded in the next cycle. The credit fields go to the pacer whatever the cell's
+type. A data cell enters the fill loop, in which the flow's fill, high threshold
+and write pointer are read through 32:1 multiplexers, updated with the cell
+written and any cell played out in the same cycle, compared with high and
+written back, all in one cycle. The loop cannot be pipelined because
+back-to-back cells of one flow are common. The SRAM address add follows a cycle
+later.
+
+The two 256x128 SRAMs hold bytes 0 to 15 and 16 to 31 of each cell at one
+address, so every access moves a whole cell. Fabric writes take priority because
+the fabric has no back-pressure. The playout reads in the remaining cycles, one
+cell for each line word, at most 0.42 per core cycle. Its words go into the
+egress FIFO, whose data lanes are four two-clock 64x64 register files and whose
+flow numbers sit in a 64 x 5 flop array. The clk_ltx side reads behind the
+synchronized write pointer into the output register and its skid register.
+
+``ltx_tready`` is the one input that is not registered at the pin. It drives the
+load enables of the output and skid registers through a buffer tree, with about
+1,160 ps from pin to flop, because a registered TREADY would repeat or lose a
+word. The lane read path keeps enough stages to offer a word in every clk_ltx
+cycle.
+
+The egress FIFO covers the playout while a fabric burst holds the buffer. Over
+any n core cycles the fabric takes at most 32 + n/2 cycles and the line needs
+0.4235 n words, so the playout falls short by at most 32 - 0.0765 n words. After
+any reset that reaches the FIFO, ``ltx_tvalid`` stays low until the FIFO has held
+32 words, and that lead covers the worst shortfall. A 64-cell burst costs 27.1
+line cycles of reads. The playout's allowance is carried across the stall.
+
+2.3 Rate tables and ramp steps
+------------------------------
+
+Rate words are Q12.20 cells per round (pacer) and bytes per round (playout). Each
+table holds an active and a shadow word per flow. Each table has its own bank bit
+per flow, kept in flops. Both tables are read for flow f in slot f - 1 at the
+address given by that cycle's bank bit, so the word is ready in slot f. A ramp
+step writes both shadow words and flips both bank bits at the edge that ends slot
+31, so the two loops change rate in the same round. A configuration write flips
+only its own table's bit. The engines and the configuration agent share the write
+ports, at most 13 writes a round.
+
+The engine lowers high only by withholding credit that would otherwise return,
+one cell for each credit withheld. The fill plus the credit held by the far end
+therefore never exceeds high. A threshold write takes effect in the fill loop's
+own cycle, so it is compared with that cycle's cell.
+
+3 Memories
+==========
+
+The nine macros are the kit's fake memories, listed below. Each sits behind a
+wrapper with its own behavioural model, because the kit ships none for the 64x256
+and a model with the wrong ports for the register file. Their Liberty has one
+typical view, used at every corner with a 10% derate. Every figure that rests on
+them (macro timing, hold repair at the macro pins, macro power) is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Area (um2)
+     - Ports and clocks
+     - Contents
+   * - cell store
+     - fakeram7_64x256
+     - 33.25 x 46.80
+     - 1,556
+     - one port, clk_core
+     - two cell slots per flow
+   * - pacer rate table
+     - fakeregfile_64x64
+     - 8.36 x 28.00
+     - 234
+     - write and read, both clk_core
+     - active and shadow ingress rate per flow
+   * - reassembly low and high
+     - fakeram_256x128 (2)
+     - 16.72 x 84.00
+     - 2 x 1,404
+     - one port each, clk_core, one address
+     - bytes 0 to 15 and 16 to 31
+   * - playout rate table
+     - fakeregfile_64x64
+     - 8.36 x 28.00
+     - 234
+     - write and read, both clk_core
+     - active and shadow egress rate per flow
+   * - egress FIFO lanes 0 to 3
+     - fakeregfile_64x64 (4)
+     - 8.36 x 28.00
+     - 4 x 234
+     - write clk_core, read clk_ltx
+     - TDATA bits 64i to 64i+63 of lane i
+
+The macro area is 5,770 um2. Every pin is on the macro's left edge in M4.
+Clock-to-output is 218 ps and setup and hold are 50 ps, at every corner. The
+register files' write masks are tied high.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The clocks are given below, named as the constraints and the sign-off limits name
+them.
+
+=========  ===========  ==========  ======================  ===================================
+Clock      Period (ps)  Frequency   Pin                     Domain
+=========  ===========  ==========  ======================  ===================================
+clk_core   941.176      1.0625 GHz  ``clk_core``, south     fabric, flow state, all SRAM ports
+                                                            except the lane read ports
+clk_lrx    2222.222     450 MHz     ``clk_lrx``, west       line receive, asynchronous
+clk_ltx    2222.222     450 MHz     ``clk_ltx``, west       line transmit, asynchronous to both
+clk_scan   5000         200 MHz     all three clock pins    mode ``shift`` only
+=========  ===========  ==========  ======================  ===================================
+
+Only Gray pointers cross between clocks: 3 bits for the line receive FIFO and 7
+bits each way for the egress FIFO. Each passes a two-stage synchronizer behind
+the ``sync_bits`` wrapper, and the FIFO data is read in the destination domain
+behind it. Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of
+one core period with ``set_false_path -hold``, and there are no clock groups.
+
+4.2 Resets
+----------
+
+The resets are active low and independent. Each is asserted asynchronously into
+its own domain through a reset synchronizer (``sync_reset``) and released on the
+second edge of that domain's clock. Functional flops take a synchronous reset
+from it, because ASAP7 scan flops have no asynchronous reset.
+
+============  =========  ======================================================
+Reset         Domain     Also brought into
+============  =========  ======================================================
+rst_core_n    clk_core   clk_lrx (line receive FIFO), clk_ltx (egress FIFO)
+rst_lrx_n     clk_lrx    clk_core (line receive FIFO, packer residues)
+rst_ltx_n     clk_ltx    clk_core (egress FIFO core side)
+============  =========  ======================================================
+
+A reset brought into a foreign domain passes a ``sync_bits`` synchronizer, so
+that both its assertion and its release reach that domain's synchronous-reset
+logic on one edge. A FIFO pointer is cleared only after the other side has seen
+the reset and stopped reading it, so that a cleared Gray pointer is never seen as
+a jump of several bits. The effect of each reset alone, and the minimum pulse,
+are given in section 8 of the Interface Specification.
+
+4.3 Modes
+---------
+
+The block has two modes, defined by the constraints files named below.
+
+========  =============  ===========  ==========================  ==========================
+Mode      ``test_mode``  ``scan_en``  Clocks                      Constraints
+========  =============  ===========  ==========================  ==========================
+func      0              0            clk_core, clk_lrx, clk_ltx  ``constraints/func.sdc``
+shift     1              1            clk_scan on all three pins  ``constraints/shift.sdc``
+========  =============  ===========  ==========================  ==========================
+
+In shift the reset synchronizers are bypassed and the three clock trees are
+driven in phase by one test clock. The constraints are in ps and fF.
+
+5 Interfaces
+============
+
+The ports are grouped by interface below. Each prefix is fixed and each group
+has its own edge. Delays count from the mean clock arrival at the port
+registers. Every port and register field is specified in the Interface
+Specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Prefix
+     - Edge
+     - Clock
+     - Ports
+     - Pins
+     - Input delay max, min (ps)
+     - Output delay max, hold owed (ps)
+   * - ``lrx_``
+     - west, north half
+     - clk_lrx
+     - tvalid, tdata[255:0], tkeep[31:0], tdest[4:0] in
+     - 294
+     - 1000, 80
+     -
+   * - ``ltx_``
+     - west, south half
+     - clk_ltx
+     - tvalid, tdata[255:0], tkeep[31:0], tdest[4:0] out, tready in
+     - 295
+     - 1000, 80
+     - 1000, 40
+   * - ``fab_tx_``
+     - east, north half
+     - clk_core
+     - valid, cell[319:0] out
+     - 321
+     -
+     - 425, 20
+   * - ``fab_rx_``
+     - east, south half
+     - clk_core
+     - valid, cell[319:0] in
+     - 321
+     - 380, 40
+     -
+   * - clocks and resets
+     - south, west
+     -
+     - clk_core, rst_core_n (south), clk_lrx, rst_lrx_n, clk_ltx, rst_ltx_n (west)
+     - 6
+     -
+     -
+   * - test
+     - south
+     - clk_scan
+     - test_mode, scan_en, scan_in[15:0] in, scan_out[15:0] out
+     - 34
+     - 1000, 80 (shift)
+     - 1000, 40 (shift)
+
+The block has 1,271 signal pins. Every input is driven by BUFx2_ASAP7_75t_L in
+the constraints, so the LVT library is always among the flavours used. Loads are
+3 fF on the abutted fabric edge and on test pins, and 10 fF on the line edge.
+Every port is registered at the block edge, with only buffers or delay cells
+between the flop and the pin, except ``ltx_tready``.
+
+6 Timing budgets
+================
+
+6.1 Setup
+---------
+
+Setup is met at SS and FF in both modes with 5% early and late derates on cells
+and nets, and 10% on the macros. The budgets below are derived for SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Derivation
+     - Left inside the block
+   * - Core register to register
+     - 941 - 30 uncertainty = 911 ps, less the 5% late derate
+     - about 870 ps, setup included
+   * - SRAM read to register
+     - 911 - 240 clock-to-output (218 + 10%), less 5%
+     - about 640 ps
+   * - Register to SRAM input
+     - 911 - 55 setup (50 + 10%) - 40 clock offset (6.3), less 5%
+     - about 780 ps
+   * - Fill loop
+     - estimate of mux, add, compare and write-back
+     - about 500 ps used of 870
+   * - Fabric input
+     - 941 - 380 input delay - 30 uncertainty - 30 flop setup
+     - 501 ps, pin to flop
+   * - Fabric output
+     - 941 - 425 output delay - 30 uncertainty
+     - 486 ps, clock to pin
+   * - Line input and output
+     - 2222 - 1000 - 60 uncertainty
+     - about 1,160 ps
+   * - ``ltx_tready`` to load enables
+     - 2222 - 1000 - 60 uncertainty
+     - about 1,160 ps
+   * - Clock crossing
+     - ``set_max_delay`` of one core period, clock latency ignored
+     - 941 ps
+   * - Scan shift
+     - 5000 - 60 uncertainty
+     - 4,940 ps
+
+A fabric port is a single flop and a buffer, about 100 ps at SS, so both fabric
+budgets leave a wide margin. The fill loop is the first path to check at
+placement. Its fill, high threshold and pointer are flops, and the compare with
+high is precomputed.
+
+6.2 Hold
+--------
+
+Hold is met at SS and FF in both modes with 10 ps of uncertainty. FF is the
+binding corner. The endpoints that need repair are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Needed at FF
+     - Without repair
+     - Repair
+   * - Macro input pin (about 1,000)
+     - 50 ps + 10% + 10 ps = 65 ps after the macro clock
+     - a flop 30 to 60 ps
+     - clock offset (6.3), then delay cells
+   * - ``fab_tx_`` output
+     - 20 ps owed + 10 ps after the mean clock arrival
+     - misses by about 13 ps when its flop is early
+     - delay cell between flop and pin
+   * - ``ltx_`` output
+     - 40 ps owed + 10 ps after the mean clock arrival
+     - misses by about 25 ps when its flop is early
+     - delay cell between flop and pin
+   * - ``fab_rx_`` input
+     - flop hold + 10 ps, input at least 40 ps after the mean
+     - met unless the flop is late
+     - delay cell at the input
+   * - Scan shift paths
+     - flop hold + 10 ps
+     - short paths between neighbours
+     - chains ordered by clock-tree leaf
+
+The nine macros have 1,392 input pins, of which the 384 write-mask pins are tied,
+so about 1,000 carry a hold check. Hold buffers are delay cells (HB1xp67 to
+HB4xp67), and their total area stays under 10% of standard-cell area, about
+1,050 um2. At five delay cells per macro pin the macros alone take about 370
+um2.
+
+6.3 SRAM clock offset
+---------------------
+
+The SRAM clock pins are taken off the tree builder's macro tree and connected
+after clock tree synthesis to a point of the register tree that is earlier than
+their input registers by a measured offset of about 40 ps. The offset adds to
+the hold margin of every macro input and to the setup margin of every read path.
+It costs only setup on the register-to-macro paths, which are short because the
+macro inputs are registered beside the pins. The offset counts against the 80 ps
+skew limit, which includes the macro clock pins, so it is held to at most 50 ps
+and the registers of the domain keep about 30 ps between them. The same applies
+to the lane read clocks on the clk_ltx tree. Port registers sit within 30 ps of
+their domain's mean clock arrival.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a rectangle whose height is 1.5 times its width, at 56%
+utilization, taken as standard-cell and macro area over core area. The 24 copies
+set the die cost, so the outline is held to the utilization. About 50,000 cells
+at about 0.21 um2 each give 10,500 um2 after clock tree and repair. With the
+5,770 um2 of macros the placed area is 16,270 um2, and at 56% the core is
+29,050 um2. A width of 139 um and a height of 209 um meet both, so the core is
+about 140 x 210 um and each half is 105 um high. The first placed run fixes the
+outline, which joins the limits as a goal at RTL freeze.
+
+7.2 Arrangement
+---------------
+
+Ingress occupies the north half and flows west to east, from the ``lrx_`` pins
+through ``line_rx``, the packer, the cell store and the pacer to ``fab_tx_``.
+Egress occupies the south half and flows east to west, from ``fab_rx_`` through
+the reassembly, the playout and the egress FIFO to ``ltx_``. The ramp engines
+and the configuration agent sit in a middle band between the two rate tables.
+The configuration agent leans east, between ``fab_rx`` and ``fab_tx``.
+
+A macro's pins on its left edge face west in orientation R0 and east in MY. The
+macros are placed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Orientation
+     - Pins face
+   * - cell store
+     - north edge, centre-east, flush with the edge
+     - R0
+     - west, toward the packer. Read data crosses above it in M5 to M7.
+   * - pacer rate table
+     - south side of the ingress half, next to the middle band
+     - MY
+     - east, toward the pacer
+   * - reassembly low
+     - south edge, centre, west of the channel
+     - MY
+     - east, into the 15 um channel
+   * - reassembly high
+     - south edge, centre, east of the channel
+     - R0
+     - west, into the 15 um channel
+   * - playout rate table
+     - north side of the egress half, next to the middle band
+     - R0
+     - west, toward the playout
+   * - egress FIFO lanes, western column (two)
+     - 15 um from the west edge in the egress half
+     - R0
+     - west, toward the line transmit registers in the 15 um strip
+   * - egress FIFO lanes, eastern column (two)
+     - abutting the western column
+     - MY
+     - east, toward the playout
+
+The reassembly pair is mirrored so that its pins face each other across a 15 um
+channel that holds their interface registers, and the pair is 48.4 um wide and 84
+um high. The egress lanes stand in two columns of two, 16.7 um wide and 56 um
+high, because a column of four would be 112 um against a 105 um half. Their backs
+abut, so no channel lies between the columns. Macros are placed by script from
+queries, on the manufacturing grid and in legal orientations.
+
+7.3 Channels and keep-outs
+--------------------------
+
+A channel or strip beside a macro is either zero or at least 15 um wide, because
+shorter rows get no tap cell. Soft blockages along every pin edge keep sites free
+for hold buffers, which otherwise compete with setup repair there. The pin edges
+total 383 um, and about 370 um2 of delay cells is needed beside them, so a strip
+2 um wide at half density is the least that serves.
+
+7.4 Pins
+--------
+
+The west edge carries 593 pins (``lrx_``, ``clk_lrx`` and ``rst_lrx_n`` in the
+north half, ``ltx_``, ``clk_ltx`` and ``rst_ltx_n`` in the south half). The east
+edge carries 642 (``fab_tx_`` north, ``fab_rx_`` south), about 0.33 um apart.
+The south edge carries ``clk_core``, ``rst_core_n`` and the 34 test pins. Pins
+on the east and west edges are on M4, and those on the south edge on M5.
+
+7.5 Clock trees
+---------------
+
+``clk_core`` enters on the south edge, and the two line clocks enter on the west
+edge, each in its own half. Each domain has its own tree, with insertion delay at
+most 350 ps and skew at most 80 ps, macro clock pins included. Clock gates on the kit's ICG cell, behind the ``clock_gate`` wrapper,
+drive wide register banks that are written rarely (the packer residues, the line
+receive FIFO entries and the per-engine registers).
+
+7.6 Layers
+----------
+
+Signals and clocks route on M1 to M7. M8 and M9 carry power only, and the block's
+supply pins are the M9 straps.
+
+7.7 Power grid
+--------------
+
+The grid is sized for the static drop at the typical corner (0.7 V) in mode
+func, at which the sign-off run judges it. Of the 3% per rail (21 mV), the block
+keeps 2% (14 mV) from its M9 pins to any cell, and the chip grid has 1% to reach
+those pins. The loads are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Density (uW/um2)
+   * - each 64x64 rate table (2 mW stated + 5.7 mW Liberty, two core clocks)
+     - 7.7
+     - 33
+   * - each egress lane (2 mW stated + 4.1 mW Liberty)
+     - 6.1
+     - 26
+   * - each 256x128 (6 mW stated + 2.9 mW Liberty)
+     - 8.9
+     - 6.3
+   * - the 64x256 (4 mW stated + 2.9 mW Liberty)
+     - 6.9
+     - 4.4
+   * - all nine macros
+     - 65
+     -
+   * - standard cells (estimate)
+     - 40
+     - 1.7
+
+The sign-off run adds the stated figures (6, 4 and 2 mW) to each macro's Liberty
+power, so the grid is sized for about 65 mW of macros and 105 mW in all, about
+150 mA per rail. The six register files carry seven to nine times the block's
+mean power density of 3.6 uW/um2, so they set the strap pitch. The grid is given below,
+with pitches counted between straps of one net.
+
+======  ==========  ==========  ==========  ==========================================
+Layer   Direction   Width (um)  Pitch (um)  Use
+======  ==========  ==========  ==========  ==========================================
+M1, M2  horizontal  0.018       0.54        follow-pin rails
+M5      vertical    0.12        10.8        straps over cells
+M5      vertical    0.12        2.16        macro grid, over each macro to its M4 pins
+M6      horizontal  0.288       10.8        straps
+M8      horizontal  1.6         10.8        straps, joined to M5 by stacked vias
+M9      vertical    1.6         10.8        straps and block supply pins
+======  ==========  ==========  ==========  ==========================================
+
+M6 and M8 both run horizontally, so M5 joins M8 through stacked vias at every
+crossing. The vias above M6 are given a cut pitch that meets the deck's spacing.
+The worst point is the middle of a rate table. Its estimated drop per rail is
+given below.
+
+==================================================  ==========
+Part of the path                                    Drop (mV)
+==================================================  ==========
+V4 from the M5 macro grid into the M4 pins          0.9
+M5 macro grid between M8 crossings                  5.5
+stacked vias from M8 down to M5                     1.5
+M8 between M9 straps                                2.1
+V8 at the M9 crossing                               0.3
+total, 1.5% of 0.7 V                                10.3
+==================================================  ==========
+
+In the standard-cell area the same grid drops about 3 mV. With M9 at twice the
+pitch the rate tables would reach 12.5 mV, and with the macro grid at 4.32 um
+about 18 mV. M9 carries nothing else, so its pitch costs no routing. These
+figures rest on the typical-only macro power and on an estimate of the cell
+power, so the sign-off run's figure replaces them.
+
+8 Test
+======
+
+Every functional flop is a muxed scan flop. Synthesis keeps DFFHQx4 out,
+because it has no scan twin, and the plain flops are swapped for SDFH flops in
+the database. SDFHx1 has only an inverted output, so the chains invert between
+stages. There are 16 chains, each inside one clock domain, and every domain has
+at least one. The rest are shared out by flop count, so that the chains are of
+about equal length. Chains are stitched by location after global placement, so
+that neighbours on a chain share a clock-tree leaf and shift paths need few hold
+buffers. No chain needs a lockup latch.
+
+Synchronizer flops (``sync_bits``) and reset synchronizer flops (``sync_reset``)
+are left out of the chains. The reset synchronizers are bypassed when
+``test_mode`` is 1. Clock gates take their test enable from ``scan_en``, so every
+gated register shifts. The project's scan shift simulation flushes a pattern
+through every chain.
+
+9 Sign-off targets
+==================
+
+The block is signed off by the ``signoff`` command with the configuration in
+``signoff/``, which includes the locked limits. Its corners are the kit's SS, TT
+and FF. The targets of the specification are listed below with the check that
+measures each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Core clock, func
+     - 941.176 ps (1.0625 GHz)
+     - sign-off run (timing)
+   * - Line clocks, func
+     - 2222.222 ps (450 MHz)
+     - sign-off run (timing)
+   * - Test clock, shift
+     - 5000 ps (200 MHz)
+     - sign-off run (timing)
+   * - Setup uncertainty
+     - 30 ps core, 60 ps line and test
+     - sign-off run (timing)
+   * - Hold uncertainty
+     - 10 ps
+     - sign-off run (timing)
+   * - Setup and hold
+     - met at SS (0.63 V, 100 C) and FF (0.77 V), in func and shift
+     - sign-off run (timing)
+   * - Derates
+     - 5% early and late, 10% on the macros
+     - sign-off run (timing)
+   * - Port budgets
+     - as section 5
+     - sign-off run (timing)
+   * - Hold buffers
+     - under 10% of standard-cell area
+     - own script, by domain pair and macro
+   * - Insertion delay
+     - at most 350 ps per domain, macro clock pins included
+     - own script
+   * - Skew
+     - at most 80 ps per domain, macro clock pins included
+     - own script
+   * - Outline
+     - rectangle, height 1.5 x width
+     - floorplan check in CI
+   * - Utilization
+     - 56%, standard cells and macros over core
+     - floorplan check in CI
+   * - Routing layers
+     - signals and clocks on M1 to M7
+     - sign-off run (routing)
+   * - Supply layers
+     - M8 and M9 carry power, supply pins on M9
+     - sign-off run (routing)
+   * - SLVT share
+     - at most 35% of cells, LVT unrestricted
+     - own script
+   * - Static IR drop
+     - 3% per rail, with 6 mW per 256x128, 4 mW for the 64x256 and 2 mW per
+       64x64 added to the Liberty power
+     - sign-off run (IR drop)
+   * - Line receive throughput
+     - at least 1000 words per kcycle (``bench_line_rx_words_per_kcycle``)
+     - workload run, goal in the limits
+   * - Line transmit throughput
+     - at least 1000 words per kcycle (``bench_line_tx_words_per_kcycle``)
+     - workload run, goal in the limits
+   * - Fabric receive throughput
+     - at least 1000 cells per kcycle (``bench_fabric_rx_cells_per_kcycle``)
+     - workload run, goal in the limits
+   * - Size
+     - about 50,000 placed cells (synthesized netlist at most 100,000)
+     - placed-cell figure in the README target table
+
+10 Risks
+========
+
+The known risks and the plan for each are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - Plan
+   * - The fill loop must close in one 941 ps cycle
+     - Fill, high and pointer in flops, compare with high precomputed, path
+       checked at the first placement
+   * - A ramp step must switch both rate words within one round
+     - Both shadow writes first, then both bank bits flipped at one round
+       boundary. Writes are served within 13 cycles.
+   * - 256-bit buses meet six macros whose outputs are fast at FF
+     - Macro inputs registered beside the pins, measured clock offset, delay
+       cells
+   * - Three separately balanced trees share one test clock in shift
+     - Chains stay inside a domain. The few crossing synchronizer paths are
+       fixed or excepted with a written reason.
+   * - Hold buffers compete with setup repair for sites beside macro pins
+     - Soft blockages, 15 um channels, offset measured before repair
+   * - The tree builder puts the SRAMs on a separate macro tree, far from their
+       registers
+     - SRAM clock pins disconnected before clock tree synthesis and hung on the
+       register tree after it
+   * - Residue array congestion
+     - 32:1 read multiplexers placed with the array, checked on the first
+       congestion map
+   * - Macro figures rest on typical-only models
+     - 10% derate on the macros, every such figure reported as an estimate
+   * - The placed count misses 50,000
+     - ``RAMP_ENGINES`` set from the first synthesis, within 4 to 12
+   * - The register files are hot spots of the grid
+     - Macro grid at 2.16 um and M9 at 10.8 um, checked by the sign-off drop
+       figure
