@@ -4,7 +4,7 @@
 // =============================================================
 
 module dubline_hao #(
-  parameter int RAMP_ENGINES = 8
+  parameter int RAMP_ENGINES = 4
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

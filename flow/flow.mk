@@ -1,0 +1,161 @@
+# ==============================================================
+# flow.mk
+# Implementation stages with content stamps
+# ==============================================================
+
+FLOW_HOME   ?= /opt/orfs/flow
+DESIGN_JSON ?= design.json
+THREADS     ?= 4
+BUILD_DIR   ?= build/dubline_hao
+SETTINGS    ?= flow/settings.mk
+
+include $(SETTINGS)
+
+SETTINGS_VARS := $(shell sed -n 's/^\([A-Z][A-Z0-9_]*\)[ \t]*[:?]*=.*/\1/p' $(SETTINGS))
+DESIGN_FILES   = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+
+LOG_DIR    = $(BUILD_DIR)/logs
+REPORT_DIR = $(BUILD_DIR)/reports
+
+# ==============================================================
+# Libraries
+# ==============================================================
+
+# The kit's Liberty files are gzipped, and ABC reads only plain text.
+LIB_SOURCE = $(PLATFORM_DIR)/lib/NLDM
+LIB_PARTS  = AO:211120 INVBUF:220122 OA:211120 SEQ:220123 SIMPLE:211120
+
+lib_name   = asap7sc7p5t_$(word 1,$(subst :, ,$(1)))_$(2)VT_$(3)_nldm_$(word 2,$(subst :, ,$(1))).lib
+lib_path   = $(if $(wildcard $(LIB_SOURCE)/$(1)),$(LIB_SOURCE)/$(1),$(BUILD_DIR)/lib/$(1))
+cell_libs  = $(foreach vt,$(2),$(foreach part,$(LIB_PARTS),$(call lib_path,$(call lib_name,$(part),$(vt),$(1)))))
+fixed_libs = $(foreach vt,$(LIB_FIXED_VT),$(LIB_SOURCE)/$(call lib_name,SEQ:220123,$(vt),$(1)))
+
+MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_SOURCE)/$(macro).lib)
+MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+TECH_LEF   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS  = $(foreach vt,$(sort $(LIB_MAP_VT) $(LIB_REPAIR_VT) $(LIB_FIXED_VT)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+SYNTH_LIBS = $(call cell_libs,$(SYNTH_CORNER),$(LIB_MAP_VT))
+LIBS_SS    = $(call cell_libs,SS,$(LIB_REPAIR_VT)) $(call fixed_libs,SS) $(MACRO_LIBS)
+LIBS_TT    = $(call cell_libs,TT,$(LIB_REPAIR_VT)) $(call fixed_libs,TT) $(MACRO_LIBS)
+LIBS_FF    = $(call cell_libs,FF,$(LIB_REPAIR_VT)) $(call fixed_libs,FF) $(MACRO_LIBS)
+ALL_LIBS   = $(sort $(SYNTH_LIBS) $(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
+
+$(BUILD_DIR)/lib/%.lib: $(LIB_SOURCE)/%.lib.gz
+	@mkdir -p $(@D)
+	zcat $< > $@
+
+export DESIGN DESIGN_JSON THREADS BUILD_DIR REPORT_DIR PLATFORM_DIR FLOW_HOME $(SETTINGS_VARS)
+export SYNTH_LIBS LIBS_SS LIBS_TT LIBS_FF MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS
+export FIXED_LIBS = $(call fixed_libs,$(SYNTH_CORNER))
+
+# ==============================================================
+# Content stamps
+# ==============================================================
+
+# A stage reruns when the hash of its scripts, its settings and the
+# stamp of the stage before it changes, never for a file's date alone.
+# $(1): files, $(2): setting prefixes, $(3): the stamp before
+define stamp
+	@mkdir -p $(@D)
+	@{ $(foreach name,$(filter $(2),$(SETTINGS_VARS)),echo '$(name)=$($(name))';) \
+	   cat $(1) $(3) /dev/null; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+# $(1): stage name, $(2): command
+define run_stage
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@echo "$(1): log in $(LOG_DIR)/$(1).log"
+	@start=$$(date +%s); \
+	$(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -40 $(LOG_DIR)/$(1).log; echo "$(1) failed"; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/runtime.txt
+endef
+
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+FORCE:
+.PHONY: FORCE
+
+# ==============================================================
+# Synthesis
+# ==============================================================
+
+SYNTH_INPUTS = flow/synth.tcl $(SYNTH_ABC_SCRIPT) $(DESIGN_JSON) $(DESIGN_FILES)
+
+$(BUILD_DIR)/synth.stamp: FORCE
+	$(call stamp,$(SYNTH_INPUTS),DESIGN LIB_% MACROS DONT_USE TIE_% BUFFER SYNTH_%)
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.stamp | $(ALL_LIBS)
+	@test -n "$(DESIGN_FILES)" || { echo "no design files in $(DESIGN_JSON)"; exit 1; }
+	$(call run_stage,synth,env DESIGN_FILES="$(DESIGN_FILES)" yosys -c flow/synth.tcl)
+
+# ==============================================================
+# Floorplan, power grid and scan flops
+# ==============================================================
+
+LOAD_INPUTS   = flow/load.tcl
+TIMED_INPUTS  = flow/load.tcl constraints/func.sdc
+
+$(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.stamp FORCE
+	$(call stamp,flow/floorplan.tcl flow/pins.tcl $(LOAD_INPUTS),FLOOR_% ROUTE_% TAP_CELL SCAN_%,$(BUILD_DIR)/synth.stamp)
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/floorplan.stamp | $(BUILD_DIR)/1_synth.v
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD_DIR)/pdn.stamp: $(BUILD_DIR)/floorplan.stamp FORCE
+	$(call stamp,flow/pdn.tcl $(LOAD_INPUTS),PDN_%,$(BUILD_DIR)/floorplan.stamp)
+
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.stamp | $(BUILD_DIR)/2_floorplan.odb
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD_DIR)/scan.stamp: $(BUILD_DIR)/pdn.stamp FORCE
+	$(call stamp,flow/scan.tcl $(LOAD_INPUTS),SCAN_%,$(BUILD_DIR)/pdn.stamp)
+
+$(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/scan.stamp | $(BUILD_DIR)/3_pdn.odb
+	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+
+# ==============================================================
+# Placement
+# ==============================================================
+
+$(BUILD_DIR)/global.stamp: $(BUILD_DIR)/scan.stamp FORCE
+	$(call stamp,flow/global_place.tcl flow/pins.tcl $(TIMED_INPUTS),PLACE_% FLOOR_PIN_% FLOOR_CHANNEL,$(BUILD_DIR)/scan.stamp)
+
+$(BUILD_DIR)/5_1_global.odb: $(BUILD_DIR)/global.stamp | $(BUILD_DIR)/4_scan.odb
+	$(call run_stage,global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(BUILD_DIR)/place.stamp: $(BUILD_DIR)/global.stamp FORCE
+	$(call stamp,flow/place.tcl $(TIMED_INPUTS),PLACE_%,$(BUILD_DIR)/global.stamp)
+
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/place.stamp | $(BUILD_DIR)/5_1_global.odb
+	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
+
+$(BUILD_DIR)/report.stamp: $(BUILD_DIR)/place.stamp FORCE
+	$(call stamp,flow/report.tcl $(TIMED_INPUTS),PLACE_%,$(BUILD_DIR)/place.stamp)
+
+$(REPORT_DIR)/place.rpt: $(BUILD_DIR)/report.stamp | $(BUILD_DIR)/5_place.odb
+	$(call run_stage,report,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report.tcl)
+
+# ==============================================================
+# Targets
+# ==============================================================
+
+.PHONY: synth floorplan pdn scan global-place place report check-floorplan ci-place
+
+synth:        $(BUILD_DIR)/1_synth.v
+floorplan:    $(BUILD_DIR)/2_floorplan.odb
+pdn:          $(BUILD_DIR)/3_pdn.odb
+scan:         $(BUILD_DIR)/4_scan.odb
+global-place: $(BUILD_DIR)/5_1_global.odb
+place:        $(BUILD_DIR)/5_place.odb
+report:       $(REPORT_DIR)/place.rpt
+
+CHECK_DB ?= $(BUILD_DIR)/5_place.odb
+
+check-floorplan:
+	env CHECK_DB=$(CHECK_DB) SETTINGS=$(SETTINGS) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The flow through global placement, as CI runs it
+ci-place: global-place
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/5_1_global.odb

@@ -1,0 +1,47 @@
+# ==============================================================
+# load.tcl
+# Libraries, corners, design and wire models
+# ==============================================================
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+# Every corner loads the same single-corner macro views, which STA
+# reports as libraries read twice.
+suppress_message STA 1140
+
+# Timing corners
+# The kit's cells come first, so that ps and fF are the session's units.
+set corners [string tolower $::env(PLACE_CORNERS)]
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env(LIBS_[string toupper $corner]) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# Design
+# A stage names its starting database, or else starts from the netlist.
+if {[info exists start_db]} {
+  read_db $start_db
+} else {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  read_verilog $::env(BUILD_DIR)/1_synth.v
+  link_design $::env(DESIGN)
+}
+
+set_dont_use $::env(DONT_USE)
+
+# Wire models
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform's clock wire model is 51 ohm/um, while the tree is
+# routed on M5 at 19 ohm/um.
+set_wire_rc -clock -layer M5
+
+# The kit gives M8 and M9 no resistance, which stops grid analysis
+# (PSM-0021), so they take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10

@@ -1,0 +1,47 @@
+# ==============================================================
+# place.tcl
+# Port buffers, repair at SS and FF, legal placement
+# ==============================================================
+
+set build_dir  $::env(BUILD_DIR)
+set report_dir $::env(REPORT_DIR)
+set start_db   $build_dir/5_1_global.odb
+source flow/load.tcl
+
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+
+# ==============================================================
+# Buffers
+# ==============================================================
+
+# The synthesis buffers were sized for ABC's fixed load, so they give way
+# to buffers sized on placed wires.
+remove_buffers
+
+# A buffer at every port keeps the outside load and slew off the port
+# registers.
+buffer_ports -inputs -outputs
+
+repair_design
+
+# ==============================================================
+# Timing repair
+# ==============================================================
+
+# Both corners are loaded, so every move is judged at SS and FF at once.
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -max_utilization $::env(PLACE_MAX_UTIL)
+
+# ==============================================================
+# Legal placement
+# ==============================================================
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $report_dir/grid_$net.rpt
+}
+
+write_db $build_dir/5_place.odb

@@ -1,0 +1,120 @@
+# ==============================================================
+# settings.mk
+# Flow settings of dubline_hao by stage
+# ==============================================================
+
+DESIGN             = dubline_hao
+PLATFORM_DIR       = $(FLOW_HOME)/platforms/asap7
+
+# ==============================================================
+# Libraries
+# ==============================================================
+
+# Synthesis maps to LVT, which also gives the flops and clock buffers.
+# Repair may add SLVT, which the specification caps at 35% of cells.
+# RVT is loaded only for the clock gate cell that the RTL instantiates.
+LIB_MAP_VT         = L
+LIB_REPAIR_VT      = L SL
+LIB_FIXED_VT       = R
+
+MACROS             = fakeram7_64x256 fakeram_256x128 fakeregfile_64x64
+
+# DFFHQx4 has no scan twin, so flops map to DFFHQN and swap to SDFH.
+DONT_USE           = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* \
+                     *_ASAP7_75t_R
+
+TIE_HIGH           = TIEHIx1_ASAP7_75t_L H
+TIE_LOW            = TIELOx1_ASAP7_75t_L L
+BUFFER             = BUFx2_ASAP7_75t_L A Y
+TAP_CELL           = TAPCELL_ASAP7_75t_L
+
+# ==============================================================
+# Synthesis
+# ==============================================================
+
+# ABC maps for delay, then buffers and sizes, at the slow corner. The
+# kit's full and half adders are left unmapped, since they are slow at
+# SS and ABC's own adders met timing where they did not.
+SYNTH_CORNER       = SS
+SYNTH_ABC_SCRIPT   = flow/abc.script
+SYNTH_DRIVER       = BUFx2_ASAP7_75t_L
+SYNTH_LOAD_FF      = 3.9
+
+# ==============================================================
+# Floorplan
+# ==============================================================
+
+# The core is (cells x FLOOR_GROWTH + macros) / FLOOR_UTILIZATION, with
+# flops counted at their scan size. The plan's 10,500 um2 of cells and
+# 5,770 um2 of macros give about 29,000 um2, or 140 x 210 um.
+# Utilization counts standard cells, taps and macros over the core. The
+# check allows FLOOR_TOLERANCE points above the target, the error of the
+# growth estimate, and below it the growth still to come.
+FLOOR_UTILIZATION  = 56
+FLOOR_ASPECT       = 1.5
+FLOOR_TOLERANCE    = 1.5
+
+# Cell area at routing over the scan netlist's: repair, clock tree and
+# hold buffers, which add 8 to 24% on ASAP7 blocks of this size.
+FLOOR_GROWTH       = 1.15
+
+# Core margin of 2.16 um, on the row, site and M4 and M5 track grids
+FLOOR_MARGIN       = 2.16
+FLOOR_CHANNEL      = 15
+FLOOR_BAND         = 12
+FLOOR_STORE_X      = 0.66
+FLOOR_HALO         = 1.08
+FLOOR_PIN_KEEPOUT  = 4.0
+FLOOR_TAP_DISTANCE = 25
+FLOOR_PIN_H_LAYER  = M4
+FLOOR_PIN_V_LAYER  = M5
+
+# ==============================================================
+# Power grid
+# ==============================================================
+
+# Straps for 3% static drop (21 mV at 0.7 V) on each net, at 100 mW:
+# the macros' 65 mW and 35 mW for the logic, about 5 uA/um2. Worst drop
+# along each level, J x pitch x sheet resistance x span^2 / (8 x width):
+#   M1 and M2 rails between M5 straps 10.8 um apart    0.5 mV
+#   M5 straps between M8 straps 10.8 um apart          3.0 mV
+#   M8 straps between M9 straps 21.6 um apart          0.8 mV
+#   via stacks M2 to M5 and M5 to M8                   2.0 mV
+# About 6 mV in all, under 1%, so the grid holds with the macros'
+# denser current and three times the logic's allowance.
+PDN_RAIL_PITCH     = 0.54
+PDN_M5_WIDTH       = 0.12
+PDN_M5_PITCH       = 10.8
+PDN_M6_WIDTH       = 0.288
+PDN_M6_PITCH       = 10.8
+PDN_M8_WIDTH       = 1.6
+PDN_M8_PITCH       = 10.8
+PDN_M9_WIDTH       = 1.6
+PDN_M9_PITCH       = 21.6
+PDN_MACRO_PITCH    = 4.32
+
+# ==============================================================
+# Scan
+# ==============================================================
+
+# Synchronizer stages stay plain flops and join no chain.
+SCAN_PLAIN_FLOPS   = *.stage_1* *.stage_2*
+SCAN_ENABLE_PORT   = scan_en
+
+# ==============================================================
+# Placement
+# ==============================================================
+
+# Repair keeps 20 ps of setup for the clock tree and routing, and stops
+# adding area at 60% utilization.
+PLACE_CORNERS      = ss ff
+PLACE_DENSITY      = 0.62
+PLACE_SETUP_MARGIN = 20
+PLACE_MAX_UTIL     = 60
+
+# ==============================================================
+# Routing
+# ==============================================================
+
+ROUTE_MIN_LAYER    = M2
+ROUTE_MAX_LAYER    = M7
