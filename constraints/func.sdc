@@ -98,6 +98,11 @@ set_false_path -to [get_ports scan_out*]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_lrx] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_lrx] -to [get_clocks clk_core]
 
+# Core reset into the line receive domain, through its synchronizer.
+# Bounded by one core period, hold not checked.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_lrx]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_lrx]
+
 # Egress FIFO write side: the Gray write pointer and the flow
 # entries read in clk_ltx. Bounded by one core period, hold not checked.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ltx]
