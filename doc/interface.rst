@@ -472,7 +472,8 @@ given below. Payload bits not listed are 0 in answers and ignored in requests.
 Registers are 32 bits wide, word-addressed. Unused bits read as 0. A read of an
 address not listed returns 0 with ``error`` set. A write to ``ENGINE_COUNT``,
 ``FLOW_STATUS``, ``IN_RATE_NOW`` or ``OUT_RATE_NOW`` is not done and sets ``error``.
-A counter event in the same cycle as a clearing write is counted. The four
+A counter sees its event up to two core cycles after the event, and an event
+that reaches the counter in the cycle of a clearing write is counted. The four
 waiting answers include the one being sent. Counters are 16 bits, saturate,
 and are cleared by a write of any value. All registers take their reset values
 on a core reset.

@@ -50,8 +50,10 @@ moves the region's low and high thresholds. Configuration requests arrive as
 fabric cells and are answered on the fabric.
 
 The number of ramp engines, ``RAMP_ENGINES``, is the sizing parameter. Its
-default is 8 and it is legal from 4 to 12. Each engine is about 1,000 cells. The
-value used for sign-off is set from the first synthesis; see the README.
+legal range is 4 to 12, and each engine maps to about 1,200 cells. The first
+synthesis counted 80,186 cells at 8 engines, far above the estimate of about
+50,000, so the default is 4, the end of the range nearest the estimate. The
+block is then about 75,000 cells, and the README keeps the measured figure.
 
 1.2 Throughput
 --------------

@@ -136,6 +136,9 @@ $(BUILD_DIR)/report.stamp: $(BUILD_DIR)/place.stamp FORCE
 
 $(REPORT_DIR)/place.rpt: $(BUILD_DIR)/report.stamp | $(BUILD_DIR)/5_place.odb
 	$(call run_stage,report,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report.tcl)
+	@# The viewer draws no cells below 0.2 um a pixel, so the small copy
+	@# for the README and the run records is scaled from the full picture.
+	convert $(BUILD_DIR)/place.png -resize 40% -colors 64 $(BUILD_DIR)/place_small.png
 
 # ==============================================================
 # Targets

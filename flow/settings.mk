@@ -109,7 +109,7 @@ SCAN_ENABLE_PORT   = scan_en
 # adding area at 60% utilization.
 PLACE_CORNERS      = ss ff
 PLACE_DENSITY      = 0.62
-PLACE_SETUP_MARGIN = 20
+PLACE_SETUP_MARGIN = 40
 PLACE_MAX_UTIL     = 60
 
 # ==============================================================

@@ -11,6 +11,7 @@ module cell_store (
   // Completed cells from the packer
   input  logic         cell_valid,
   input  logic [4:0]   cell_flow,
+  input  logic [31:0]  cell_flow_hot,
   input  logic [255:0] cell_data,
   output logic         ingress_drop,
 
@@ -18,6 +19,7 @@ module cell_store (
   output logic [31:0]  flow_has_cell,
   input  logic         release_grant,
   input  logic [4:0]   release_flow,
+  input  logic [31:0]  release_hot,
 
   // Released cell, valid in the cycle after its read
   output logic         released_valid,
@@ -33,6 +35,9 @@ module cell_store (
 
   logic [FLOWS-1:0] head_slot;
   logic [1:0]       stored [FLOWS];
+  logic [FLOWS-1:0] flow_write;
+  logic [FLOWS-1:0] next_slot;
+  logic [FLOWS-1:0] occupied;
 
   logic             write;
   logic             write_slot;
@@ -45,36 +50,53 @@ module cell_store (
   // Slot state
   // ===========================================================
 
-  // A cell is kept when its flow is enabled and has a free slot. A slot
-  // granted for release in this cycle is read only in the next, so it is
-  // not free yet.
-  assign write = cell_valid & ingress_enable[cell_flow] & (stored[cell_flow] != 2'd2);
-  assign write_slot = head_slot[cell_flow] ^ stored[cell_flow][0];
-  assign ingress_drop = cell_valid & !write;
-
   // Disabling a flow discards its stored cells
   for (genvar f = 0; f < FLOWS; f++) begin : g_flow
-    logic flow_write;
-    logic flow_release;
-
-    assign flow_write = write & (cell_flow == 5'(f));
-    assign flow_release = release_grant & (release_flow == 5'(f));
-    assign flow_has_cell[f] = ingress_enable[f] & (stored[f] != 2'd0);
+    // A cell is kept when its flow is enabled and has a free slot. A slot
+    // granted for release in this cycle is read only in the next, so it is
+    // not free yet.
+    assign flow_write[f] = cell_valid & cell_flow_hot[f] & ingress_enable[f] & (stored[f] != 2'd2);
+    assign next_slot[f] = head_slot[f] ^ stored[f][0];
+    assign flow_has_cell[f] = ingress_enable[f] & occupied[f];
 
     always_ff @(posedge clk_core) begin
       if (reset_core | !ingress_enable[f]) begin
         stored[f] <= 2'd0;
       end else begin
-        stored[f] <= stored[f] + 2'(flow_write) - 2'(flow_release);
+        stored[f] <= stored[f] + 2'(flow_write[f]) - 2'(release_hot[f]);
       end
     end
 
     always_ff @(posedge clk_core) begin
       if (reset_core) begin
         head_slot[f] <= 1'b0;
-      end else if (flow_release) begin
+      end else if (release_hot[f]) begin
         head_slot[f] <= !head_slot[f];
       end
+    end
+
+    // Flag of a stored cell, so that the release arbiter starts from a
+    // register. A release is granted only with a cell stored.
+    always_ff @(posedge clk_core) begin
+      if (reset_core | !ingress_enable[f]) begin
+        occupied[f] <= 1'b0;
+      end else if (release_hot[f]) begin
+        occupied[f] <= stored[f][1] | flow_write[f];
+      end else begin
+        occupied[f] <= (stored[f] != 2'd0) | flow_write[f];
+      end
+    end
+  end
+
+  assign write = flow_write != '0;
+  assign write_slot = (next_slot & cell_flow_hot) != '0;
+
+  // The drop pulse is registered on its way to the counters
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      ingress_drop <= 1'b0;
+    end else begin
+      ingress_drop <= cell_valid & !write;
     end
   end
 
@@ -93,7 +115,7 @@ module cell_store (
   end
 
   always_ff @(posedge clk_core) begin
-    read_address <= {release_flow, head_slot[release_flow]};
+    read_address <= {release_flow, (head_slot & release_hot) != '0};
     read_flow    <= release_flow;
   end
 

@@ -60,8 +60,8 @@ module config_agent
   output logic [3:0]  engine_index,
   output logic [2:0]  engine_offset,
   output logic [31:0] engine_data,
-  output logic [3:0]  engine_read_index,
-  output logic [2:0]  engine_read_offset,
+  output logic [RAMP_ENGINES-1:0] engine_read_hot,
+  output logic [7:0]  engine_read_field,
   input  logic [31:0] engine_read_data,
 
   // Answers to fabric_tx
@@ -85,19 +85,44 @@ module config_agent
 
   localparam logic [2:0] IN_RATE_NOW  = 3'd6;
 
+  // Address classes, decoded as a request is queued
+  localparam int CLASSES       = 6;
+  localparam int CLASS_TICK    = 0;
+  localparam int CLASS_DRAIN   = 1;
+  localparam int CLASS_COUNT   = 2;
+  localparam int CLASS_COUNTER = 3;
+  localparam int CLASS_FLOW    = 4;
+  localparam int CLASS_ENGINE  = 5;
+
   localparam logic [2:0] WAIT_NONE   = 3'd0;
   localparam logic [2:0] WAIT_STATUS = 3'd1;
   localparam logic [2:0] WAIT_RATE   = 3'd2;
   localparam logic [2:0] WAIT_REGION = 3'd3;
   localparam logic [2:0] WAIT_ENGINE = 3'd4;
 
+  // Flow f at 0x0100 + 16f, engine e at 0x0400 + 16e
+  function automatic logic [CLASSES-1:0] address_class(input logic [15:0] address);
+    logic [CLASSES-1:0] class_bits;
+    class_bits[CLASS_TICK]    = (address == ADDRESS_RAMP_TICK);
+    class_bits[CLASS_DRAIN]   = (address == ADDRESS_DRAIN_CYCLES);
+    class_bits[CLASS_COUNT]   = (address == ADDRESS_ENGINE_COUNT);
+    class_bits[CLASS_COUNTER] = (address[15:3] == 13'h0002) & (address[2:0] <= 3'd4);
+    class_bits[CLASS_FLOW]    = (address[15:10] == 6'd0) & ((address[9:8] == 2'd1) | (address[9:8] == 2'd2)) &
+                                (address[3:0] <= FLOW_STATUS);
+    class_bits[CLASS_ENGINE]  = (address[15:8] == 8'h04) & (address[7:4] < 4'(RAMP_ENGINES)) & !address[3];
+    return class_bits;
+  endfunction
+
   // ===========================================================
   // Request queue
   // ===========================================================
 
   // An entry holds a request until it is processed and then its answer
-  // until the answer moves to the output register.
+  // until the answer moves to the output register. The request's data is
+  // taken when it is decoded, so the answer is written into the entry in
+  // every cycle until the request completes.
   logic [15:0] entry_address [ENTRIES];
+  logic [CLASSES-1:0] entry_class [ENTRIES];
   logic        entry_write   [ENTRIES];
   logic [7:0]  entry_tag     [ENTRIES];
   logic [31:0] entry_data    [ENTRIES];
@@ -107,11 +132,12 @@ module config_agent
 
   logic [1:0]  tail;
   logic [1:0]  head;
-  logic [1:0]  current;
+  logic [ENTRIES-1:0] current_hot;
   logic [2:0]  waiting;
   logic        accept;
   logic        config_drop;
   logic        answer_load;
+  logic        pending;
   logic        complete;
   logic        complete_error;
   logic [31:0] complete_data;
@@ -125,11 +151,11 @@ module config_agent
 
   always_ff @(posedge clk_core) begin
     if (reset_core) begin
-      tail       <= 2'd0;
-      head       <= 2'd0;
-      current    <= 2'd0;
-      entry_used <= '0;
-      entry_done <= '0;
+      tail        <= 2'd0;
+      head        <= 2'd0;
+      current_hot <= ENTRIES'(1);
+      entry_used  <= '0;
+      entry_done  <= '0;
     end else begin
       if (accept) begin
         tail <= tail + 2'd1;
@@ -138,7 +164,7 @@ module config_agent
         head <= head + 2'd1;
       end
       if (complete) begin
-        current <= current + 2'd1;
+        current_hot <= {current_hot[ENTRIES-2:0], current_hot[ENTRIES-1]};
       end
       for (int i = 0; i < ENTRIES; i++) begin
         if (accept & (tail == 2'(i))) begin
@@ -147,7 +173,7 @@ module config_agent
         end else if (answer_load & (head == 2'(i))) begin
           entry_used[i] <= 1'b0;
           entry_done[i] <= 1'b0;
-        end else if (complete & (current == 2'(i))) begin
+        end else if (complete & current_hot[i]) begin
           entry_done[i] <= 1'b1;
         end
       end
@@ -158,11 +184,12 @@ module config_agent
     for (int i = 0; i < ENTRIES; i++) begin
       if (accept & (tail == 2'(i))) begin
         entry_address[i] <= request_payload[15:0];
+        entry_class[i]   <= address_class(request_payload[15:0]);
         entry_write[i]   <= request_payload[16];
         entry_tag[i]     <= request_payload[31:24];
         entry_data[i]    <= request_payload[63:32];
         entry_error[i]   <= 1'b0;
-      end else if (complete & (current == 2'(i))) begin
+      end else if (pending & current_hot[i]) begin
         entry_data[i]  <= complete_data;
         entry_error[i] <= complete_error;
       end
@@ -188,9 +215,9 @@ module config_agent
   // ===========================================================
 
   logic [15:0] address;
+  logic [CLASSES-1:0] address_classes;
   logic        write;
   logic [31:0] data;
-  logic        pending;
   logic        is_global;
   logic        is_counter;
   logic        is_flow;
@@ -199,23 +226,38 @@ module config_agent
   logic [3:0]  flow_offset;
   logic [3:0]  engine;
   logic [2:0]  counter;
+  logic [RAMP_ENGINES-1:0] engine_hot;
 
-  assign address = entry_address[current];
-  assign write   = entry_write[current];
-  assign data    = entry_data[current];
-  assign pending = entry_used[current] & !entry_done[current];
+  always_comb begin
+    address         = '0;
+    address_classes = '0;
+    write           = 1'b0;
+    data            = '0;
+    pending         = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      address         = address         | (entry_address[i] & {16{current_hot[i]}});
+      address_classes = address_classes | (entry_class[i]   & {CLASSES{current_hot[i]}});
+      write           = write           | (entry_write[i]   & current_hot[i]);
+      data            = data            | (entry_data[i]    & {32{current_hot[i]}});
+      pending         = pending         | (entry_used[i] & !entry_done[i] & current_hot[i]);
+    end
+  end
 
-  // Flow f at 0x0100 + 16f, engine e at 0x0400 + 16e
-  assign is_global   = (address == ADDRESS_RAMP_TICK) | (address == ADDRESS_DRAIN_CYCLES) |
-                       (address == ADDRESS_ENGINE_COUNT);
-  assign is_counter  = (address[15:3] == 13'h0002) & (address[2:0] <= 3'd4);
-  assign is_flow     = (address[15:10] == 6'd0) & ((address[9:8] == 2'd1) | (address[9:8] == 2'd2)) &
-                       (address[3:0] <= FLOW_STATUS);
-  assign is_engine   = (address[15:8] == 8'h04) & (address[7:4] < 4'(RAMP_ENGINES)) & !address[3];
+  assign is_global   = address_classes[CLASS_TICK] | address_classes[CLASS_DRAIN] |
+                       address_classes[CLASS_COUNT];
+  assign is_counter  = address_classes[CLASS_COUNTER];
+  assign is_flow     = address_classes[CLASS_FLOW];
+  assign is_engine   = address_classes[CLASS_ENGINE];
   assign flow        = {address[9], address[7:4]};
   assign flow_offset = address[3:0];
   assign engine      = address[7:4];
   assign counter     = address[2:0];
+
+  always_comb begin
+    for (int e = 0; e < RAMP_ENGINES; e++) begin
+      engine_hot[e] = (engine == 4'(e));
+    end
+  end
 
   assign query_flow = flow;
 
@@ -227,8 +269,19 @@ module config_agent
   logic [4:0]  counter_event;
   logic [4:0]  counter_clear;
   logic        clear_counter;
+  logic        ingress_dropped;
 
-  assign counter_event = {config_drop, underrun, overflow_drop, disabled_drop, ingress_drop};
+  // The cell store decides a drop late in its cycle, so the drop is
+  // registered here and counted one cycle later, as the egress drops are.
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      ingress_dropped <= 1'b0;
+    end else begin
+      ingress_dropped <= ingress_drop;
+    end
+  end
+
+  assign counter_event = {config_drop, underrun, overflow_drop, disabled_drop, ingress_dropped};
 
   // A write clears the counter, and an event in the same cycle is counted
   for (genvar i = 0; i < 5; i++) begin : count
@@ -290,10 +343,10 @@ module config_agent
           if (is_global) begin
             complete = 1'b1;
             if (write) begin
-              complete_error = (address == ADDRESS_ENGINE_COUNT);
-            end else if (address == ADDRESS_RAMP_TICK) begin
+              complete_error = address_classes[CLASS_COUNT];
+            end else if (address_classes[CLASS_TICK]) begin
               complete_data = {16'd0, ramp_tick};
-            end else if (address == ADDRESS_DRAIN_CYCLES) begin
+            end else if (address_classes[CLASS_DRAIN]) begin
               complete_data = {16'd0, drain_cycles};
             end else begin
               complete_data = 32'(RAMP_ENGINES);
@@ -395,8 +448,8 @@ module config_agent
       engine_index       <= engine;
       engine_offset      <= address[2:0];
       engine_data        <= data;
-      engine_read_index  <= engine;
-      engine_read_offset <= address[2:0];
+      engine_read_hot    <= engine_hot;
+      engine_read_field  <= 8'd1 << address[2:0];
     end
   end
 
@@ -415,10 +468,10 @@ module config_agent
       ingress_enable <= 32'd0;
       egress_enable  <= 32'd0;
     end else if (register_write) begin
-      if (address == ADDRESS_RAMP_TICK) begin
+      if (address_classes[CLASS_TICK]) begin
         ramp_tick <= data[15:0];
       end
-      if (address == ADDRESS_DRAIN_CYCLES) begin
+      if (address_classes[CLASS_DRAIN]) begin
         drain_cycles <= data[15:0];
       end
       if (is_flow & (flow_offset == FLOW_CONTROL)) begin

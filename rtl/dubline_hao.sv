@@ -113,15 +113,18 @@ module dubline_hao #(
   logic [255:0] word_data;
   logic [4:0]   word_last_byte;
   logic [4:0]   word_flow;
+  logic [31:0]  word_flow_hot;
 
   logic         cell_next;
   logic         cell_valid;
   logic [4:0]   cell_flow;
+  logic [31:0]  cell_flow_hot;
   logic [255:0] cell_data;
 
   logic [31:0]  flow_has_cell;
   logic         release_grant;
   logic [4:0]   release_flow;
+  logic [31:0]  release_hot;
   logic         released_valid;
   logic [4:0]   released_flow;
   logic [255:0] released_data;
@@ -167,7 +170,8 @@ module dubline_hao #(
     .word_valid     (word_valid),
     .word_data      (word_data),
     .word_last_byte (word_last_byte),
-    .word_flow      (word_flow)
+    .word_flow      (word_flow),
+    .word_flow_hot  (word_flow_hot)
   );
 
   packer u_packer (
@@ -179,9 +183,11 @@ module dubline_hao #(
     .word_data      (word_data),
     .word_last_byte (word_last_byte),
     .word_flow      (word_flow),
+    .word_flow_hot  (word_flow_hot),
     .cell_next      (cell_next),
     .cell_valid     (cell_valid),
     .cell_flow      (cell_flow),
+    .cell_flow_hot  (cell_flow_hot),
     .cell_data      (cell_data)
   );
 
@@ -191,11 +197,13 @@ module dubline_hao #(
     .ingress_enable      (ingress_enable),
     .cell_valid          (cell_valid),
     .cell_flow           (cell_flow),
+    .cell_flow_hot       (cell_flow_hot),
     .cell_data           (cell_data),
     .ingress_drop        (ingress_drop),
     .flow_has_cell       (flow_has_cell),
     .release_grant       (release_grant),
     .release_flow        (release_flow),
+    .release_hot         (release_hot),
     .released_valid      (released_valid),
     .released_flow       (released_flow),
     .released_data       (released_data),
@@ -223,6 +231,7 @@ module dubline_hao #(
     .cell_next             (cell_next),
     .release_grant         (release_grant),
     .release_flow          (release_flow),
+    .release_hot           (release_hot),
     .status_flow           (status_flow),
     .status_fabric_credit  (status_fabric_credit)
   );

@@ -61,7 +61,7 @@ module egress_control #(
   // ===========================================================
 
   logic         data_valid;
-  logic [4:0]   data_flow;
+  logic [31:0]  data_hot;
   logic [255:0] data_payload;
   logic         request_valid;
   logic [63:0]  request_payload;
@@ -70,6 +70,8 @@ module egress_control #(
   logic         round_last;
   logic [31:0]  slot_hot;
   logic [31:0]  next_hot;
+  logic [31:0]  next_limit_hot;
+  logic [31:0]  next_region_hot;
 
   logic [31:0]  egress_enable;
   logic [15:0]  ramp_tick;
@@ -101,8 +103,8 @@ module egress_control #(
   logic [3:0]   engine_index;
   logic [2:0]   engine_offset;
   logic [31:0]  engine_data;
-  logic [3:0]   engine_read_index;
-  logic [2:0]   engine_read_offset;
+  logic [RAMP_ENGINES-1:0] engine_read_hot;
+  logic [7:0]   engine_read_field;
   logic [31:0]  engine_read_data;
 
   logic         move_valid;
@@ -122,6 +124,7 @@ module egress_control #(
   logic         serve_block;
   logic         serve_valid;
   logic [31:0]  serve_hot;
+  logic [31:0]  served_hot;
   logic [31:0]  flow_run;
   logic [31:0]  flow_idle;
   logic [31:0]  fill_nonzero;
@@ -142,7 +145,7 @@ module egress_control #(
     .fab_rx_valid       (fab_rx_valid),
     .fab_rx_cell        (fab_rx_cell),
     .data_valid         (data_valid),
-    .data_flow          (data_flow),
+    .data_hot           (data_hot),
     .data_payload       (data_payload),
     .request_valid      (request_valid),
     .request_payload    (request_payload),
@@ -153,13 +156,15 @@ module egress_control #(
   );
 
   flow_round u_flow_round (
-    .clk_core   (clk_core),
-    .reset_core (reset_core),
-    .round_slot (round_slot),
-    .next_slot  (next_slot),
-    .round_last (round_last),
-    .slot_hot   (slot_hot),
-    .next_hot   (next_hot)
+    .clk_core        (clk_core),
+    .reset_core      (reset_core),
+    .round_slot      (round_slot),
+    .next_slot       (next_slot),
+    .round_last      (round_last),
+    .slot_hot        (slot_hot),
+    .next_hot        (next_hot),
+    .next_limit_hot  (next_limit_hot),
+    .next_region_hot (next_region_hot)
   );
 
   // The playout word goes to the FIFO straight from the buffer outputs
@@ -168,7 +173,7 @@ module egress_control #(
     .reset_core         (reset_core),
     .scan_enable        (scan_enable),
     .cell_valid         (data_valid),
-    .cell_flow          (data_flow),
+    .cell_hot           (data_hot),
     .cell_payload       (data_payload),
     .egress_enable      (egress_enable),
     .drain_cycles       (drain_cycles),
@@ -190,6 +195,8 @@ module egress_control #(
     .round_slot         (round_slot),
     .slot_hot           (slot_hot),
     .next_hot           (next_hot),
+    .next_limit_hot     (next_limit_hot),
+    .next_region_hot    (next_region_hot),
     .move_valid         (move_valid),
     .move_low           (move_low),
     .move_high          (move_high),
@@ -198,6 +205,7 @@ module egress_control #(
     .serve_block        (serve_block),
     .serve_valid        (serve_valid),
     .serve_hot          (serve_hot),
+    .served_hot         (served_hot),
     .flow_run           (flow_run),
     .flow_idle          (flow_idle),
     .fill_nonzero       (fill_nonzero),
@@ -236,6 +244,7 @@ module egress_control #(
     .serve_block        (serve_block),
     .serve_valid        (serve_valid),
     .serve_hot          (serve_hot),
+    .served_hot         (served_hot),
     .egress_write       (egress_write),
     .egress_flow        (egress_flow),
     .egress_free        (egress_free)
@@ -261,8 +270,8 @@ module egress_control #(
     .engine_index         (engine_index),
     .engine_offset        (engine_offset),
     .engine_data          (engine_data),
-    .engine_read_index    (engine_read_index),
-    .engine_read_offset   (engine_read_offset),
+    .engine_read_hot      (engine_read_hot),
+    .engine_read_field    (engine_read_field),
     .engine_read_data     (engine_read_data),
     .rate_request         (rate_request),
     .rate_table           (rate_table),
@@ -329,8 +338,8 @@ module egress_control #(
     .engine_index         (engine_index),
     .engine_offset        (engine_offset),
     .engine_data          (engine_data),
-    .engine_read_index    (engine_read_index),
-    .engine_read_offset   (engine_read_offset),
+    .engine_read_hot      (engine_read_hot),
+    .engine_read_field    (engine_read_field),
     .engine_read_data     (engine_read_data),
     .answer_valid         (answer_valid),
     .answer_payload       (answer_payload),

@@ -15,7 +15,7 @@ module fabric_rx
 
   // Data cells
   output logic         data_valid,
-  output logic [4:0]   data_flow,
+  output logic [31:0]  data_hot,
   output logic [255:0] data_payload,
 
   // Configuration requests
@@ -33,6 +33,8 @@ module fabric_rx
   logic [319:0] port_cell;
   logic [1:0]   cell_type;
 
+  logic [31:0]  flow_decoded;
+
   // Port register
   always_ff @(posedge clk_core) begin
     if (reset_core) begin
@@ -46,11 +48,24 @@ module fabric_rx
     port_cell <= fab_rx_cell;
   end
 
+  // The flow of a data cell is decoded at the port, and is zero when no
+  // data cell is present
+  assign flow_decoded = 32'd1 << fab_rx_cell[FLOW_MSB:FLOW_LSB];
+
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      data_hot <= 32'd0;
+    end else if (fab_rx_valid & (fab_rx_cell[TYPE_MSB:TYPE_LSB] == CELL_DATA)) begin
+      data_hot <= flow_decoded;
+    end else begin
+      data_hot <= 32'd0;
+    end
+  end
+
   // Header decode
   assign cell_type = port_cell[TYPE_MSB:TYPE_LSB];
 
   assign data_valid   = port_valid & (cell_type == CELL_DATA);
-  assign data_flow    = port_cell[FLOW_MSB:FLOW_LSB];
   assign data_payload = port_cell[CELL_BITS-1:0];
 
   assign request_valid   = port_valid & (cell_type == CELL_CONFIG);

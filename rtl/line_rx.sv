@@ -21,7 +21,8 @@ module line_rx (
   output logic         word_valid,
   output logic [255:0] word_data,
   output logic [4:0]   word_last_byte,
-  output logic [4:0]   word_flow
+  output logic [4:0]   word_flow,
+  output logic [31:0]  word_flow_hot
 );
 
   // ===========================================================
@@ -137,6 +138,7 @@ module line_rx (
   logic [2:0] read_gray;
   logic       word_ready;
   logic       read;
+  logic [4:0] read_flow;
   logic       word_clock;
 
   sync_bits #(
@@ -179,10 +181,14 @@ module line_rx (
     .gated_clk   (word_clock)
   );
 
+  // The one-hot flow selects the packer's residue banks
+  assign read_flow = entry_flow[read_binary[1:0]];
+
   always_ff @(posedge word_clock) begin
     word_data      <= entry_data[read_binary[1:0]];
     word_last_byte <= entry_last_byte[read_binary[1:0]];
-    word_flow      <= entry_flow[read_binary[1:0]];
+    word_flow      <= read_flow;
+    word_flow_hot  <= 32'd1 << read_flow;
   end
 
 endmodule

@@ -29,6 +29,7 @@ module pacer (
   input  logic        cell_next,
   output logic        release_grant,
   output logic [4:0]  release_flow,
+  output logic [31:0] release_hot,
 
   // Status
   input  logic [4:0]  status_flow,
@@ -45,8 +46,9 @@ module pacer (
   // Rate table read, one slot ahead
   // ===========================================================
 
-  logic [4:0]  read_flow;
-  logic [63:0] read_word;
+  logic [4:0]       read_flow;
+  logic [63:0]      read_word;
+  logic [FLOWS-1:0] read_hot;
 
   assign read_flow = round_slot + 5'd1;
 
@@ -71,6 +73,7 @@ module pacer (
 
   always_ff @(posedge clk_core) begin
     pacer_rate_read_flow <= read_flow;
+    read_hot             <= 32'd1 << read_flow;
   end
 
   assign pacer_rate_read_data = read_word[31:0];
@@ -81,9 +84,12 @@ module pacer (
 
   // The word read in slot f is registered and applied in the next cycle,
   // to keep the macro output off the adder chain.
-  logic        update_valid;
-  logic [4:0]  update_flow;
-  logic [31:0] update_rate;
+  logic             update_valid;
+  logic [FLOWS-1:0] update_hot;
+  logic [31:0]      update_rate;
+  logic [19:0]      fraction_ahead;
+  logic [19:0]      fraction_read;
+  logic [5:0]       credit_select;
 
   always_ff @(posedge clk_core) begin
     if (reset_core) begin
@@ -94,28 +100,64 @@ module pacer (
   end
 
   always_ff @(posedge clk_core) begin
-    update_flow <= pacer_rate_read_flow;
+    update_hot  <= read_hot;
     update_rate <= pacer_rate_read_data;
   end
 
+  // The fraction is read with the rate word, a cycle ahead, since only the
+  // flow's own step writes it. A flow disabled in that cycle reads as zero,
+  // as its register will.
+  always_comb begin
+    fraction_ahead = '0;
+    for (int f = 0; f < FLOWS; f++) begin
+      fraction_ahead = fraction_ahead | (fraction[f] & {20{read_hot[f] & ingress_enable[f]}});
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      fraction_read <= '0;
+    end else begin
+      fraction_read <= fraction_ahead;
+    end
+  end
+
+  always_comb begin
+    credit_select = '0;
+    for (int f = 0; f < FLOWS; f++) begin
+      credit_select = credit_select | (pacing_credit[f] & {6{update_hot[f]}});
+    end
+  end
+
   logic [20:0] fraction_sum;
-  logic [12:0] increment;
   logic [12:0] rate_ceiling;
   logic [5:0]  credit_cap;
-  logic        update_release;
+  logic [13:0] credit_base;
   logic [13:0] credit_sum;
+  logic [13:0] credit_less;
   logic [5:0]  update_credit;
+  logic [5:0]  update_credit_less;
+  logic        update_nonzero;
+  logic        update_less_nonzero;
 
-  assign fraction_sum = {1'b0, fraction[update_flow]} + {1'b0, update_rate[19:0]};
-  assign increment = {1'b0, update_rate[31:20]} + 13'(fraction_sum[20]);
+  assign fraction_sum = {1'b0, fraction_read} + {1'b0, update_rate[19:0]};
 
   // Cap at ceil(rate) + 2 cells and at 63
   assign rate_ceiling = {1'b0, update_rate[31:20]} + 13'(update_rate[19:0] != 20'd0);
   assign credit_cap = (rate_ceiling > 13'd61) ? 6'd63 : 6'(rate_ceiling + 13'd2);
 
-  assign update_release = release_grant & (release_flow == update_flow);
-  assign credit_sum = 14'(pacing_credit[update_flow]) - 14'(update_release) + 14'(increment);
+  // New credit without and with a release of the same flow in this cycle.
+  // The grant comes late, so it only picks between the two in each flow,
+  // and the fraction carry is added last.
+  assign credit_base = 14'(credit_select) + 14'(update_rate[31:20]);
+  assign credit_sum = credit_base + 14'(fraction_sum[20]);
+  assign credit_less = credit_base - 14'(!fraction_sum[20]);
   assign update_credit = (credit_sum > 14'(credit_cap)) ? credit_cap : 6'(credit_sum);
+  assign update_credit_less = (credit_less > 14'(credit_cap)) ? credit_cap : 6'(credit_less);
+
+  // The cap is at least 2, so a capped credit is zero only when its sum is
+  assign update_nonzero = credit_sum != '0;
+  assign update_less_nonzero = credit_less != '0;
 
   // ===========================================================
   // Fabric credit update
@@ -123,37 +165,47 @@ module pacer (
 
   // A return and a release of one flow in one cycle: the release is taken
   // from the returned balance, and an absolute return of 0 stays 0.
-  logic       return_release;
+  logic [8:0] count_less;
   logic [8:0] return_sum;
+  logic [8:0] return_less;
   logic [7:0] returned_credit;
+  logic [7:0] returned_credit_less;
+  logic       returned_nonzero;
+  logic       returned_less_nonzero;
 
-  assign return_release = release_grant & (release_flow == rx_credit_flow);
-  assign return_sum = 9'(fabric_credit[rx_credit_flow]) + 9'(rx_credit_count) - 9'(return_release);
+  // A count of 0 wraps to all ones, which still takes one from the balance
+  assign count_less = 9'(rx_credit_count) - 9'd1;
+  assign return_sum = 9'(fabric_credit[rx_credit_flow]) + 9'(rx_credit_count);
+  assign return_less = 9'(fabric_credit[rx_credit_flow]) + count_less;
 
   always_comb begin
     if (rx_credit_absolute) begin
-      returned_credit = rx_credit_count - 8'(return_release & (rx_credit_count != 8'd0));
-    end else if (return_sum[8]) begin
-      returned_credit = 8'd255;
+      returned_credit = rx_credit_count;
+      returned_credit_less = rx_credit_count - 8'(rx_credit_count != 8'd0);
     end else begin
-      returned_credit = return_sum[7:0];
+      returned_credit = return_sum[8] ? 8'd255 : return_sum[7:0];
+      returned_credit_less = return_less[8] ? 8'd255 : return_less[7:0];
     end
   end
+
+  assign returned_nonzero = returned_credit != '0;
+  assign returned_less_nonzero = returned_credit_less != '0;
 
   // ===========================================================
   // Per-flow state
   // ===========================================================
 
   logic [FLOWS-1:0] ready;
-  logic [FLOWS-1:0] grant_onehot;
 
   for (genvar f = 0; f < FLOWS; f++) begin : g_flow
     logic flow_update;
     logic flow_return;
+    logic pacing_nonzero;
+    logic fabric_nonzero;
 
-    assign flow_update = update_valid & (update_flow == 5'(f));
+    assign flow_update = update_valid & update_hot[f];
     assign flow_return = rx_credit_valid & (rx_credit_flow == 5'(f));
-    assign ready[f] = flow_has_cell[f] & (pacing_credit[f] != 6'd0) & (fabric_credit[f] != 8'd0);
+    assign ready[f] = flow_has_cell[f] & pacing_nonzero & fabric_nonzero;
 
     // Disabled flows hold no fraction and no pacing credit
     always_ff @(posedge clk_core) begin
@@ -167,20 +219,42 @@ module pacer (
     always_ff @(posedge clk_core) begin
       if (reset_core | !ingress_enable[f]) begin
         pacing_credit[f] <= '0;
+      end else if (release_hot[f]) begin
+        pacing_credit[f] <= flow_update ? update_credit_less : pacing_credit[f] - 6'd1;
       end else if (flow_update) begin
         pacing_credit[f] <= update_credit;
-      end else if (grant_onehot[f]) begin
-        pacing_credit[f] <= pacing_credit[f] - 6'd1;
+      end
+    end
+
+    // Flags of a nonzero credit, kept with each credit so that the
+    // arbiter starts from registers. A release leaves at least one cell.
+    always_ff @(posedge clk_core) begin
+      if (reset_core | !ingress_enable[f]) begin
+        pacing_nonzero <= 1'b0;
+      end else if (release_hot[f]) begin
+        pacing_nonzero <= flow_update ? update_less_nonzero : (pacing_credit[f][5:1] != '0);
+      end else if (flow_update) begin
+        pacing_nonzero <= update_nonzero;
       end
     end
 
     always_ff @(posedge clk_core) begin
       if (reset_core) begin
         fabric_credit[f] <= '0;
+      end else if (release_hot[f]) begin
+        fabric_credit[f] <= flow_return ? returned_credit_less : fabric_credit[f] - 8'd1;
       end else if (flow_return) begin
         fabric_credit[f] <= returned_credit;
-      end else if (grant_onehot[f]) begin
-        fabric_credit[f] <= fabric_credit[f] - 8'd1;
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (reset_core) begin
+        fabric_nonzero <= 1'b0;
+      end else if (release_hot[f]) begin
+        fabric_nonzero <= flow_return ? returned_less_nonzero : (fabric_credit[f][7:1] != '0);
+      end else if (flow_return) begin
+        fabric_nonzero <= returned_nonzero;
       end
     end
   end
@@ -193,17 +267,25 @@ module pacer (
   // the packer writes the cell store in the next cycle.
   logic [FLOWS-1:0] above_last;
   logic [FLOWS-1:0] ready_above;
+  logic [FLOWS-1:0] above_less;
+  logic [FLOWS-1:0] ready_less;
   logic [FLOWS-1:0] first_above;
   logic [FLOWS-1:0] first_ready;
   logic [FLOWS-1:0] pick;
+  logic [FLOWS-1:0] above_pick;
 
   assign ready_above = ready & above_last;
-  assign first_above = ready_above & (~ready_above + 32'd1);
-  assign first_ready = ready & (~ready + 32'd1);
+  assign above_less = ready_above - 32'd1;
+  assign ready_less = ready - 32'd1;
+  assign first_above = ready_above & ~above_less;
+  assign first_ready = ready & ~ready_less;
   assign pick = (ready_above != '0) ? first_above : first_ready;
 
+  // Flows above the pick, found from the same decrement as the pick
+  assign above_pick = (ready_above != '0) ? ~(ready_above ^ above_less) : ~(ready ^ ready_less);
+
   assign release_grant = (ready != '0) & !cell_next;
-  assign grant_onehot = release_grant ? pick : '0;
+  assign release_hot = cell_next ? '0 : pick;
 
   always_comb begin
     release_flow = '0;
@@ -218,7 +300,7 @@ module pacer (
     if (reset_core) begin
       above_last <= '1;
     end else if (release_grant) begin
-      above_last <= ~(pick | (pick - 32'd1));
+      above_last <= above_pick;
     end
   end
 

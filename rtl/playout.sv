@@ -37,6 +37,7 @@ module playout
   input  logic        serve_block,
   output logic        serve_valid,
   output logic [31:0] serve_hot,
+  output logic [31:0] served_hot,
 
   // Egress FIFO
   output logic        egress_write,
@@ -55,8 +56,9 @@ module playout
   // ===========================================================
 
   logic [63:0] table_read_data;
-  logic [1:0]  update_class;
   logic [31:0] update_hot;
+  logic        update_slower;
+  logic [19:0] update_fraction;
 
   regfile_64x64 u_rate_table (
     .write_clock   (clk_core),
@@ -69,7 +71,6 @@ module playout
     .read_data     (table_read_data)
   );
 
-  // The word of flow f arrives in slot f and is registered with its class
   always_ff @(posedge clk_core) begin
     if (reset_core) begin
       rate_read_valid <= 1'b0;
@@ -80,10 +81,14 @@ module playout
     end
   end
 
+  // The fill correction, one part in 4096 of the rate, is selected by
+  // the class as the word arrives and added with the word in the next
+  // cycle
   always_ff @(posedge clk_core) begin
-    rate_read_flow <= round_slot;
-    rate_read_data <= table_read_data[31:0];
-    update_class   <= rate_class;
+    rate_read_flow  <= round_slot;
+    rate_read_data  <= table_read_data[31:0];
+    update_slower   <= (rate_class == CLASS_SLOW);
+    update_fraction <= ((rate_class == CLASS_SLOW) | (rate_class == CLASS_FAST)) ? table_read_data[31:12] : 20'd0;
   end
 
   // ===========================================================
@@ -106,16 +111,16 @@ module playout
   logic        update_serve;
   logic        sum_serve;
   logic [1:0]  sum_served;
-  logic        slower;
   logic [33:0] correction;
   logic [33:0] allowance_sum;
   logic [33:0] sum;
   logic [31:0] sum_hot;
-  logic        sum_run;
   logic        sum_idle;
   logic        write_serve;
   logic [31:0] saturated;
-  logic [31:0] update_value;
+  logic [6:0]  saturated_cells;
+  logic [6:0]  update_cells;
+  logic [CELL_BIT-1:0] update_bytes;
   logic [6:0]  served_cells;
 
   always_comb begin
@@ -128,30 +133,18 @@ module playout
   end
 
   // The allowance is read in the slot, a cycle before the sum
-  assign slot_serve = last_valid & ((last_hot & slot_hot) != 32'd0);
-  assign sum_serve = last_valid & ((last_hot & update_hot) != 32'd0);
+  assign slot_serve = ((served_hot & slot_hot) != 32'd0);
+  assign sum_serve = ((served_hot & update_hot) != 32'd0);
 
   always_ff @(posedge clk_core) begin
     update_allowance <= slot_allowance;
     update_serve     <= slot_serve;
   end
 
-  // Fill correction of one part in 4096, added as one more operand. A
-  // subtraction is the inverted operand with a carry in.
-  assign slower = (update_class == CLASS_SLOW);
-
-  always_comb begin
-    if (slower) begin
-      correction = ~{14'd0, rate_read_data[31:12]};
-    end else if (update_class == CLASS_FAST) begin
-      correction = {14'd0, rate_read_data[31:12]};
-    end else begin
-      correction = 34'd0;
-    end
-  end
-
+  // A subtraction is the inverted operand with a carry in
+  assign correction = update_slower ? ~{14'd0, update_fraction} : {14'd0, update_fraction};
   assign allowance_sum = {2'd0, update_allowance} + {2'd0, rate_read_data} + correction +
-                         {33'd0, slower};
+                         {33'd0, update_slower};
 
   always_ff @(posedge clk_core) begin
     if (reset_core) begin
@@ -166,19 +159,24 @@ module playout
     sum_served <= 2'(update_serve) + 2'(sum_serve);
   end
 
-  assign sum_run     = ((flow_run & sum_hot) != 32'd0);
-  assign sum_idle    = ((flow_idle & sum_hot) != 32'd0);
-  assign write_serve = last_valid & ((last_hot & sum_hot) != 32'd0);
-  assign saturated   = (sum[33:32] != 2'd0) ? 32'hFFFF_FFFF : sum[31:0];
+  // A serve in the cycle of the write comes last, as a choice between
+  // two differences formed before it is known
+  assign sum_idle        = ((flow_idle & sum_hot) != 32'd0);
+  assign write_serve     = ((served_hot & sum_hot) != 32'd0);
+  assign saturated       = (sum[33:32] != 2'd0) ? 32'hFFFF_FFFF : sum[31:0];
+  assign saturated_cells = saturated[31:CELL_BIT] - 7'(sum_served);
 
   always_comb begin
     if (sum_idle) begin
-      update_value = 32'd0;
+      update_cells = 7'd0;
+    end else if (write_serve) begin
+      update_cells = saturated_cells - 7'd1;
     end else begin
-      update_value = {saturated[31:CELL_BIT] - 7'(sum_served) - 7'(write_serve),
-                      saturated[CELL_BIT-1:0]};
+      update_cells = saturated_cells;
     end
   end
+
+  assign update_bytes = sum_idle ? '0 : saturated[CELL_BIT-1:0];
 
   for (genvar f = 0; f < FLOWS; f++) begin : flow
 
@@ -188,13 +186,13 @@ module playout
     logic [31-CELL_BIT:0] cells_register;
     logic [CELL_BIT-1:0]  bytes_register;
 
-    // Flows in Flush or Fill keep their allowance
-    assign update_here = sum_hot[f] & (sum_run | sum_idle);
-    assign serve_here  = last_valid & last_hot[f];
+    // Flows in Flush or Fill keep their allowance, and Idle clears it
+    assign update_here = sum_hot[f] & (flow_run[f] | flow_idle[f]);
+    assign serve_here  = served_hot[f];
 
     always_ff @(posedge clk_core) begin
       if (update_here) begin
-        cells_register <= update_value[31:CELL_BIT];
+        cells_register <= update_cells;
       end else if (serve_here) begin
         cells_register <= served_cells - 7'd1;
       end
@@ -209,7 +207,7 @@ module playout
     );
 
     always_ff @(posedge bytes_clock) begin
-      bytes_register <= update_value[CELL_BIT-1:0];
+      bytes_register <= update_bytes;
     end
 
     assign allowance[f] = {cells_register, bytes_register};
@@ -229,6 +227,7 @@ module playout
   logic        upper_any;
   logic [31:0] upper_mask;
   logic [6:0]  committed;
+  logic [6:0]  committed_written;
   logic        room;
   logic [4:0]  last_flow;
 
@@ -244,10 +243,8 @@ module playout
   // The flow served in the previous cycle still counts that cell in its
   // fill and allowance, which both fall at the end of this cycle.
   for (genvar f = 0; f < FLOWS; f++) begin : ready_flag
-    logic served_last;
-    assign served_last = last_valid & last_hot[f];
-    assign ready[f] = flow_run[f] & (served_last ? allowance_twice[f] & fill_over_one[f] :
-                                                   allowance_ready[f] & fill_nonzero[f]);
+    assign ready[f] = flow_run[f] & (served_hot[f] ? allowance_twice[f] & fill_over_one[f] :
+                                                     allowance_ready[f] & fill_nonzero[f]);
   end
 
   // Lowest ready flow at or above the mask, else the lowest ready flow.
@@ -275,15 +272,18 @@ module playout
   // ===========================================================
 
   // The buffer is read in the cycle after the serve and its word goes
-  // to the FIFO in the cycle after that.
+  // to the FIFO in the cycle after that. The served flow is also kept
+  // as a copy that is zero without a serve, for the per-flow selects.
   always_ff @(posedge clk_core) begin
     if (reset_core) begin
       last_valid   <= 1'b0;
       last_hot     <= 32'd0;
+      served_hot   <= 32'd0;
       egress_write <= 1'b0;
     end else begin
       last_valid   <= serve_valid;
       last_hot     <= serve_hot;
+      served_hot   <= (room & !serve_block) ? serve_hot : 32'd0;
       egress_write <= last_valid;
     end
   end
@@ -300,11 +300,15 @@ module playout
   end
 
   // Words committed and not yet counted in egress_free
+  assign committed_written = committed - 7'(egress_write);
+
   always_ff @(posedge clk_core) begin
     if (reset_core) begin
       committed <= 7'd0;
+    end else if (serve_valid) begin
+      committed <= committed_written + 7'd1;
     end else begin
-      committed <= committed + 7'(serve_valid) - 7'(egress_write);
+      committed <= committed_written;
     end
   end
 

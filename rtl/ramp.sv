@@ -33,8 +33,8 @@ module ramp
   input  logic [3:0]  engine_index,
   input  logic [2:0]  engine_offset,
   input  logic [31:0] engine_data,
-  input  logic [3:0]  engine_read_index,
-  input  logic [2:0]  engine_read_offset,
+  input  logic [RAMP_ENGINES-1:0] engine_read_hot,
+  input  logic [7:0]  engine_read_field,
   output logic [31:0] engine_read_data,
 
   // Rate writes of the configuration agent
@@ -78,30 +78,37 @@ module ramp
 
   // Each reach test is the sign of one three-operand sum: rate + step -
   // target for a rising rate and target + step - rate for a falling one.
-  // The result carries a flag set when the target is reached. Both moved
-  // rates are formed and picked by an AND-OR, so that synthesis keeps the
-  // two adders in parallel with the compare.
-  function automatic logic [32:0] step_toward(input logic [31:0] rate,
-                                              input logic [31:0] target,
-                                              input logic [31:0] increment);
-    logic        rising;
-    logic        rising_short;
-    logic        falling_short;
-    logic        take_up;
-    logic        take_down;
-    logic [31:0] rate_up;
-    logic [31:0] rate_down;
+  // The tests and both moved rates are formed as the operands are
+  // selected, and the next cycle only picks one.
+  function automatic logic [1:0] step_choice(input logic [31:0] rate,
+                                             input logic [31:0] target,
+                                             input logic [31:0] increment);
+    logic rising;
+    logic rising_short;
+    logic falling_short;
     rising        = rate < target;
     rising_short  = 1'(({2'd0, rate} + {2'd0, increment} - {2'd0, target}) >> 33);
     falling_short = 1'(({2'd0, target} + {2'd0, increment} - {2'd0, rate}) >> 33);
-    rate_up       = rate + increment;
-    rate_down     = rate - increment;
-    take_up       = rising & rising_short;
-    take_down     = !rising & falling_short;
-    return {!take_up & !take_down,
-            (rate_up & {32{take_up}}) | (rate_down & {32{take_down}}) |
-            (target & {32{!take_up & !take_down}})};
+    return {!rising & falling_short, rising & rising_short};
   endfunction
+
+  // Neither choice means the target is reached
+  function automatic logic [31:0] step_rate(input logic [31:0] rate_up,
+                                            input logic [31:0] rate_down,
+                                            input logic [31:0] target,
+                                            input logic [1:0]  choice);
+    return (rate_up & {32{choice[0]}}) | (rate_down & {32{choice[1]}}) |
+           (target & {32{choice == 2'b00}});
+  endfunction
+
+  // The gated engine registers clear one cycle into a core reset. Their
+  // clock gate enables take this local copy and not the far end of the
+  // reset tree.
+  logic reset_delayed;
+
+  always_ff @(posedge clk_core) begin
+    reset_delayed <= reset_core;
+  end
 
   // ===========================================================
   // Ramp tick
@@ -192,9 +199,9 @@ module ramp
   // ===========================================================
 
   // The grant is registered, the granted engine's operands are selected
-  // and registered in the next cycle, and the step is computed into the
-  // table write registers in the one after. A configuration write takes
-  // the same two cycles.
+  // and tested in the next cycle, and the step is computed into the table
+  // write registers in the one after. A configuration write takes the
+  // same two cycles.
   logic [RAMP_ENGINES-1:0] issue_engine;
   logic                    issue_config;
   logic                    issue_table;
@@ -211,16 +218,16 @@ module ramp
   logic                    write_config;
   logic                    write_table;
   logic [4:0]              write_flow;
-  logic [31:0]             operand_in_rate;
+  logic [31:0]             operand_in_up;
+  logic [31:0]             operand_in_down;
   logic [31:0]             operand_in_target;
-  logic [31:0]             operand_in_step;
-  logic [31:0]             operand_out_rate;
+  logic [31:0]             operand_out_up;
+  logic [31:0]             operand_out_down;
   logic [31:0]             operand_out_target;
-  logic [31:0]             operand_out_step;
+  logic [1:0]              operand_in_choice;
+  logic [1:0]              operand_out_choice;
   logic [31:0]             step_in_rate;
   logic [31:0]             step_out_rate;
-  logic                    step_in_reached;
-  logic                    step_out_reached;
   logic                    step_final;
 
   always_ff @(posedge clk_core) begin
@@ -274,17 +281,19 @@ module ramp
   always_ff @(posedge clk_core) begin
     write_table        <= issue_table;
     write_flow         <= issue_config ? issue_config_flow : issue_engine_flow;
-    operand_in_rate    <= issue_in_rate;
+    operand_in_up      <= issue_in_rate + issue_in_step;
+    operand_in_down    <= issue_in_rate - issue_in_step;
     operand_in_target  <= issue_in_target;
-    operand_in_step    <= issue_in_step;
-    operand_out_rate   <= issue_out_rate;
+    operand_out_up     <= issue_out_rate + issue_out_step;
+    operand_out_down   <= issue_out_rate - issue_out_step;
     operand_out_target <= issue_out_target;
-    operand_out_step   <= issue_out_step;
+    operand_in_choice  <= step_choice(issue_in_rate, issue_in_target, issue_in_step);
+    operand_out_choice <= step_choice(issue_out_rate, issue_out_target, issue_out_step);
   end
 
-  assign {step_in_reached, step_in_rate}   = step_toward(operand_in_rate, operand_in_target, operand_in_step);
-  assign {step_out_reached, step_out_rate} = step_toward(operand_out_rate, operand_out_target, operand_out_step);
-  assign step_final = step_in_reached & step_out_reached;
+  assign step_in_rate  = step_rate(operand_in_up, operand_in_down, operand_in_target, operand_in_choice);
+  assign step_out_rate = step_rate(operand_out_up, operand_out_down, operand_out_target, operand_out_choice);
+  assign step_final    = (operand_in_choice == 2'b00) & (operand_out_choice == 2'b00);
 
   // ===========================================================
   // Bank bits and table writes
@@ -549,39 +558,39 @@ module ramp
     end
 
     // Registers written by configuration, on gated clocks
-    assign register_data = reset_core ? 32'd0 : engine_data;
+    assign register_data = reset_delayed ? 32'd0 : engine_data;
 
     clock_gate u_in_target_gate (
       .clk         (clk_core),
-      .enable      (reset_core | write_in_target),
+      .enable      (reset_delayed | write_in_target),
       .test_enable (scan_enable),
       .gated_clk   (in_target_clock)
     );
 
     clock_gate u_in_step_gate (
       .clk         (clk_core),
-      .enable      (reset_core | write_in_step),
+      .enable      (reset_delayed | write_in_step),
       .test_enable (scan_enable),
       .gated_clk   (in_step_clock)
     );
 
     clock_gate u_out_target_gate (
       .clk         (clk_core),
-      .enable      (reset_core | write_out_target),
+      .enable      (reset_delayed | write_out_target),
       .test_enable (scan_enable),
       .gated_clk   (out_target_clock)
     );
 
     clock_gate u_out_step_gate (
       .clk         (clk_core),
-      .enable      (reset_core | write_out_step),
+      .enable      (reset_delayed | write_out_step),
       .test_enable (scan_enable),
       .gated_clk   (out_step_clock)
     );
 
     clock_gate u_thresholds_gate (
       .clk         (clk_core),
-      .enable      (reset_core | write_thresholds),
+      .enable      (reset_delayed | write_thresholds),
       .test_enable (scan_enable),
       .gated_clk   (thresholds_clock)
     );
@@ -610,20 +619,20 @@ module ramp
     // Rates of the last step
     clock_gate u_in_rate_gate (
       .clk         (clk_core),
-      .enable      (reset_core | pacer_sample | written),
+      .enable      (reset_delayed | pacer_sample | written),
       .test_enable (scan_enable),
       .gated_clk   (in_rate_clock)
     );
 
     clock_gate u_out_rate_gate (
       .clk         (clk_core),
-      .enable      (reset_core | playout_sample | written),
+      .enable      (reset_delayed | playout_sample | written),
       .test_enable (scan_enable),
       .gated_clk   (out_rate_clock)
     );
 
     always_ff @(posedge in_rate_clock) begin
-      if (reset_core) begin
+      if (reset_delayed) begin
         in_rate_register <= 32'd0;
       end else if (written) begin
         in_rate_register <= pacer_rate_data;
@@ -633,7 +642,7 @@ module ramp
     end
 
     always_ff @(posedge out_rate_clock) begin
-      if (reset_core) begin
+      if (reset_delayed) begin
         out_rate_register <= 32'd0;
       end else if (written) begin
         out_rate_register <= playout_rate_data;
@@ -658,29 +667,18 @@ module ramp
   // Register reads
   // ===========================================================
 
-  logic [RAMP_ENGINES-1:0] read_engine;
-  logic [7:0]              read_offset;
-
-  assign read_offset = 8'd1 << engine_read_offset;
-
-  always_comb begin
-    for (int e = 0; e < RAMP_ENGINES; e++) begin
-      read_engine[e] = (engine_read_index == 4'(e));
-    end
-  end
-
   always_comb begin
     engine_read_data = 32'd0;
     for (int e = 0; e < RAMP_ENGINES; e++) begin
       engine_read_data = engine_read_data |
-        ({19'd0, control_bits[e][6:2], 6'd0, control_bits[e][1:0]} & {32{read_engine[e] & read_offset[0]}}) |
-        (in_target[e]                                  & {32{read_engine[e] & read_offset[1]}}) |
-        (in_step[e]                                    & {32{read_engine[e] & read_offset[2]}}) |
-        (out_target[e]                                 & {32{read_engine[e] & read_offset[3]}}) |
-        (out_step[e]                                   & {32{read_engine[e] & read_offset[4]}}) |
-        ({8'd0, high_target[e], 8'd0, low_target[e]}   & {32{read_engine[e] & read_offset[5]}}) |
-        (in_rate_now[e]                                & {32{read_engine[e] & read_offset[6]}}) |
-        (out_rate_now[e]                               & {32{read_engine[e] & read_offset[7]}});
+        ({19'd0, control_bits[e][6:2], 6'd0, control_bits[e][1:0]} & {32{engine_read_hot[e] & engine_read_field[0]}}) |
+        (in_target[e]                                  & {32{engine_read_hot[e] & engine_read_field[1]}}) |
+        (in_step[e]                                    & {32{engine_read_hot[e] & engine_read_field[2]}}) |
+        (out_target[e]                                 & {32{engine_read_hot[e] & engine_read_field[3]}}) |
+        (out_step[e]                                   & {32{engine_read_hot[e] & engine_read_field[4]}}) |
+        ({8'd0, high_target[e], 8'd0, low_target[e]}   & {32{engine_read_hot[e] & engine_read_field[5]}}) |
+        (in_rate_now[e]                                & {32{engine_read_hot[e] & engine_read_field[6]}}) |
+        (out_rate_now[e]                               & {32{engine_read_hot[e] & engine_read_field[7]}});
     end
   end
 

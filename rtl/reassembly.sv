@@ -12,7 +12,7 @@ module reassembly
 
   // Fabric data cells
   input  logic         cell_valid,
-  input  logic [4:0]   cell_flow,
+  input  logic [31:0]  cell_hot,
   input  logic [255:0] cell_payload,
 
   // Configuration
@@ -40,6 +40,8 @@ module reassembly
   input  logic [4:0]   round_slot,
   input  logic [31:0]  slot_hot,
   input  logic [31:0]  next_hot,
+  input  logic [31:0]  next_limit_hot,
+  input  logic [31:0]  next_region_hot,
 
   // Threshold moves, for the flow of the next slot
   input  logic         move_valid,
@@ -52,6 +54,7 @@ module reassembly
   output logic         serve_block,
   input  logic         serve_valid,
   input  logic [31:0]  serve_hot,
+  input  logic [31:0]  served_hot,
   output logic [31:0]  flow_run,
   output logic [31:0]  flow_idle,
   output logic [31:0]  fill_nonzero,
@@ -83,18 +86,33 @@ module reassembly
 
   localparam logic [8:0] OWED_MAX = 9'd255;
 
+  // Whether x + y equals k, modulo 256, tested bit by bit without
+  // propagating a carry: each bit needs a carry in that the bit below
+  // must produce.
+  function automatic logic sum_equals(input logic [7:0] x, input logic [7:0] y, input logic [7:0] k);
+    logic [7:0] carry_needed;
+    logic [7:0] carry_made;
+    carry_needed = x ^ y ^ k;
+    carry_made   = {(x[6:0] & y[6:0]) | ((x[6:0] | y[6:0]) & carry_needed[6:0]), 1'b0};
+    return (carry_needed == carry_made);
+  endfunction
+
   // ===========================================================
   // Per-flow state
   // ===========================================================
 
   // Owed credit is signed. A value of -1 marks a lowering of high that
   // waits for the next played cell, and the visible high is then high + 1.
+  // The headroom is high minus fill, kept as its own counter so that the
+  // room test needs no subtraction. It is loaded when the flow leaves
+  // Idle and is meaningful in every other state.
   logic [7:0]  region_start  [FLOWS];
   logic [7:0]  region_size   [FLOWS];
   logic [7:0]  start_level   [FLOWS];
   logic [7:0]  low           [FLOWS];
   logic [7:0]  high          [FLOWS];
   logic [7:0]  fill          [FLOWS];
+  logic [8:0]  headroom      [FLOWS];
   logic [7:0]  write_pointer [FLOWS];
   logic [7:0]  read_address  [FLOWS];
   logic [8:0]  owed          [FLOWS];
@@ -103,15 +121,31 @@ module reassembly
   logic [31:0] absolute_pending;
   logic [31:0] accepting;
   logic [31:0] room_for_cell;
+  logic [31:0] entry_waiting;
+  logic [31:0] underrun_hot;
+
+  // The gated banks clear one cycle into a core reset. Their clock gate
+  // enables take this local copy and not the far end of the reset tree.
+  logic reset_delayed;
+
+  always_ff @(posedge clk_core) begin
+    reset_delayed <= reset_core;
+  end
 
   // ===========================================================
   // Events on the second port: serve, flow entry, status read
   // ===========================================================
 
+  // The event's flow is kept one-hot. The read addresses of a serve or
+  // entry and the fields that only a status read needs are selected by
+  // copies of their own.
   logic        event_serve;
   logic        event_entry;
   logic        event_status;
   logic [31:0] event_hot;
+  logic [31:0] address_hot;
+  logic [31:0] status_hot;
+  logic [31:0] status_decoded;
   logic        status_busy;
   logic        status_issue;
   logic        ahead_entry;
@@ -128,18 +162,28 @@ module reassembly
       event_entry  <= 1'b0;
       event_status <= 1'b0;
       event_hot    <= 32'd0;
+      address_hot  <= 32'd0;
     end else begin
       event_entry  <= ahead_entry;
       event_status <= !ahead_entry & status_issue;
       event_serve  <= !ahead_entry & !status_issue & serve_valid;
       if (ahead_entry) begin
-        event_hot <= next_hot;
+        event_hot   <= next_hot;
+        address_hot <= next_hot;
       end else if (status_issue) begin
-        event_hot <= 32'd1 << status_flow;
+        event_hot   <= status_decoded;
+        address_hot <= 32'd0;
       end else begin
-        event_hot <= serve_hot;
+        event_hot   <= serve_hot;
+        address_hot <= serve_hot;
       end
     end
+  end
+
+  assign status_decoded = 32'd1 << status_flow;
+
+  always_ff @(posedge clk_core) begin
+    status_hot <= status_decoded;
   end
 
   always_ff @(posedge clk_core) begin
@@ -156,31 +200,26 @@ module reassembly
   // Fill loop
   // ===========================================================
 
-  logic [31:0] cell_hot;
-  logic [7:0]  cell_fill;
   logic [7:0]  cell_pointer;
   logic [7:0]  cell_size;
   logic [7:0]  cell_start;
   logic        cell_accepted;
-  logic        event_same;
   logic        store;
-  logic [7:0]  fill_up;
   logic [7:0]  pointer_increment;
-  logic [7:0]  size_less_one;
+  logic        pointer_wrap;
   logic [7:0]  pointer_next;
   logic        slot_move;
+  logic [31:0] move_hot;
   logic        slot_visible_up;
   logic        slot_visible_down;
-
-  assign cell_hot = 32'd1 << cell_flow;
+  logic        slot_raise;
+  logic        slot_lower;
 
   always_comb begin
-    cell_fill    = '0;
     cell_pointer = '0;
     cell_size    = '0;
     cell_start   = '0;
     for (int i = 0; i < FLOWS; i++) begin
-      cell_fill    = cell_fill    | (fill[i]          & {8{cell_hot[i]}});
       cell_pointer = cell_pointer | (write_pointer[i] & {8{cell_hot[i]}});
       cell_size    = cell_size    | (region_size[i]   & {8{cell_hot[i]}});
       cell_start   = cell_start   | (region_start[i]  & {8{cell_hot[i]}});
@@ -190,13 +229,11 @@ module reassembly
   // The room test runs per flow beside the counters, so the store
   // decision is a one-bit select and not a compare after the mux.
   assign cell_accepted = ((cell_hot & accepting) != 32'd0);
-  assign store = cell_valid & ((cell_hot & room_for_cell) != 32'd0);
-  assign event_same = ((event_hot & cell_hot) != 32'd0);
+  assign store = ((cell_hot & room_for_cell) != 32'd0);
 
-  assign fill_up = cell_fill + 8'd1;
   assign pointer_increment = cell_pointer + 8'd1;
-  assign size_less_one = cell_size - 8'd1;
-  assign pointer_next = (cell_pointer == size_less_one) ? 8'd0 : pointer_increment;
+  assign pointer_wrap = sum_equals(cell_pointer, 8'd1, cell_size);
+  assign pointer_next = pointer_wrap ? 8'd0 : pointer_increment;
 
   // Drop counts
   always_ff @(posedge clk_core) begin
@@ -236,76 +273,81 @@ module reassembly
   // Second port: serve, entry and status
   // ===========================================================
 
-  logic [7:0] event_fill;
   logic [7:0] event_read_address;
   logic [7:0] event_size;
   logic [7:0] event_start;
-  logic [8:0] event_owed;
-  logic [7:0] event_low;
-  logic [7:0] event_start_level;
-  logic [7:0] event_high;
-  logic [1:0] event_state;
-  logic       event_negative;
   logic [7:0] read_increment;
-  logic [7:0] region_end;
-  logic [7:0] serve_fill_bus;
+  logic [7:0] read_sum;
+  logic [6:0] read_carry;
+  logic       read_wrap;
   logic [7:0] serve_address_bus;
-  logic [8:0] serve_owed_bus;
-  logic       underrun_now;
 
   always_comb begin
-    event_fill         = '0;
     event_read_address = '0;
     event_size         = '0;
     event_start        = '0;
-    event_owed         = '0;
-    event_low          = '0;
-    event_start_level  = '0;
-    event_high         = '0;
-    event_state        = '0;
     for (int i = 0; i < FLOWS; i++) begin
-      event_fill         = event_fill         | (fill[i]         & {8{event_hot[i]}});
-      event_read_address = event_read_address | (read_address[i] & {8{event_hot[i]}});
+      event_read_address = event_read_address | (read_address[i] & {8{address_hot[i]}});
       event_size         = event_size         | (region_size[i]  & {8{event_hot[i]}});
       event_start        = event_start        | (region_start[i] & {8{event_hot[i]}});
-      event_owed         = event_owed         | (owed[i]         & {9{event_hot[i]}});
-      event_low          = event_low          | (low[i]          & {8{event_hot[i]}});
-      event_start_level  = event_start_level  | (start_level[i]  & {8{event_hot[i]}});
-      event_high         = event_high         | (high[i]         & {8{event_hot[i]}});
-      event_state        = event_state        | (state[i]        & {2{event_hot[i]}});
     end
   end
 
-  assign event_negative = event_owed[8] & (event_state != IDLE);
-
-  // Read addresses are kept absolute, so a read needs no add
+  // Read addresses are kept absolute, so a read needs no add. The read
+  // wraps when address + 1 equals start + size, that is when address +
+  // ~start + ~size + 3 is zero. The three operands are reduced to two
+  // first.
   assign read_increment = event_read_address + 8'd1;
-  assign region_end = event_start + event_size;
-  assign serve_fill_bus = event_fill - 8'd1;
+  assign read_sum   = event_read_address ^ ~event_start ^ ~event_size;
+  assign read_carry = (event_read_address[6:0] & ~event_start[6:0]) |
+                      (event_read_address[6:0] & ~event_size[6:0]) |
+                      (~event_start[6:0] & ~event_size[6:0]);
+  assign read_wrap  = sum_equals(read_sum, {read_carry, 1'b0}, 8'd253);
 
   always_comb begin
-    if (event_entry | (read_increment == region_end)) begin
+    if (event_entry | read_wrap) begin
       serve_address_bus = event_start;
     end else begin
       serve_address_bus = read_increment;
     end
   end
 
-  assign serve_owed_bus = (event_owed == OWED_MAX) ? OWED_MAX : event_owed + 9'd1;
-
-  // A cell stored in the same cycle keeps the fill up
-  assign underrun_now = event_serve & (event_state == RUN) & (event_fill == 8'd1) &
-                        !(store & event_same);
-
   always_ff @(posedge clk_core) begin
     if (reset_core) begin
       underrun <= 1'b0;
     end else begin
-      underrun <= underrun_now;
+      underrun <= (underrun_hot != 32'd0);
     end
   end
 
   // Status
+  logic [7:0] status_read_fill;
+  logic       status_read_owed_sign;
+  logic [7:0] status_read_low;
+  logic [7:0] status_read_start_level;
+  logic [7:0] status_read_high;
+  logic [1:0] status_read_state;
+  logic       status_read_negative;
+
+  always_comb begin
+    status_read_fill        = '0;
+    status_read_owed_sign   = '0;
+    status_read_low         = '0;
+    status_read_start_level = '0;
+    status_read_high        = '0;
+    status_read_state       = '0;
+    for (int i = 0; i < FLOWS; i++) begin
+      status_read_fill        = status_read_fill        | (fill[i]         & {8{status_hot[i]}});
+      status_read_owed_sign   = status_read_owed_sign   | (owed[i][8]      & status_hot[i]);
+      status_read_low         = status_read_low         | (low[i]          & {8{status_hot[i]}});
+      status_read_start_level = status_read_start_level | (start_level[i]  & {8{status_hot[i]}});
+      status_read_high        = status_read_high        | (high[i]         & {8{status_hot[i]}});
+      status_read_state       = status_read_state       | (state[i]        & {2{status_hot[i]}});
+    end
+  end
+
+  assign status_read_negative = status_read_owed_sign & (status_read_state != IDLE);
+
   always_ff @(posedge clk_core) begin
     if (reset_core) begin
       status_valid <= 1'b0;
@@ -318,11 +360,11 @@ module reassembly
     if (event_status) begin
       status_start       <= event_start;
       status_size        <= event_size;
-      status_low         <= event_low;
-      status_start_level <= event_start_level;
-      status_high        <= event_high + {7'd0, event_negative};
-      status_fill        <= (event_state == IDLE) ? 8'd0 : event_fill;
-      status_state       <= event_state;
+      status_low         <= status_read_low;
+      status_start_level <= status_read_start_level;
+      status_high        <= status_read_high + {7'd0, status_read_negative};
+      status_fill        <= (status_read_state == IDLE) ? 8'd0 : status_read_fill;
+      status_state       <= status_read_state;
     end
   end
 
@@ -367,67 +409,76 @@ module reassembly
   logic [1:0]  ahead_state;
   logic [10:0] ahead_drain;
   logic        ahead_absolute;
-  logic        ahead_enabled;
   logic        ahead_negative;
   logic        ahead_positive;
   logic        ahead_fresh;
+  logic [8:0]  ahead_level;
   logic [7:0]  ahead_visible;
-  logic [7:0]  middle;
+  logic [8:0]  ahead_middle_twice;
+  logic        high_below_target;
+  logic        high_above_target;
+  logic        high_below_size;
+  logic        high_next_target;
+  logic        high_next_size;
+  logic        visible_below_target;
+  logic        visible_above_target;
+  logic        visible_below_size;
   logic [1:0]  ahead_class;
   logic        ahead_flush_done;
   logic        ahead_fill_to_run;
   logic [10:0] drain_initial;
   logic        low_up;
   logic        low_down;
+  logic [7:0]  low_moved;
+  logic [7:0]  high_moved;
   logic        raise;
   logic        lower;
   logic        visible_up;
   logic        visible_down;
   logic        owed_up;
   logic        owed_down;
-  logic        low_at_target;
-  logic        high_at_target;
   logic        ahead_take;
-  logic [7:0]  absolute_count;
   logic        carry_serve;
 
   always_comb begin
     ahead_fill        = '0;
-    ahead_low         = '0;
-    ahead_start_level = '0;
-    ahead_high        = '0;
-    ahead_size        = '0;
     ahead_owed        = '0;
     ahead_state       = '0;
+    ahead_low         = '0;
+    ahead_high        = '0;
+    ahead_start_level = '0;
+    ahead_size        = '0;
     ahead_drain       = '0;
     for (int i = 0; i < FLOWS; i++) begin
       ahead_fill        = ahead_fill        | (fill[i]         & {8{next_hot[i]}});
-      ahead_low         = ahead_low         | (low[i]          & {8{next_hot[i]}});
-      ahead_start_level = ahead_start_level | (start_level[i]  & {8{next_hot[i]}});
-      ahead_high        = ahead_high        | (high[i]         & {8{next_hot[i]}});
-      ahead_size        = ahead_size        | (region_size[i]  & {8{next_hot[i]}});
       ahead_owed        = ahead_owed        | (owed[i]         & {9{next_hot[i]}});
       ahead_state       = ahead_state       | (state[i]        & {2{next_hot[i]}});
-      ahead_drain       = ahead_drain       | (drain_rounds[i] & {11{next_hot[i]}});
+      ahead_low         = ahead_low         | (low[i]          & {8{next_limit_hot[i]}});
+      ahead_high        = ahead_high        | (high[i]         & {8{next_limit_hot[i]}});
+      ahead_start_level = ahead_start_level | (start_level[i]  & {8{next_region_hot[i]}});
+      ahead_size        = ahead_size        | (region_size[i]  & {8{next_region_hot[i]}});
+      ahead_drain       = ahead_drain       | (drain_rounds[i] & {11{next_region_hot[i]}});
     end
   end
 
   assign ahead_absolute = ((absolute_pending & next_hot) != 32'd0);
-  assign ahead_enabled  = ((egress_enable & next_hot) != 32'd0);
 
   assign ahead_negative = ahead_owed[8] & (ahead_state != IDLE);
   assign ahead_positive = !ahead_owed[8] & (ahead_owed != 9'd0);
   assign ahead_fresh    = !ahead_state[1] | ahead_absolute;
   assign ahead_visible  = ahead_high + {7'd0, ahead_negative};
 
-  // Fill correction class
-  assign middle = (ahead_start_level >> 1) + (ahead_visible >> 1) +
-                  {7'd0, ahead_start_level[0] & ahead_visible[0]};
+  // Fill correction class. The fill is above the middle mark,
+  // (start_level + visible) / 2 rounded down, when twice the fill
+  // exceeds the sum of the two. High stays below 255 while a lowering
+  // waits, so the visible high never wraps.
+  assign ahead_level = {ahead_fill, 1'b0};
+  assign ahead_middle_twice = {1'b0, ahead_start_level} + {1'b0, ahead_high} + {8'd0, ahead_negative};
 
   always_comb begin
     if (ahead_fill < ahead_low) begin
       ahead_class = CLASS_SLOW;
-    end else if (ahead_fill > middle) begin
+    end else if (ahead_level > ahead_middle_twice) begin
       ahead_class = CLASS_FAST;
     end else begin
       ahead_class = CLASS_NORMAL;
@@ -435,78 +486,103 @@ module reassembly
   end
 
   // Flow state steps
-  assign ahead_entry       = (ahead_state == IDLE) & ahead_enabled;
+  assign ahead_entry       = ((entry_waiting & next_hot) != 32'd0);
   assign ahead_flush_done  = (ahead_state == FLUSH) & (ahead_drain <= 11'd1);
   assign ahead_fill_to_run = (ahead_state == FILL) & (ahead_fill >= ahead_start_level);
 
   // The flush is counted in whole rounds, at least one
   assign drain_initial = 11'(({1'b0, drain_cycles} + 17'd31) >> 5);
 
+  // The visible high is compared as high, corrected by one where high + 1
+  // meets the other side, so that no add comes before the compares.
+  assign high_below_target = (ahead_high < move_high);
+  assign high_above_target = (ahead_high > move_high);
+  assign high_below_size   = (ahead_high < ahead_size);
+  assign high_next_target  = sum_equals(ahead_high, 8'd1, move_high);
+  assign high_next_size    = sum_equals(ahead_high, 8'd1, ahead_size);
+
+  assign visible_below_target = high_below_target & !(ahead_negative & high_next_target);
+  assign visible_above_target = ahead_negative ? !high_below_target : high_above_target;
+  assign visible_below_size   = high_below_size & !(ahead_negative & high_next_size);
+
   // Threshold move. Lowering high with credit held by the far end takes
   // one owed cell, or marks the next played cell to go unreturned (owed
   // of -1). The steps are decided here and applied in the slot.
   assign low_up   = move_valid & (ahead_low < move_low);
   assign low_down = move_valid & (ahead_low > move_low);
-  assign raise    = move_valid & (ahead_visible < move_high) & (ahead_visible < ahead_size);
-  assign lower    = move_valid & (ahead_visible > move_high) & (ahead_fresh | !ahead_negative);
+  assign raise    = move_valid & visible_below_target & visible_below_size;
+  assign lower    = move_valid & visible_above_target & (ahead_fresh | !ahead_negative);
+
+  // Both moved limits are formed beside the compares that choose them
+  always_comb begin
+    if (low_up) begin
+      low_moved = ahead_low + 8'd1;
+    end else if (low_down) begin
+      low_moved = ahead_low - 8'd1;
+    end else begin
+      low_moved = ahead_low;
+    end
+  end
+
+  always_comb begin
+    if (raise) begin
+      high_moved = ahead_high + 8'd1;
+    end else if (lower) begin
+      high_moved = ahead_high - 8'd1;
+    end else begin
+      high_moved = ahead_high;
+    end
+  end
 
   assign visible_up   = raise & (ahead_fresh | !ahead_negative);
   assign visible_down = lower & (ahead_fresh | ahead_positive);
   assign owed_up      = raise & !ahead_fresh;
   assign owed_down    = lower & !ahead_fresh;
 
-  // Targets reached after the move, as equalities on the values read
-  assign low_at_target = ({1'b0, ahead_low} == {1'b0, move_low}) |
-                         ({1'b0, ahead_low} + 9'd1 == {1'b0, move_low}) |
-                         ({1'b0, ahead_low} == {1'b0, move_low} + 9'd1);
-  assign high_at_target = visible_up   ? ({1'b0, ahead_visible} + 9'd1 == {1'b0, move_high}) :
-                          visible_down ? ({1'b0, ahead_visible} == {1'b0, move_high} + 9'd1) :
-                                         (ahead_visible == move_high);
-
   // Credit return, in a slot without a move
   assign ahead_take = !move_valid & (ahead_state != IDLE) & (ahead_absolute | ahead_positive);
 
-  always_comb begin
-    if ((ahead_state == FLUSH) | (ahead_visible <= ahead_fill)) begin
-      absolute_count = 8'd0;
-    end else begin
-      absolute_count = ahead_visible - ahead_fill;
-    end
-  end
-
   // A serve of this flow in the current cycle is added on again in the
   // slot, because the slot writes owed from the value read here.
-  assign carry_serve = event_serve & ((event_hot & next_hot) != 32'd0);
+  assign carry_serve = ((served_hot & next_hot) != 32'd0);
 
   // ===========================================================
   // Slot stage, in the flow's slot
   // ===========================================================
 
   logic        slot_entry;
+  logic        slot_flush;
   logic        slot_flush_done;
   logic        slot_fill_to_run;
   logic        slot_drain_write;
   logic [10:0] slot_drain_next;
-  logic [7:0]  slot_low;
-  logic [7:0]  slot_high;
+  logic [7:0]  slot_fill;
+  logic [7:0]  slot_visible;
   logic [8:0]  slot_owed;
-  logic        slot_low_up;
-  logic        slot_low_down;
-  logic        slot_raise;
-  logic        slot_lower;
+  logic [7:0]  slot_target_low;
+  logic [7:0]  slot_target_high;
   logic        slot_owed_up;
   logic        slot_owed_down;
   logic [7:0]  slot_low_next;
   logic [7:0]  slot_high_next;
-  logic [2:0]  slot_owed_step;
+  logic [8:0]  slot_visible_next;
   logic        slot_take;
   logic        slot_take_absolute;
+  logic [7:0]  absolute_count;
   logic [7:0]  slot_count;
   logic        slot_carry;
   logic        take_now;
   logic        serve_same_slot;
-  logic [8:0]  slot_owed_base;
+  logic [2:0]  slot_owed_step;
+  logic [2:0]  slot_owed_step_served;
   logic [9:0]  slot_owed_sum;
+  logic [9:0]  slot_owed_sum_served;
+  logic [8:0]  slot_owed_held;
+  logic [8:0]  slot_owed_served;
+  logic [8:0]  slot_owed_cleared;
+  logic [8:0]  slot_owed_cleared_served;
+  logic        slot_owed_clear;
+  logic        slot_owed_serve;
   logic [8:0]  slot_owed_bus;
 
   always_ff @(posedge clk_core) begin
@@ -516,6 +592,7 @@ module reassembly
       slot_fill_to_run <= 1'b0;
       slot_drain_write <= 1'b0;
       slot_move        <= 1'b0;
+      move_hot         <= 32'd0;
       slot_take        <= 1'b0;
       slot_carry       <= 1'b0;
     end else begin
@@ -524,6 +601,7 @@ module reassembly
       slot_fill_to_run <= ahead_fill_to_run;
       slot_drain_write <= ahead_entry | (ahead_state == FLUSH);
       slot_move        <= move_valid;
+      move_hot         <= move_valid ? next_hot : 32'd0;
       slot_take        <= ahead_take;
       slot_carry       <= carry_serve;
     end
@@ -531,11 +609,14 @@ module reassembly
 
   always_ff @(posedge clk_core) begin
     slot_drain_next    <= ahead_entry ? drain_initial : ahead_drain - 11'd1;
-    slot_low           <= ahead_low;
-    slot_high          <= ahead_high;
+    slot_flush         <= (ahead_state == FLUSH);
+    slot_fill          <= ahead_fill;
+    slot_visible       <= ahead_visible;
+    slot_low_next      <= low_moved;
+    slot_high_next     <= high_moved;
     slot_owed          <= ahead_owed;
-    slot_low_up        <= low_up;
-    slot_low_down      <= low_down;
+    slot_target_low    <= move_low;
+    slot_target_high   <= move_high;
     slot_raise         <= raise;
     slot_lower         <= lower;
     slot_owed_up       <= owed_up;
@@ -543,58 +624,68 @@ module reassembly
     slot_visible_up    <= visible_up;
     slot_visible_down  <= visible_down;
     slot_take_absolute <= ahead_absolute;
-    slot_count         <= ahead_absolute ? absolute_count : ahead_owed[7:0];
     rate_class         <= ahead_class;
-    move_at_target     <= low_at_target & high_at_target;
   end
-
-  assign move_done = slot_move;
 
   // The return register is free or is taken in this cycle
   assign take_now = slot_take & (!return_valid | return_ready);
-  assign serve_same_slot = event_serve & ((event_hot & slot_hot) != 32'd0);
+  assign serve_same_slot = ((served_hot & slot_hot) != 32'd0);
 
-  // Steps of the move
+  // Targets reached after the move
+  assign slot_visible_next = {1'b0, slot_visible} + 9'(slot_visible_up) - 9'(slot_visible_down);
+  assign move_done = slot_move;
+  assign move_at_target = (slot_low_next == slot_target_low) &
+                          (slot_visible_next == {1'b0, slot_target_high});
+
+  // Absolute credit: the visible high minus the fill
   always_comb begin
-    if (slot_low_up) begin
-      slot_low_next = slot_low + 8'd1;
-    end else if (slot_low_down) begin
-      slot_low_next = slot_low - 8'd1;
+    if (slot_flush | (slot_visible <= slot_fill)) begin
+      absolute_count = 8'd0;
     end else begin
-      slot_low_next = slot_low;
+      absolute_count = slot_visible - slot_fill;
     end
   end
 
-  always_comb begin
-    if (slot_raise) begin
-      slot_high_next = slot_high + 8'd1;
-    end else if (slot_lower) begin
-      slot_high_next = slot_high - 8'd1;
-    end else begin
-      slot_high_next = slot_high;
-    end
-  end
+  assign slot_count = slot_take_absolute ? absolute_count : slot_owed[7:0];
 
-  // Owed credit written in the slot: the value read ahead, moved by the
-  // step, plus the serves of this flow in the two cycles since the read
-  always_comb begin
-    if (slot_entry | (take_now & !slot_take_absolute)) begin
-      slot_owed_base = 9'd0;
-    end else begin
-      slot_owed_base = slot_owed;
-    end
-  end
-
-  assign slot_owed_step = 3'(slot_carry & !slot_entry) + 3'(serve_same_slot & !slot_entry) +
-                          3'(slot_owed_up) - 3'(slot_owed_down);
-  assign slot_owed_sum = {slot_owed_base[8], slot_owed_base} + {{7{slot_owed_step[2]}}, slot_owed_step};
+  // Owed credit written in the slot: the value read ahead, or zero when
+  // it is returned or the flow enters Flush, moved by the step, plus the
+  // serves of this flow in the two cycles since the read. The four
+  // results are formed before the return and the serve of this cycle
+  // are known.
+  assign slot_owed_step = 3'(slot_carry & !slot_entry) + 3'(slot_owed_up) - 3'(slot_owed_down);
+  assign slot_owed_step_served = slot_owed_step + 3'd1;
+  assign slot_owed_sum = {slot_owed[8], slot_owed} + {{7{slot_owed_step[2]}}, slot_owed_step};
+  assign slot_owed_sum_served = {slot_owed[8], slot_owed} + {{7{slot_owed_step_served[2]}}, slot_owed_step_served};
+  assign slot_owed_cleared = {{6{slot_owed_step[2]}}, slot_owed_step};
+  assign slot_owed_cleared_served = {{6{slot_owed_step_served[2]}}, slot_owed_step_served};
 
   always_comb begin
     if (!slot_owed_sum[9] & (slot_owed_sum[8:0] > OWED_MAX)) begin
-      slot_owed_bus = OWED_MAX;
+      slot_owed_held = OWED_MAX;
     end else begin
-      slot_owed_bus = slot_owed_sum[8:0];
+      slot_owed_held = slot_owed_sum[8:0];
     end
+  end
+
+  always_comb begin
+    if (!slot_owed_sum_served[9] & (slot_owed_sum_served[8:0] > OWED_MAX)) begin
+      slot_owed_served = OWED_MAX;
+    end else begin
+      slot_owed_served = slot_owed_sum_served[8:0];
+    end
+  end
+
+  assign slot_owed_clear = slot_entry | (take_now & !slot_take_absolute);
+  assign slot_owed_serve = serve_same_slot & !slot_entry;
+
+  always_comb begin
+    case ({slot_owed_clear, slot_owed_serve})
+      2'b00:   slot_owed_bus = slot_owed_held;
+      2'b01:   slot_owed_bus = slot_owed_served;
+      2'b10:   slot_owed_bus = slot_owed_cleared;
+      default: slot_owed_bus = slot_owed_cleared_served;
+    endcase
   end
 
   // Return register
@@ -630,7 +721,7 @@ module reassembly
   assign config_hot = 32'd1 << config_flow;
 
   always_comb begin
-    if (reset_core) begin
+    if (reset_delayed) begin
       limit_bus = 16'd0;
     end else if (slot_move) begin
       limit_bus = {slot_high_next, slot_low_next};
@@ -639,8 +730,8 @@ module reassembly
     end
   end
 
-  assign region_bus      = reset_core ? 16'd0 : config_data[15:0];
-  assign start_level_bus = reset_core ? 8'd0 : config_data[15:8];
+  assign region_bus      = reset_delayed ? 16'd0 : config_data[15:0];
+  assign start_level_bus = reset_delayed ? 8'd0 : config_data[15:8];
 
   // ===========================================================
   // Per-flow registers
@@ -649,11 +740,11 @@ module reassembly
   for (genvar f = 0; f < FLOWS; f++) begin : flow
 
     logic        slot_here;
-    logic        cell_here;
-    logic        event_here;
+    logic        store_here;
     logic        serve_here;
     logic        entry_here;
-    logic        store_here;
+    logic        address_here;
+    logic        move_here;
     logic        region_enable;
     logic        start_level_enable;
     logic        limit_enable;
@@ -668,30 +759,62 @@ module reassembly
     logic [7:0]  low_register;
     logic [7:0]  high_register;
     logic [10:0] drain_register;
+    logic [7:0]  fill_up;
+    logic [7:0]  fill_down;
+    logic [7:0]  high_next;
+    logic [2:0]  headroom_step;
+    logic [8:0]  headroom_kept;
+    logic [8:0]  headroom_stored;
+    logic [8:0]  owed_served;
     logic        negative_here;
-    logic [8:0]  room_difference;
     logic        room_now;
     logic        room_up;
     logic        room_down;
-    logic        move_here;
     logic        room_here;
 
-    assign slot_here  = slot_hot[f];
-    assign cell_here  = cell_valid & cell_hot[f];
-    assign event_here = event_hot[f];
-    assign serve_here = event_serve & event_here;
-    assign entry_here = event_entry & event_here;
+    assign slot_here    = slot_hot[f];
+    assign serve_here   = served_hot[f];
+    assign entry_here   = event_entry & event_hot[f];
+    assign address_here = (event_serve | event_entry) & address_hot[f];
+    assign move_here    = move_hot[f];
 
-    // A cell stored and a cell served in one cycle leave the fill as it is
-    assign store_here = cell_here & room_for_cell[f];
+    // A cell stored and a cell served in one cycle leave the fill as it
+    // is. Each counter forms its next values beside the store decision,
+    // which only picks one.
+    assign store_here = cell_hot[f] & room_for_cell[f];
+    assign fill_up    = fill[f] + 8'd1;
+    assign fill_down  = fill[f] - 8'd1;
+
+    // The playout's fill flags are kept as registers beside the fill
+    always_ff @(posedge clk_core) begin
+      if (entry_here) begin
+        fill[f]          <= 8'd0;
+        fill_nonzero[f]  <= 1'b0;
+        fill_over_one[f] <= 1'b0;
+      end else if (store_here & !serve_here) begin
+        fill[f]          <= fill_up;
+        fill_nonzero[f]  <= (fill_up != 8'd0);
+        fill_over_one[f] <= (fill_up[7:1] != 7'd0);
+      end else if (serve_here & !store_here) begin
+        fill[f]          <= fill_down;
+        fill_nonzero[f]  <= (fill_down != 8'd0);
+        fill_over_one[f] <= (fill_down[7:1] != 7'd0);
+      end
+    end
+
+    // Headroom follows every change of the fill and of high
+    assign high_next       = limit_enable ? limit_bus[15:8] : high[f];
+    assign headroom_step   = 3'(serve_here) + 3'(move_here & slot_raise) - 3'(move_here & slot_lower);
+    assign headroom_kept   = headroom[f] + {{6{headroom_step[2]}}, headroom_step};
+    assign headroom_stored = headroom_kept - 9'd1;
 
     always_ff @(posedge clk_core) begin
       if (entry_here) begin
-        fill[f] <= 8'd0;
-      end else if (store_here & !serve_here) begin
-        fill[f] <= fill_up;
-      end else if (serve_here & !store_here) begin
-        fill[f] <= serve_fill_bus;
+        headroom[f] <= {1'b0, high_next};
+      end else if (store_here) begin
+        headroom[f] <= headroom_stored;
+      end else begin
+        headroom[f] <= headroom_kept;
       end
     end
 
@@ -704,18 +827,24 @@ module reassembly
     end
 
     always_ff @(posedge clk_core) begin
-      if (serve_here | entry_here) begin
+      if (address_here) begin
         read_address[f] <= serve_address_bus;
       end
     end
+
+    assign owed_served = (owed[f] == OWED_MAX) ? OWED_MAX : owed[f] + 9'd1;
 
     always_ff @(posedge clk_core) begin
       if (slot_here) begin
         owed[f] <= slot_owed_bus;
       end else if (serve_here) begin
-        owed[f] <= serve_owed_bus;
+        owed[f] <= owed_served;
       end
     end
+
+    // A serve in Run that takes the last cell, with none stored in the
+    // same cycle, returns the flow to Fill
+    assign underrun_hot[f] = serve_here & (state[f] == RUN) & fill_nonzero[f] & !fill_over_one[f] & !store_here;
 
     // Egress state
     always_ff @(posedge clk_core) begin
@@ -727,7 +856,7 @@ module reassembly
         state[f] <= FILL;
       end else if (slot_here & slot_fill_to_run) begin
         state[f] <= RUN;
-      end else if (underrun_now & event_here) begin
+      end else if (underrun_hot[f]) begin
         state[f] <= FILL;
       end
     end
@@ -743,9 +872,9 @@ module reassembly
     end
 
     // Rarely written registers, on gated clocks
-    assign region_enable      = reset_core | (config_write & region_write & config_hot[f]);
-    assign start_level_enable = reset_core | (config_write & threshold_write & config_hot[f]);
-    assign limit_enable       = start_level_enable | (slot_move & slot_here);
+    assign region_enable      = reset_delayed | (config_write & region_write & config_hot[f]);
+    assign start_level_enable = reset_delayed | (config_write & threshold_write & config_hot[f]);
+    assign limit_enable       = start_level_enable | move_here;
     assign drain_enable       = slot_drain_write & slot_here;
 
     clock_gate u_region_gate (
@@ -802,13 +931,11 @@ module reassembly
     assign drain_rounds[f] = drain_register;
 
     // Room for a cell against the visible high, as moved in this cycle
-    assign negative_here   = owed[f][8] & (state[f] != IDLE);
-    assign room_difference = {1'b0, high[f]} - {1'b0, fill[f]};
-    assign room_now        = !room_difference[8] & (negative_here | (room_difference != 9'd0));
-    assign room_up         = !room_difference[8] | (negative_here & (room_difference == 9'h1FF));
-    assign room_down       = !room_difference[8] & ((room_difference[7:1] != 7'd0) |
-                                                    (negative_here & room_difference[0]));
-    assign move_here       = slot_move & slot_here;
+    assign negative_here = owed[f][8] & (state[f] != IDLE);
+    assign room_now      = !headroom[f][8] & (negative_here | (headroom[f] != 9'd0));
+    assign room_up       = !headroom[f][8] | (negative_here & (headroom[f] == 9'h1FF));
+    assign room_down     = !headroom[f][8] & ((headroom[f][7:1] != 7'd0) |
+                                              (negative_here & headroom[f][0]));
 
     always_comb begin
       if (move_here & slot_visible_up) begin
@@ -822,12 +949,11 @@ module reassembly
 
     assign accepting[f]     = state[f][1];
     assign room_for_cell[f] = state[f][1] & room_here;
+    assign entry_waiting[f] = (state[f] == IDLE) & egress_enable[f];
 
     // Flags for the playout
-    assign flow_run[f]      = (state[f] == RUN);
-    assign flow_idle[f]     = (state[f] == IDLE);
-    assign fill_nonzero[f]  = (fill[f] != 8'd0);
-    assign fill_over_one[f] = (fill[f][7:1] != 7'd0);
+    assign flow_run[f]  = (state[f] == RUN);
+    assign flow_idle[f] = (state[f] == IDLE);
 
   end
 
