@@ -1,0 +1,2380 @@
+// =============================================================
+// dubline_hao_tb.sv
+// Self-checking top-level testbench of dubline_hao
+// =============================================================
+
+`timescale 1ns / 1ps
+
+module dubline_hao_tb;
+
+  import dubline_model::*;
+  import dubline_tb_pkg::*;
+
+  // =============================================================
+  // Pins
+  // =============================================================
+
+  logic         clk_core;
+  logic         clk_lrx;
+  logic         clk_ltx;
+  logic         rst_core_n;
+  logic         rst_lrx_n;
+  logic         rst_ltx_n;
+  logic         lrx_tvalid;
+  logic [255:0] lrx_tdata;
+  logic [31:0]  lrx_tkeep;
+  logic [4:0]   lrx_tdest;
+  logic         ltx_tvalid;
+  logic         ltx_tready;
+  logic [255:0] ltx_tdata;
+  logic [31:0]  ltx_tkeep;
+  logic [4:0]   ltx_tdest;
+  logic         fab_tx_valid;
+  logic [319:0] fab_tx_cell;
+  logic         fab_rx_valid;
+  logic [319:0] fab_rx_cell;
+  logic [15:0]  scan_out;
+  logic         test_mode = 1'b0;
+
+  dubline_hao dut (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .clk_lrx      (clk_lrx),
+    .rst_lrx_n    (rst_lrx_n),
+    .clk_ltx      (clk_ltx),
+    .rst_ltx_n    (rst_ltx_n),
+    .lrx_tvalid   (lrx_tvalid),
+    .lrx_tdata    (lrx_tdata),
+    .lrx_tkeep    (lrx_tkeep),
+    .lrx_tdest    (lrx_tdest),
+    .ltx_tvalid   (ltx_tvalid),
+    .ltx_tready   (ltx_tready),
+    .ltx_tdata    (ltx_tdata),
+    .ltx_tkeep    (ltx_tkeep),
+    .ltx_tdest    (ltx_tdest),
+    .fab_tx_valid (fab_tx_valid),
+    .fab_tx_cell  (fab_tx_cell),
+    .fab_rx_valid (fab_rx_valid),
+    .fab_rx_cell  (fab_rx_cell),
+    .test_mode    (test_mode),
+    .scan_en      (1'b0),
+    .scan_in      (16'h0),
+    .scan_out     (scan_out)
+  );
+
+  line_source u_source (
+    .clk   (clk_lrx),
+    .rst_n (rst_lrx_n),
+    .valid (lrx_tvalid),
+    .data  (lrx_tdata),
+    .keep  (lrx_tkeep),
+    .dest  (lrx_tdest)
+  );
+
+  line_sink u_sink (
+    .clk        (clk_ltx),
+    .rst_n      (rst_ltx_n),
+    .rst_core_n (rst_core_n),
+    .valid      (ltx_tvalid),
+    .data       (ltx_tdata),
+    .keep       (ltx_tkeep),
+    .dest       (ltx_tdest),
+    .ready      (ltx_tready)
+  );
+
+  fabric_model u_fabric (
+    .clk      (clk_core),
+    .rst_n    (rst_core_n),
+    .tx_valid (fab_tx_valid),
+    .tx_cell  (fab_tx_cell),
+    .rx_valid (fab_rx_valid),
+    .rx_cell  (fab_rx_cell)
+  );
+
+  protocol_checks u_checks (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .fab_rx_valid (fab_rx_valid),
+    .fab_rx_cell  (fab_rx_cell),
+    .fab_tx_valid (fab_tx_valid),
+    .clk_ltx      (clk_ltx),
+    .rst_ltx_n    (rst_ltx_n),
+    .ltx_tvalid   (ltx_tvalid),
+    .ltx_tready   (ltx_tready),
+    .ltx_tdata    (ltx_tdata),
+    .ltx_tkeep    (ltx_tkeep),
+    .ltx_tdest    (ltx_tdest)
+  );
+
+  // =============================================================
+  // Clocks
+  // =============================================================
+
+  // Each edge time is accumulated in real time and only the delay to it is
+  // rounded to the 1 ps step, so the mean frequencies stay exact.
+  initial begin
+    realtime next_edge;
+    clk_core = 1'b0;
+    next_edge = 0.311;
+    forever begin
+      #(next_edge - $realtime);
+      clk_core = ~clk_core;
+      next_edge += env::core_ns / 2.0;
+    end
+  end
+
+  initial begin
+    realtime next_edge;
+    clk_lrx = 1'b0;
+    next_edge = 0.737;
+    forever begin
+      #(next_edge - $realtime);
+      clk_lrx = ~clk_lrx;
+      next_edge += env::lrx_ns / 2.0 / (1.0 + env::lrx_ppm * 1.0e-6);
+    end
+  end
+
+  initial begin
+    realtime next_edge;
+    clk_ltx = 1'b0;
+    next_edge = 1.529;
+    forever begin
+      #(next_edge - $realtime);
+      clk_ltx = ~clk_ltx;
+      next_edge += env::ltx_ns / 2.0;
+    end
+  end
+
+  // =============================================================
+  // Run control
+  // =============================================================
+
+  string   test_name;
+  real     watchdog_us;
+  bit      poll_stop;
+  int      poll_mode;
+  int      poll_flows[$];
+  longint  poll_count;
+  int      poll_fill_low;
+  int      poll_fill_high;
+  random_source test_random;
+
+  typedef struct {
+    int  flow;
+    int  start;
+    int  size;
+    int  low;
+    int  start_level;
+    int  high;
+    real in_cells;
+    real out_bytes;
+    bit  ingress;
+    bit  egress;
+    bit  far;
+  } flow_setup_t;
+
+  flow_setup_t flow_table[FLOWS];
+  bit          flow_used[FLOWS];
+  int          drain_cycles;
+
+  initial begin
+    real period;
+    int  value;
+    env::init();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", value))
+      env::seed = value;
+    if ($value$plusargs("max_errors=%d", value))
+      report::max_errors = value;
+    if ($value$plusargs("period_ns=%f", period))
+      env::core_ns = period;
+    test_random = new(longint'(env::seed) * 13 + 5);
+    watchdog_us = 200.0;
+    drain_cycles = 1024;
+    poll_stop = 1;
+    poll_count = 0;
+    foreach (flow_used[f])
+      flow_used[f] = 0;
+  end
+
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    report::fail($sformatf("watchdog: %s still running after %0.0f us", test_name, watchdog_us));
+    report::finish();
+  end
+
+  // =============================================================
+  // Waits
+  // =============================================================
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic ltx_cycles(int count);
+    repeat (count) @(posedge clk_ltx);
+  endtask
+
+  task automatic lrx_cycles(int count);
+    repeat (count) @(posedge clk_lrx);
+  endtask
+
+  // Waits until nothing moves on the fabric or the line transmit side
+  task automatic wait_quiet(int quiet_cycles, int limit);
+    longint activity;
+    longint last;
+    int still;
+    int spent;
+    still = 0;
+    spent = 0;
+    last = -1;
+    while (still < quiet_cycles) begin
+      @(posedge clk_core);
+      spent++;
+      activity = env::ltx_words + env::fab_tx_data_cells + env::fab_rx_data_cells +
+                 env::answers_seen;
+      if (activity == last && env::queued_count == 0)
+        still++;
+      else
+        still = 0;
+      last = activity;
+      if (spent > limit) begin
+        report::fail("traffic did not come to rest");
+        return;
+      end
+    end
+  endtask
+
+  // =============================================================
+  // Configuration access
+  // =============================================================
+
+  task automatic config_post(logic [15:0] address, bit write, logic [31:0] data, output int id,
+                             input bit check = 1);
+    pending_t item;
+    int flow;
+    int offset;
+    id = env::next_id++;
+    item.id = id;
+    item.request = make_request(address, write, data, 8'(id));
+    item.expected = env::registers.answer(item.request, item.data_mask, item.error_known);
+    if (write && env::registers.is_flow(address, flow, offset) && offset == FLOW_CONTROL && !data[1])
+      env::flush_start[flow] = -1;
+    item.check = check;
+    item.carries_credit = 0;
+    item.credit_flow = 0;
+    item.credit_count = 0;
+    item.credit_absolute = 0;
+    env::to_send.push_back(item);
+  endtask
+
+  task automatic config_wait(int id, output config_t answer);
+    longint start;
+    start = env::core_cycle;
+    while (!env::results.exists(id)) begin
+      @(posedge clk_core);
+      if (env::core_cycle - start > 20000) begin
+        report::fail($sformatf("no answer to configuration request %0d", id));
+        answer = '0;
+        return;
+      end
+    end
+    if (env::results[id].dropped && !env::drops_expected)
+      report::fail($sformatf("configuration request %0d was not answered", id));
+    answer = env::results[id].answer;
+    env::results.delete(id);
+  endtask
+
+  task automatic config_write(logic [15:0] address, logic [31:0] data);
+    int id;
+    config_t answer;
+    config_post(address, 1, data, id);
+    config_wait(id, answer);
+  endtask
+
+  task automatic config_read(logic [15:0] address, output logic [31:0] data);
+    int id;
+    config_t answer;
+    config_post(address, 0, 32'h0, id);
+    config_wait(id, answer);
+    data = answer.data;
+  endtask
+
+  // Write whose error bit the caller states
+  task automatic config_write_error(logic [15:0] address, logic [31:0] data, bit error);
+    int id;
+    config_t answer;
+    config_post(address, 1, data, id, 0);
+    config_wait(id, answer);
+    if (answer.error != error)
+      report::fail($sformatf("write %h = %h: error %0d, expected %0d", address, data,
+                             answer.error, error));
+  endtask
+
+  task automatic config_expect(logic [15:0] address, logic [31:0] mask, logic [31:0] expected,
+                               string what);
+    logic [31:0] data;
+    config_read(address, data);
+    if ((data & mask) != (expected & mask))
+      report::fail($sformatf("%s: read %h = %h, expected %h under %h", what, address, data,
+                             expected, mask));
+  endtask
+
+  int posted[$];
+
+  task automatic config_sync();
+    longint start;
+    start = env::core_cycle;
+    while (env::to_send.size() > 0 || env::outstanding.size() > 0) begin
+      @(posedge clk_core);
+      if (env::core_cycle - start > 50000) begin
+        report::fail("configuration requests not answered");
+        return;
+      end
+    end
+    foreach (posted[i]) begin
+      if (!env::results.exists(posted[i]) || env::results[posted[i]].dropped)
+        report::fail($sformatf("configuration request %0d was not answered", posted[i]));
+      env::results.delete(posted[i]);
+    end
+    posted.delete();
+  endtask
+
+  task automatic post_write(logic [15:0] address, logic [31:0] data);
+    int id;
+    config_post(address, 1, data, id);
+    posted.push_back(id);
+  endtask
+
+  task automatic read_counter(logic [15:0] address, output int count);
+    logic [31:0] data;
+    config_read(address, data);
+    count = int'(data[15:0]);
+  endtask
+
+  task automatic expect_counter(logic [15:0] address, int expected, string name);
+    int count;
+    read_counter(address, count);
+    if (count != expected)
+      report::fail($sformatf("%s is %0d, expected %0d", name, count, expected));
+  endtask
+
+  task automatic read_status(int flow, output int fill, output int credit, output int stored,
+                             output int state);
+    logic [31:0] data;
+    config_read(flow_address(flow, FLOW_STATUS), data);
+    fill = int'(data[7:0]);
+    credit = int'(data[15:8]);
+    stored = int'(data[17:16]);
+    state = int'(data[19:18]);
+  endtask
+
+  task automatic read_thresholds(int flow, output int low, output int start_level,
+                                 output int high);
+    logic [31:0] data;
+    config_read(flow_address(flow, THRESHOLDS), data);
+    low = int'(data[7:0]);
+    start_level = int'(data[15:8]);
+    high = int'(data[23:16]);
+  endtask
+
+  task automatic grant(int flow, int count, bit absolute);
+    env::grants.push_back('{due: 0, flow: flow, absolute: absolute, count: count});
+  endtask
+
+  // =============================================================
+  // Flow setup
+  // =============================================================
+
+  function automatic flow_setup_t line_flow(int flow, int start, int size, int low, int start_level,
+                                            int high, real bytes_per_line_cycle);
+    flow_setup_t setup;
+    setup.flow = flow;
+    setup.start = start;
+    setup.size = size;
+    setup.low = low;
+    setup.start_level = start_level;
+    setup.high = high;
+    setup.out_bytes = env::bytes_per_round(bytes_per_line_cycle);
+    setup.in_cells = setup.out_bytes / CELL_BYTES * (1.0 + 1.0 / 1024.0);
+    setup.ingress = 1;
+    setup.egress = 1;
+    setup.far = 0;
+    return setup;
+  endfunction
+
+  task automatic set_drain(int cycles);
+    drain_cycles = cycles;
+    config_write(REG_DRAIN_CYCLES, 32'(cycles));
+    env::drain_cycles = cycles;
+  endtask
+
+  // Egress first, then ingress once every region is in Fill and its
+  // absolute credit has gone out.
+  task automatic setup_flows(flow_setup_t setups[$]);
+    int fill;
+    int credit;
+    int stored;
+    int state;
+    foreach (setups[i]) begin
+      flow_setup_t s;
+      s = setups[i];
+      flow_table[s.flow] = s;
+      flow_used[s.flow] = 1;
+      env::set_far_mode(s.flow, s.far);
+      post_write(flow_address(s.flow, REGION), {16'h0, 8'(s.size), 8'(s.start)});
+      post_write(flow_address(s.flow, THRESHOLDS), {8'h0, 8'(s.high), 8'(s.start_level), 8'(s.low)});
+      post_write(flow_address(s.flow, OUT_RATE), rate_word(s.out_bytes));
+      post_write(flow_address(s.flow, IN_RATE), rate_word(s.in_cells));
+      if (s.egress)
+        post_write(flow_address(s.flow, FLOW_CONTROL), 32'h2);
+    end
+    config_sync();
+    core_cycles(drain_cycles + 4 * env::fabric_delay + 64);
+    foreach (setups[i]) begin
+      if (!setups[i].egress)
+        continue;
+      read_status(setups[i].flow, fill, credit, stored, state);
+      if (state != STATE_FILL && state != STATE_RUN)
+        report::fail($sformatf("flow %0d in state %0d after Flush, expected Fill", setups[i].flow,
+                               state));
+    end
+    foreach (setups[i])
+      if (setups[i].ingress)
+        post_write(flow_address(setups[i].flow, FLOW_CONTROL), {30'h0, setups[i].egress, 1'b1});
+    config_sync();
+  endtask
+
+  // =============================================================
+  // Fill checks
+  // =============================================================
+
+  // Mode 0 checks that no fill exceeds high. Mode 1 also holds a flow in
+  // Run between low and one cell above the upper correction mark, which
+  // a stalled playout leaves within a few hundred cycles.
+  task automatic fill_poller();
+    int index;
+    int flow;
+    int fill;
+    int credit;
+    int stored;
+    int state;
+    int low;
+    int start_level;
+    int high;
+    int high_after;
+    int ignore;
+    int mark;
+    index = 0;
+    while (!poll_stop) begin
+      if (poll_flows.size() == 0) begin
+        core_cycles(16);
+        continue;
+      end
+      flow = poll_flows[index % poll_flows.size()];
+      index++;
+      read_thresholds(flow, low, start_level, high);
+      read_status(flow, fill, credit, stored, state);
+      read_thresholds(flow, ignore, ignore, high_after);
+      if (high_after > high)
+        high = high_after;
+      poll_count++;
+      if (fill < poll_fill_low)
+        poll_fill_low = fill;
+      if (fill > poll_fill_high)
+        poll_fill_high = fill;
+      core_cycles(24);
+      if (fill > high)
+        report::fail($sformatf("flow %0d fill %0d above high %0d", flow, fill, high));
+      if (poll_mode == 1 && state == STATE_RUN) begin
+        mark = (start_level + high) / 2;
+        if (fill < low || fill > mark + 1)
+          report::fail($sformatf("flow %0d fill %0d outside %0d to %0d in Run", flow, fill, low,
+                                 mark + 1));
+      end
+    end
+  endtask
+
+  task automatic start_polling(int flows[$], int mode);
+    poll_flows = flows;
+    poll_mode = mode;
+    poll_stop = 0;
+    poll_fill_low = BUFFER_CELLS;
+    poll_fill_high = 0;
+    fork
+      fill_poller();
+    join_none
+  endtask
+
+  task automatic stop_polling();
+    poll_stop = 1;
+    core_cycles(200);
+  endtask
+
+  // =============================================================
+  // End of traffic
+  // =============================================================
+
+  // At rest, every cell of a line stream is delivered, counted missing by an
+  // announced gap, held in its region or stored at ingress, and the credit
+  // that the far end holds plus the fill equals high.
+  task automatic settle_and_check(bit conservation);
+    int fill;
+    int credit;
+    int stored;
+    int state;
+    int low;
+    int start_level;
+    int high;
+    int accounted;
+    int far_credit;
+    region_model region;
+    env::source_on = 0;
+    for (int f = 0; f < FLOWS; f++)
+      env::far_send[f] = 0;
+    wait_quiet(800, 60000);
+    for (int f = 0; f < FLOWS; f++) begin
+      if (!flow_used[f])
+        continue;
+      read_status(f, fill, credit, stored, state);
+      read_thresholds(f, low, start_level, high);
+      if (low != flow_table[f].low || start_level != flow_table[f].start_level ||
+          high != flow_table[f].high)
+        report::fail($sformatf("flow %0d thresholds %0d %0d %0d, configured %0d %0d %0d", f, low,
+                               start_level, high, flow_table[f].low, flow_table[f].start_level,
+                               flow_table[f].high));
+      if (credit != env::ingress_credit[f].balance)
+        report::fail($sformatf("flow %0d fabric credit %0d, the far end granted %0d", f, credit,
+                               env::ingress_credit[f].balance));
+      if (flow_table[f].egress && flow_table[f].out_bytes > 0.0 && state == STATE_RUN)
+        report::fail($sformatf("flow %0d still in Run at rest with fill %0d", f, fill));
+      if (flow_table[f].egress && state == STATE_FILL && fill > 0 && fill >= start_level)
+        report::fail($sformatf("flow %0d in Fill at rest with fill %0d, start level %0d", f, fill,
+                               start_level));
+      if (flow_table[f].egress && (state == STATE_FILL || state == STATE_RUN)) begin
+        region = new;
+        region.fill = fill;
+        region.high = high;
+        far_credit = env::far_mode[f] ? env::far_credit[f].balance : env::ingress_credit[f].balance;
+        if (far_credit != region.credit_at_rest())
+          report::fail($sformatf("flow %0d at rest: far end credit %0d + fill %0d, high %0d",
+                                 f, far_credit, fill, high));
+      end
+      if (conservation && env::loop_mode[f] && flow_table[f].egress) begin
+        accounted = env::egress_order.count[0][f] + env::egress_order.missing[0][f] + fill + stored;
+        if (accounted != env::source_cells(f))
+          report::fail($sformatf("flow %0d: %0d cells offered, %0d delivered, %0d missing, %0d held, %0d stored",
+                                 f, env::source_cells(f), env::egress_order.count[0][f],
+                                 env::egress_order.missing[0][f], fill, stored));
+      end
+      if (conservation && env::far_mode[f] && flow_table[f].egress) begin
+        accounted = env::egress_order.count[1][f] + env::egress_order.missing[1][f] + fill +
+                    env::far_dropped[f];
+        if (accounted != env::far_next_cell[f])
+          report::fail($sformatf("flow %0d: far end sent %0d cells, %0d delivered, %0d missing, %0d held, %0d dropped in Idle",
+                                 f, env::far_next_cell[f], env::egress_order.count[1][f],
+                                 env::egress_order.missing[1][f], fill, env::far_dropped[f]));
+      end
+    end
+  endtask
+
+  task automatic expect_no_drops(bit underruns);
+    expect_counter(REG_INGRESS_DROPS, 0, "INGRESS_DROPS");
+    expect_counter(REG_EGRESS_DISABLED_DROPS, 0, "EGRESS_DISABLED_DROPS");
+    expect_counter(REG_EGRESS_OVERFLOW_DROPS, 0, "EGRESS_OVERFLOW_DROPS");
+    if (underruns)
+      expect_counter(REG_UNDERRUNS, 0, "UNDERRUNS");
+  endtask
+
+  // =============================================================
+  // Resets
+  // =============================================================
+
+  task automatic wait_reset_ready();
+    while (!(env::core_ready && env::lrx_ready && rst_ltx_n))
+      @(posedge clk_core);
+    core_cycles(4);
+  endtask
+
+  // Reset pin low for hold_ns, asserted offset_ns after an edge of the
+  // chosen reference clock, so the phase against the other clocks varies.
+  task automatic pulse_reset(int which, int reference, real offset_ns, real hold_ns);
+    case (reference)
+      0: @(posedge clk_core);
+      1: @(posedge clk_lrx);
+      default: @(posedge clk_ltx);
+    endcase
+    #(offset_ns);
+    case (which)
+      0: rst_core_n = 1'b0;
+      1: rst_lrx_n = 1'b0;
+      default: rst_ltx_n = 1'b0;
+    endcase
+    #(hold_ns);
+    case (which)
+      0: rst_core_n = 1'b1;
+      1: rst_lrx_n = 1'b1;
+      default: rst_ltx_n = 1'b1;
+    endcase
+  endtask
+
+  // Leaves a word on the ltx pins with tready low
+  task automatic word_waiting();
+    while (!(ltx_tvalid && !ltx_tready)) begin
+      env::ready_forced_low = 0;
+      @(negedge clk_ltx);
+      if (ltx_tvalid) begin
+        env::ready_forced_low = 1;
+        @(posedge clk_ltx);
+        @(negedge clk_ltx);
+      end
+    end
+  endtask
+
+  task automatic release_ready_later(int cycles);
+    fork
+      begin
+        ltx_cycles(cycles);
+        env::ready_forced_low = 0;
+      end
+    join_none
+  endtask
+
+  task automatic initial_reset();
+    rst_core_n = 1'b0;
+    rst_lrx_n = 1'b0;
+    rst_ltx_n = 1'b0;
+    #(50.3);
+    rst_lrx_n = 1'b1;
+    #(7.6);
+    rst_ltx_n = 1'b1;
+    #(3.3);
+    rst_core_n = 1'b1;
+    wait_reset_ready();
+  endtask
+
+  task automatic read_engine_count();
+    int id;
+    config_t answer;
+    config_post(REG_ENGINE_COUNT, 0, 32'h0, id, 0);
+    config_wait(id, answer);
+    env::engines = int'(answer.data[3:0]);
+    env::registers.engines = env::engines;
+    if (answer.error || answer.data[31:4] != 0 || env::engines < 4 || env::engines > 12)
+      report::fail($sformatf("ENGINE_COUNT reads %h", answer.data));
+  endtask
+
+  // =============================================================
+  // Tests
+  // =============================================================
+
+  // -------------------------------------------------------------
+  // Workload: every flow at full line load, one 64-cell burst
+  // -------------------------------------------------------------
+
+  task automatic full_load_flows(int count, int size, int low, int start_level, int high);
+    flow_setup_t setups[$];
+    for (int f = 0; f < count; f++)
+      setups.push_back(line_flow(f, size * f, size, low, start_level, high,
+                                 real'(CELL_BYTES) / count));
+    setup_flows(setups);
+  endtask
+
+  task automatic start_source(int flows[$], real bytes_per_line_cycle, int smallest);
+    env::source_smallest = smallest;
+    env::source_words_left = -1;
+    env::source_single_flow = -1;
+    foreach (flows[i]) begin
+      env::source_rate[flows[i]] = bytes_per_line_cycle;
+      env::source_credit[flows[i]] = CELL_BYTES;
+      env::source_flow_on[flows[i]] = 1;
+    end
+    env::source_on = 1;
+  endtask
+
+  // Holds the loop's data cells until 64 wait and the bound allows a full
+  // burst, then lets them go back to back.
+  task automatic fabric_burst(int cells, bit tag);
+    env::hold_data = 1;
+    while (env::held_count < cells || env::bucket > 0)
+      @(posedge clk_core);
+    if (tag)
+      env::burst_tag_remaining = cells;
+    env::hold_data = 0;
+    while (env::held_count > 0)
+      @(posedge clk_core);
+  endtask
+
+  task automatic wait_lead();
+    longint start;
+    start = env::core_cycle;
+    while (env::ltx_lead_armed) begin
+      @(posedge clk_core);
+      if (env::core_cycle - start > 20000) begin
+        report::fail("ltx never reached its 32-word lead");
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_workload();
+    int all[$];
+    longint window_cycles;
+    longint taken;
+    int fill;
+    int credit;
+    int stored;
+    int state;
+    int figure;
+
+    set_drain(480);
+    full_load_flows(FLOWS, 8, 3, 5, 8);
+    for (int f = 0; f < FLOWS; f++)
+      all.push_back(f);
+    start_source(all, 1.0, CELL_BYTES);
+
+    // Window opens after the lead and a settling time
+    wait_lead();
+    ltx_cycles(400);
+    env::ltx_no_gap = 1;
+    env::ltx_window_on = 1;
+    core_cycles(3000);
+    fabric_burst(2 * BURST_ALLOWANCE, 1);
+    core_cycles(4000);
+    env::ltx_window_on = 0;
+    expect_no_drops(1);
+    env::source_on = 0;
+    env::ltx_no_gap = 0;
+    window_cycles = env::source_last_cycle - env::source_first_cycle + 1;
+
+    settle_and_check(1);
+    taken = 0;
+    for (int f = 0; f < FLOWS; f++) begin
+      read_status(f, fill, credit, stored, state);
+      taken += env::egress_order.count[0][f] + fill + stored;
+    end
+    if (env::burst_last_cycle - env::burst_first_cycle + 1 != 2 * BURST_ALLOWANCE)
+      report::fail($sformatf("fabric burst spread over %0d cycles",
+                             env::burst_last_cycle - env::burst_first_cycle + 1));
+
+    figure = int'(taken * 1000 / window_cycles);
+    $display("FIGURE line_rx_words_per_kcycle %0d", figure);
+    figure = int'(env::ltx_window_words * 1000 / env::ltx_window_cycles);
+    $display("FIGURE line_tx_words_per_kcycle %0d", figure);
+    figure = int'(longint'(env::burst_cells_delivered) * 1000 /
+                  (env::burst_last_cycle - env::burst_first_cycle + 1));
+    $display("FIGURE fabric_rx_cells_per_kcycle %0d", figure);
+    report::note($sformatf("line rx %0d words in %0d cycles, line tx %0d words in %0d cycles, burst %0d of %0d cells",
+                           taken, window_cycles, env::ltx_window_words, env::ltx_window_cycles,
+                           env::burst_cells_delivered, env::burst_cells));
+  endtask
+
+  // -------------------------------------------------------------
+  // Random tready: every word once and in order
+  // -------------------------------------------------------------
+
+  task automatic test_random_ready();
+    flow_setup_t setups[$];
+    int flows[$];
+    int start;
+    int size;
+    start = 0;
+    for (int i = 0; i < 16; i++) begin
+      size = (i % 2 == 0) ? 13 : 19;
+      setups.push_back(line_flow(2 * i, start, size, 2, 5, size, 0.875));
+      flows.push_back(2 * i);
+      start += size;
+    end
+    set_drain(480);
+    setup_flows(setups);
+    env::ready_percent = 70;
+    env::ready_low_stretch = 12;
+    env::source_empty_percent = 5;
+    start_source(flows, 0.875, 8);
+
+    // Long stalls fill the egress FIFO and then the regions up to high
+    for (int stall = 0; stall < 4; stall++) begin
+      core_cycles(2500);
+      env::ready_forced_low = 1;
+      ltx_cycles(test_random.range(150, 300));
+      env::ready_forced_low = 0;
+    end
+    core_cycles(2000);
+    expect_no_drops(0);
+    settle_and_check(1);
+    report::note($sformatf("%0d words on ltx", env::ltx_words));
+  endtask
+
+  // -------------------------------------------------------------
+  // Line clock at +20 and -20 ppm, starts at every slot phase
+  // -------------------------------------------------------------
+
+  task automatic test_ppm();
+    flow_setup_t setups[$];
+    int order[4] = '{0, 8, 16, 24};
+    longint first;
+    int segment_words;
+    for (int i = 0; i < 4; i++)
+      setups.push_back(line_flow(order[i], 64 * i, 64, 8, 16, 60, real'(CELL_BYTES)));
+    set_drain(480);
+    setup_flows(setups);
+    segment_words = 200;
+
+    // Segment s starts 513 s core cycles after the first, so the start
+    // moves one cycle against the round from one segment to the next, and
+    // flows 0, 8, 16 and 24 in turn cover all 32 phases of their slots.
+    first = env::core_cycle + 100;
+    for (int s = 0; s < 32; s++) begin
+      while (env::core_cycle < first + 513 * s)
+        @(posedge clk_core);
+      env::lrx_ppm = (s < 16) ? 20.0 : -20.0;
+      env::source_single_flow = order[s % 4];
+      env::source_words_left = segment_words;
+      env::source_on = 1;
+    end
+    while (env::source_words_left != 0)
+      @(posedge clk_core);
+    core_cycles(400);
+    expect_counter(REG_INGRESS_DROPS, 0, "INGRESS_DROPS");
+    env::source_single_flow = -1;
+    settle_and_check(1);
+    expect_no_drops(0);
+  endtask
+
+  // -------------------------------------------------------------
+  // Ramps on every engine, up and down
+  // -------------------------------------------------------------
+
+  ramp_model ramps[12];
+  rate_t     ramp_start_in[12];
+  rate_t     ramp_start_out[12];
+  int        ramp_start_low[12];
+  int        ramp_start_high[12];
+  int        ramp_flow[12];
+  bit        ramp_running;
+
+  function automatic rate_t step_for(rate_t from, rate_t to, int steps);
+    rate_t distance;
+    distance = (from > to) ? from - to : to - from;
+    return (distance + rate_t'(steps) - 1) / rate_t'(steps);
+  endfunction
+
+  task automatic program_ramp(int engine, int flow, rate_t in_now, rate_t out_now, rate_t in_target,
+                              rate_t out_target, int low_now, int high_now, int low_target,
+                              int high_target, int steps);
+    ramp_model model;
+    model = new;
+    model.in_rate = in_now;
+    model.out_rate = out_now;
+    model.in_target = in_target;
+    model.out_target = out_target;
+    model.in_step = step_for(in_now, in_target, steps);
+    model.out_step = step_for(out_now, out_target, steps);
+    model.low = low_now;
+    model.high = high_now;
+    model.low_target = low_target;
+    model.high_target = high_target;
+    ramps[engine] = model;
+    ramp_start_in[engine] = in_now;
+    ramp_start_out[engine] = out_now;
+    ramp_start_low[engine] = low_now;
+    ramp_start_high[engine] = high_now;
+    ramp_flow[engine] = flow;
+    post_write(engine_address(engine, IN_TARGET), in_target);
+    post_write(engine_address(engine, IN_STEP), model.in_step);
+    post_write(engine_address(engine, OUT_TARGET), out_target);
+    post_write(engine_address(engine, OUT_STEP), model.out_step);
+    post_write(engine_address(engine, THRESHOLD_TARGET), {8'h0, 8'(high_target), 8'h0, 8'(low_target)});
+  endtask
+
+  // Line rates of the ramped flows follow the model's steps, as the
+  // mapper and the far end follow the resize.
+  task automatic follow_ramps(int engines, int tick, bit loop_source[12], bit far_source[12]);
+    bit busy;
+    busy = 1;
+    while (busy && ramp_running) begin
+      core_cycles(tick);
+      busy = 0;
+      for (int e = 0; e < engines; e++) begin
+        ramps[e].tick();
+        if (!ramps[e].done())
+          busy = 1;
+        if (loop_source[e])
+          env::source_rate[ramp_flow[e]] = rate_value(ramps[e].out_rate) /
+                                           (ROUND_CYCLES * env::core_ns / env::lrx_ns);
+        if (far_source[e])
+          env::far_rate[ramp_flow[e]] = rate_value(ramps[e].out_rate) / (CELL_BYTES * ROUND_CYCLES);
+      end
+    end
+  endtask
+
+  task automatic start_engine(int engine);
+    env::registers.flow_busy[ramp_flow[engine]] = 1;
+    env::registers.thresholds_moving[ramp_flow[engine]] = 1;
+    post_write(engine_address(engine, ENGINE_CONTROL), {19'h0, 5'(ramp_flow[engine]), 7'h0, 1'b1});
+  endtask
+
+  // Starts every engine, checks its steps while busy and its end state
+  task automatic run_ramps(int engines, int tick, bit loop_source[12], bit far_source[12],
+                           input bit started_before[12] = '{default: 0});
+    longint started;
+    longint finished;
+    logic [31:0] data;
+    bit busy;
+    int ticks;
+    int low;
+    int start_level;
+    int high;
+
+    for (int e = 0; e < engines; e++)
+      if (!started_before[e])
+        start_engine(e);
+    config_sync();
+    started = env::core_cycle;
+    ramp_running = 1;
+    fork
+      follow_ramps(engines, tick, loop_source, far_source);
+    join_none
+
+    busy = 1;
+    while (busy) begin
+      busy = 0;
+      for (int e = 0; e < engines; e++) begin
+        config_read(engine_address(e, ENGINE_CONTROL), data);
+        if (data[1])
+          report::fail($sformatf("engine %0d rejected its start on flow %0d", e, ramp_flow[e]));
+        if (int'(data[12:8]) != ramp_flow[e])
+          report::fail($sformatf("engine %0d reads flow %0d, started on %0d", e, data[12:8],
+                                 ramp_flow[e]));
+        core_cycles(8);
+        if (!data[0])
+          continue;
+        busy = 1;
+        config_read(engine_address(e, IN_RATE_NOW), data);
+        if (!ramp_model::on_path(ramp_start_in[e], ramps[e].in_target, ramps[e].in_step, data))
+          report::fail($sformatf("engine %0d ingress rate %h is not a step from %h to %h by %h",
+                                 e, data, ramp_start_in[e], ramps[e].in_target, ramps[e].in_step));
+        config_read(engine_address(e, OUT_RATE_NOW), data);
+        if (!ramp_model::on_path(ramp_start_out[e], ramps[e].out_target, ramps[e].out_step, data))
+          report::fail($sformatf("engine %0d egress rate %h is not a step from %h to %h by %h",
+                                 e, data, ramp_start_out[e], ramps[e].out_target, ramps[e].out_step));
+      end
+      if (env::core_cycle - started > 40 * tick + 8000) begin
+        report::fail("ramp engines still busy");
+        break;
+      end
+    end
+    finished = env::core_cycle;
+    ramp_running = 0;
+
+    // End state
+    ticks = 0;
+    for (int e = 0; e < engines; e++) begin
+      ramp_model copy;
+      copy = new;
+      copy.in_rate = ramp_start_in[e];
+      copy.out_rate = ramp_start_out[e];
+      copy.in_target = ramps[e].in_target;
+      copy.out_target = ramps[e].out_target;
+      copy.in_step = ramps[e].in_step;
+      copy.out_step = ramps[e].out_step;
+      copy.low = ramp_start_low[e];
+      copy.high = ramp_start_high[e];
+      copy.low_target = ramps[e].low_target;
+      copy.high_target = ramps[e].high_target;
+      if (copy.ticks_needed() > ticks)
+        ticks = copy.ticks_needed();
+      config_expect(engine_address(e, IN_RATE_NOW), 32'hFFFF_FFFF, ramps[e].in_target,
+                    "IN_RATE_NOW after the ramp");
+      config_expect(engine_address(e, OUT_RATE_NOW), 32'hFFFF_FFFF, ramps[e].out_target,
+                    "OUT_RATE_NOW after the ramp");
+      read_thresholds(ramp_flow[e], low, start_level, high);
+      if (low != ramps[e].low_target || high != ramps[e].high_target ||
+          start_level != flow_table[ramp_flow[e]].start_level)
+        report::fail($sformatf("flow %0d thresholds %0d %0d %0d after the ramp, expected %0d %0d %0d",
+                               ramp_flow[e], low, start_level, high, ramps[e].low_target,
+                               flow_table[ramp_flow[e]].start_level, ramps[e].high_target));
+      flow_table[ramp_flow[e]].low = low;
+      flow_table[ramp_flow[e]].high = high;
+      env::registers.flow_busy[ramp_flow[e]] = 0;
+      env::registers.value[flow_address(ramp_flow[e], THRESHOLDS)] =
+        {8'h0, 8'(high), 8'(start_level), 8'(low)};
+      env::registers.thresholds_moving[ramp_flow[e]] = 0;
+    end
+    report::note($sformatf("ramps done in %0d cycles, %0d ticks of %0d", finished - started, ticks,
+                           tick));
+    if (finished - started < longint'(ticks - 1) * tick)
+      report::fail($sformatf("ramps of %0d ticks done after %0d cycles", ticks, finished - started));
+    if (finished - started > longint'(ticks + 2) * tick + 600)
+      report::fail($sformatf("ramps of %0d ticks took %0d cycles", ticks, finished - started));
+  endtask
+
+  task automatic far_hold_and_burst(int flow);
+    while (ramp_running) begin
+      env::far_hold[flow] = 1;
+      core_cycles(test_random.range(10, 40));
+      env::far_hold[flow] = 0;
+      env::far_burst[flow] = 1;
+      core_cycles(test_random.range(10, 30));
+    end
+    env::far_hold[flow] = 0;
+    env::far_burst[flow] = 0;
+  endtask
+
+  task automatic test_ramp();
+    flow_setup_t setups[$];
+    flow_setup_t far_setup;
+    flow_setup_t late_setup;
+    int engines;
+    int size;
+    int far_flow;
+    int poll[$];
+    int late[4] = '{3, 7, 11, 15};
+    bit loop_source[12];
+    bit far_source[12];
+    real low_rate[12];
+    real high_rate[12];
+    rate_t in_now[12];
+    rate_t out_now[12];
+
+    // Ramped flows spread over the flow numbers, each at its own rate
+    engines = env::engines;
+    size = (BUFFER_CELLS - 32) / engines;
+    if (size > 24)
+      size = 24;
+    for (int e = 0; e < engines; e++) begin
+      ramp_flow[e] = (4 * e + 1) % 31;
+      low_rate[e] = 1.2 + 0.1 * e;
+      high_rate[e] = 2.0 + 0.1 * e;
+      loop_source[e] = e < engines - 1;
+      far_source[e] = e == engines - 1;
+      if (e < engines - 1)
+        setups.push_back(line_flow(ramp_flow[e], size * e, size, 3, 6, 12, low_rate[e]));
+      poll.push_back(ramp_flow[e]);
+    end
+    far_flow = ramp_flow[engines - 1];
+    far_setup = line_flow(far_flow, size * (engines - 1), size, 2, 6, 12, 0.0);
+    far_setup.out_bytes = 64.0;
+    far_setup.in_cells = 0.0;
+    far_setup.ingress = 0;
+    far_setup.far = 1;
+    setups.push_back(far_setup);
+
+    // Four flows whose rates are written only while the engines step
+    for (int i = 0; i < 4; i++) begin
+      late_setup = line_flow(late[i], BUFFER_CELLS - 8 * (i + 1), 8, 1, 3, 8, 0.0);
+      setups.push_back(late_setup);
+    end
+
+    config_write(REG_RAMP_TICK, 32'd64);
+    set_drain(480);
+    setup_flows(setups);
+    for (int e = 0; e < engines - 1; e++) begin
+      env::source_rate[ramp_flow[e]] = low_rate[e];
+      env::source_credit[ramp_flow[e]] = CELL_BYTES;
+      env::source_flow_on[ramp_flow[e]] = 1;
+    end
+    env::source_smallest = CELL_BYTES;
+    env::source_words_left = -1;
+    env::source_on = 1;
+    env::far_rate[far_flow] = 64.0 / (CELL_BYTES * ROUND_CYCLES);
+    env::far_send[far_flow] = 1;
+    core_cycles(2500);
+    start_polling(poll, 0);
+
+    // Up, while the rate writes of the late flows meet the engines' writes
+    for (int e = 0; e < engines - 1; e++)
+      program_ramp(e, ramp_flow[e], rate_word(setups[e].in_cells), rate_word(setups[e].out_bytes),
+                   rate_word(setups[e].in_cells * high_rate[e] / low_rate[e]),
+                   rate_word(env::bytes_per_round(high_rate[e])), 3, 12, 4, 16, 16);
+    program_ramp(engines - 1, far_flow, 0, rate_word(64.0), 0, rate_word(96.0), 2, 12, 3, 16, 16);
+    config_sync();
+    fork
+      begin
+        for (int i = 0; i < 4; i++) begin
+          late_setup = line_flow(late[i], 0, 0, 0, 0, 0, 0.5);
+          env::source_rate[late[i]] = 0.5;
+          env::source_credit[late[i]] = 0.0;
+          env::source_flow_on[late[i]] = 1;
+          flow_table[late[i]].in_cells = late_setup.in_cells;
+          flow_table[late[i]].out_bytes = late_setup.out_bytes;
+        end
+        core_cycles(100);
+        for (int i = 0; i < 4; i++) begin
+          post_write(flow_address(late[i], OUT_RATE), rate_word(flow_table[late[i]].out_bytes));
+          if (i < 2)
+            core_cycles(8);
+          post_write(flow_address(late[i], IN_RATE), rate_word(flow_table[late[i]].in_cells));
+          if (i < 2)
+            core_cycles(8);
+        end
+      end
+    join_none
+    run_ramps(engines, 64, loop_source, far_source);
+    core_cycles(1500);
+    expect_counter(REG_UNDERRUNS, 0, "UNDERRUNS after the ramps up");
+
+    // Rates nudged off the engines' last steps, so that each engine must
+    // take its start from the flow's active rates
+    for (int e = 0; e < engines; e++) begin
+      in_now[e] = (e < engines - 1) ? ramps[e].in_target + rate_t'(16 * (e + 1)) : 0;
+      out_now[e] = ramps[e].out_target + rate_t'(8 * (e + 1));
+      post_write(flow_address(ramp_flow[e], IN_RATE), in_now[e]);
+      post_write(flow_address(ramp_flow[e], OUT_RATE), out_now[e]);
+    end
+    config_sync();
+    core_cycles(2 * ROUND_CYCLES);
+
+    // Down, with the far end holding its credit and spending it in bursts
+    for (int e = 0; e < engines - 1; e++)
+      program_ramp(e, ramp_flow[e], in_now[e], out_now[e], rate_word(setups[e].in_cells),
+                   rate_word(setups[e].out_bytes), 4, 16, 3, 12, 16);
+    program_ramp(engines - 1, far_flow, 0, out_now[engines - 1], 0, rate_word(32.0), 3, 16, 2, 8, 16);
+    config_sync();
+    ramp_running = 1;
+    fork
+      far_hold_and_burst(far_flow);
+    join_none
+    run_ramps(engines, 64, loop_source, far_source);
+    core_cycles(1500);
+    stop_polling();
+    report::note($sformatf("%0d fill checks", poll_count));
+    expect_no_drops(0);
+    settle_and_check(1);
+  endtask
+
+  // -------------------------------------------------------------
+  // Release reads against packer writes, an unconfigured flow
+  // -------------------------------------------------------------
+
+  int granted[FLOWS];
+  bit granting;
+
+  task automatic grant_completed(int first, int last);
+    int count;
+    for (int f = first; f <= last; f++) begin
+      count = env::source_cells(f) - granted[f];
+      if (count > 255)
+        count = 255;
+      if (count > 0) begin
+        grant(f, count, 0);
+        granted[f] += count;
+      end
+    end
+  endtask
+
+  task automatic test_collision();
+    flow_setup_t setups[$];
+    flow_setup_t setup;
+    int all[$];
+    longint counts[FLOWS];
+    for (int f = 0; f < 16; f++)
+      setups.push_back(line_flow(f, 16 * f, 16, 2, 5, 12, 1.0));
+    for (int f = 16; f < 31; f++) begin
+      setup = line_flow(f, 0, 0, 0, 0, 0, 1.0);
+      setup.in_cells = 4.0;
+      setup.egress = 0;
+      setup.far = 1;
+      setups.push_back(setup);
+    end
+    foreach (granted[f])
+      granted[f] = 0;
+    set_drain(480);
+    setup_flows(setups);
+    for (int f = 0; f < FLOWS; f++)
+      all.push_back(f);
+    start_source(all, 1.0, CELL_BYTES);
+
+    // Far end grants in bunches, so that the stored cells of 15 flows are
+    // released back to back while the packer writes at full line rate. A
+    // flow completes a cell every 75.5 cycles, so with a grant every 70 no
+    // flow ever needs a third slot.
+    granting = 1;
+    fork
+      begin
+        while (granting) begin
+          core_cycles(70);
+          grant_completed(16, 30);
+        end
+      end
+    join_none
+    for (int round = 0; round < 8; round++) begin
+      core_cycles(1400);
+      env::hold_all = 1;
+      core_cycles(test_random.range(60, 120));
+      env::hold_all = 0;
+    end
+    expect_counter(REG_UNDERRUNS, 0, "UNDERRUNS");
+    env::source_on = 0;
+    core_cycles(400);
+    granting = 0;
+    core_cycles(200);
+    grant_completed(16, 30);
+    core_cycles(200);
+    expect_counter(REG_INGRESS_DROPS, env::source_cells(31), "INGRESS_DROPS (flow 31 only)");
+    expect_counter(REG_EGRESS_DISABLED_DROPS, 0, "EGRESS_DISABLED_DROPS");
+    expect_counter(REG_EGRESS_OVERFLOW_DROPS, 0, "EGRESS_OVERFLOW_DROPS");
+    settle_and_check(1);
+    for (int f = 16; f < 31; f++)
+      if (env::far_rx_cells[f] != env::source_cells(f))
+        report::fail($sformatf("flow %0d: %0d cells offered, %0d reached the far end", f,
+                               env::source_cells(f), env::far_rx_cells[f]));
+    if (env::ingress_order.count[0][31] != 0)
+      report::fail("cells of the unconfigured flow left on the fabric");
+
+    // Two cells wait on each far flow, and disabling ingress discards them
+    for (int f = 0; f < FLOWS; f++) begin
+      env::source_flow_on[f] = f >= 16 && f < 31;
+      env::source_rate[f] = 0.0;
+      env::source_credit[f] = (f >= 16 && f < 31) ? 2 * CELL_BYTES : 0.0;
+    end
+    env::source_on = 1;
+    core_cycles(300);
+    env::source_on = 0;
+    for (int f = 16; f < 31; f++) begin
+      counts[f] = env::far_rx_cells[f];
+      expect_status(f, 0, 2, "two cells with no fabric credit");
+      post_write(flow_address(f, FLOW_CONTROL), 32'h0);
+    end
+    config_sync();
+    core_cycles(2 * ROUND_CYCLES);
+    for (int f = 16; f < 31; f++) begin
+      expect_status(f, 0, 0, "ingress disabled");
+      post_write(flow_address(f, FLOW_CONTROL), 32'h1);
+      grant(f, 3, 0);
+    end
+    config_sync();
+    core_cycles(300);
+    for (int f = 16; f < 31; f++) begin
+      expect_status(f, 3, 0, "a grant of 3 with nothing stored");
+      if (env::far_rx_cells[f] != counts[f])
+        report::fail($sformatf("flow %0d released discarded cells", f));
+    end
+  endtask
+
+  // -------------------------------------------------------------
+  // Resets of one domain in mid-traffic
+  // -------------------------------------------------------------
+
+  task automatic loaded_flows(int count, real bytes_per_line_cycle, int low, int start_level,
+                              int high);
+    flow_setup_t setups[$];
+    int flows[$];
+    for (int f = 0; f < count; f++) begin
+      setups.push_back(line_flow(f, 8 * f, 8, low, start_level, high, bytes_per_line_cycle));
+      flows.push_back(f);
+    end
+    set_drain(480);
+    setup_flows(setups);
+  endtask
+
+  // Full words first, so that the word sampled on the first edge of the
+  // reset is a whole cell that must never appear, then words of 16 to 32
+  // bytes, which the reset leaves as residues to be cleared.
+  task automatic test_reset_lrx();
+    int flows[$];
+    int flow;
+    int cell_number;
+    bit origin;
+    for (int f = 0; f < FLOWS; f++)
+      flows.push_back(f);
+    loaded_flows(FLOWS, 0.5625, 2, 6, 8);
+    start_source(flows, 0.5625, CELL_BYTES);
+    core_cycles(3000);
+    start_polling(flows, 0);
+
+    do begin
+      @(posedge clk_lrx);
+      #0.4;
+    end while (!lrx_tvalid);
+    if (stream_decode(lrx_tdata, origin, flow, cell_number)) begin
+      env::ingress_order.forbid(0, flow, cell_number);
+      env::egress_order.forbid(0, flow, cell_number);
+    end else begin
+      report::fail("line source word before the reset is not a whole cell");
+    end
+    rst_lrx_n = 1'b0;
+    #(20 * env::lrx_ns + 0.41);
+    rst_lrx_n = 1'b1;
+    core_cycles(3000);
+
+    env::source_smallest = 16;
+    pulse_reset(1, 2, 1.377, 20 * env::lrx_ns + 0.29);
+    core_cycles(3000);
+    stop_polling();
+    expect_no_drops(1);
+    settle_and_check(1);
+  endtask
+
+  task automatic test_reset_ltx();
+    int flows[$];
+    real offsets[2] = '{0.377, 0.9};
+    int reference[2] = '{0, 1};
+    int holds[2] = '{200, 60};
+    for (int f = 0; f < FLOWS; f++)
+      flows.push_back(f);
+    loaded_flows(FLOWS, 0.6, 2, 4, 8);
+    start_source(flows, 0.6, CELL_BYTES);
+    core_cycles(3000);
+    start_polling(flows, 1);
+    for (int event_index = 0; event_index < 2; event_index++) begin
+      word_waiting();
+      env::announce_gap_all(0, 1);
+      release_ready_later(6);
+      pulse_reset(2, reference[event_index], offsets[event_index],
+                  holds[event_index] * env::ltx_ns + 0.53);
+      core_cycles(3000);
+    end
+    stop_polling();
+    expect_no_drops(1);
+    settle_and_check(1);
+  endtask
+
+  // The word on the ltx pins when the core reset asserts, with tready low,
+  // must stay until taken, and the far end keeps sending on its old credit.
+  task automatic test_reset_core();
+    flow_setup_t loop_setups[$];
+    flow_setup_t far_setups[$];
+    flow_setup_t far_setup;
+    int flows[$];
+    int poll[$];
+    int id;
+    config_t answer;
+    real offsets[2] = '{0.29, 1.61};
+    int reference[2] = '{1, 2};
+    int far_flow;
+    int absolutes;
+    int lost;
+    int old_credit_first;
+    int old_credit_cells;
+    far_flow = 31;
+    for (int f = 0; f < 31; f++) begin
+      loop_setups.push_back(line_flow(f, 8 * f, 8, 2, 4, 8, 0.6));
+      flows.push_back(f);
+    end
+    far_setup = line_flow(far_flow, 248, 8, 2, 4, 8, 0.0);
+    far_setup.out_bytes = 16.0;
+    far_setup.in_cells = 0.0;
+    far_setup.ingress = 0;
+    far_setup.far = 1;
+    far_setups.push_back(far_setup);
+    poll = flows;
+    poll.push_back(far_flow);
+
+    set_drain(480);
+    setup_flows(far_setups);
+    setup_flows(loop_setups);
+    env::far_rate[far_flow] = 16.0 / (CELL_BYTES * ROUND_CYCLES);
+    env::far_send[far_flow] = 1;
+    start_source(flows, 0.6, CELL_BYTES);
+    core_cycles(3000);
+
+    for (int event_index = 0; event_index < 2; event_index++) begin
+      // Far end saves up credit, then spends it through the reset
+      env::far_hold[far_flow] = 1;
+      core_cycles(300);
+
+      word_waiting();
+      env::announce_gap_all(1, 1);
+      env::registers.reset();
+      absolutes = env::far_absolute_seen[far_flow];
+      if (event_index == 0) begin
+        // A request sampled on the first edge of the reset is not taken
+        @(negedge clk_core);
+        config_post(REG_RAMP_TICK, 0, 32'h0, lost);
+        @(posedge clk_core);
+        #0.3;
+        rst_core_n = 1'b0;
+        #(20 * env::lrx_ns + 0.37);
+        rst_core_n = 1'b1;
+      end else begin
+        pulse_reset(0, reference[event_index], offsets[event_index], 20 * env::lrx_ns + 0.37);
+      end
+      config_post(REG_RAMP_TICK, 0, 32'h0, id);
+      while (!env::core_ready)
+        @(posedge clk_core);
+      old_credit_first = env::far_next_cell[far_flow];
+      env::far_hold[far_flow] = 0;
+      ltx_cycles(20);
+      env::ready_forced_low = 0;
+      config_wait(id, answer);
+      if (event_index == 0) begin
+        if (!env::results.exists(lost) || !env::results[lost].dropped)
+          report::fail("a request sampled in the core reset was answered");
+        env::results.delete(lost);
+      end
+
+      // Restart, where cells sent on the old credit die in Idle or Flush
+      set_drain(480);
+      setup_flows(far_setups);
+      if (env::far_absolute_seen[far_flow] < absolutes + 2 || env::far_absolute_count[far_flow] != 8)
+        report::fail($sformatf("flow %0d: %0d absolute credits after the restart, the last %0d",
+                               far_flow, env::far_absolute_seen[far_flow] - absolutes,
+                               env::far_absolute_count[far_flow]));
+      old_credit_cells = env::far_cells_at_absolute[far_flow] - old_credit_first;
+      report::note($sformatf("far end sent %0d cells on its old credit", old_credit_cells));
+      expect_counter(REG_EGRESS_DISABLED_DROPS, old_credit_cells, "EGRESS_DISABLED_DROPS");
+      setup_flows(loop_setups);
+      start_polling(poll, 0);
+      core_cycles(3000);
+      stop_polling();
+      expect_counter(REG_EGRESS_OVERFLOW_DROPS, 0, "EGRESS_OVERFLOW_DROPS");
+    end
+    settle_and_check(1);
+  endtask
+
+  // -------------------------------------------------------------
+  // Configuration: registers, answers, conflicts, counters
+  // -------------------------------------------------------------
+
+  function automatic void all_addresses(ref logic [15:0] addresses[$]);
+    addresses.push_back(REG_RAMP_TICK);
+    addresses.push_back(REG_DRAIN_CYCLES);
+    addresses.push_back(REG_ENGINE_COUNT);
+    for (int a = REG_INGRESS_DROPS; a <= REG_CONFIG_DROPS; a++)
+      addresses.push_back(16'(a));
+    for (int f = 0; f < FLOWS; f++)
+      for (int o = 0; o <= FLOW_STATUS; o++)
+        addresses.push_back(flow_address(f, o));
+    for (int e = 0; e < env::engines; e++)
+      for (int o = 0; o <= OUT_RATE_NOW; o++)
+        addresses.push_back(engine_address(e, o));
+  endfunction
+
+  task automatic check_reset_values();
+    logic [15:0] addresses[$];
+    int ids[$];
+    int id;
+    config_t answer;
+    all_addresses(addresses);
+    foreach (addresses[i]) begin
+      config_post(addresses[i], 0, 32'h0, id);
+      ids.push_back(id);
+    end
+    foreach (ids[i]) begin
+      config_wait(ids[i], answer);
+      if (answer.data != (env::registers.reset_value(addresses[i]) & env::registers.read_mask(addresses[i])))
+        report::fail($sformatf("reset value of %h is %h", addresses[i], answer.data));
+    end
+  endtask
+
+  task automatic check_access();
+    logic [15:0] addresses[$];
+    logic [15:0] unmapped[$];
+    logic [31:0] pattern;
+    int id;
+    access_e kind;
+    int index;
+    int offset;
+
+    // Unmapped addresses answer with error
+    unmapped = '{16'h0000, 16'h0004, 16'h000F, 16'h0015, 16'h00FF, 16'h0106, 16'h010F, 16'h02FE,
+                 16'h0300, 16'h03FF, 16'h0408, 16'h040F, 16'(16'h0400 + 16 * env::engines),
+                 16'h0500, 16'h1000, 16'h8001, 16'hFFFF};
+    foreach (unmapped[i]) begin
+      config_post(unmapped[i], 0, 32'h0, id);
+      posted.push_back(id);
+      config_post(unmapped[i], 1, 32'hFFFF_FFFF, id);
+      posted.push_back(id);
+    end
+    config_sync();
+
+    // Write a pattern everywhere that a write has no side effect, read back
+    all_addresses(addresses);
+    foreach (addresses[i]) begin
+      kind = env::registers.access(addresses[i]);
+      pattern = 32'hA5C3_96F0 ^ {addresses[i], addresses[i]};
+      if (addresses[i] == REG_RAMP_TICK || addresses[i] == REG_DRAIN_CYCLES)
+        pattern = 32'hFFFF_0000 | pattern;
+      if (env::registers.is_flow(addresses[i], index, offset) && offset == FLOW_CONTROL)
+        pattern = pattern & 32'hFFFF_FFFC;
+      if (env::registers.is_engine(addresses[i], index, offset) && offset == ENGINE_CONTROL)
+        pattern = pattern & 32'hFFFF_FFFE;
+      if (kind == ACCESS_CLEAR)
+        continue;
+      config_post(addresses[i], 1, pattern, id);
+      posted.push_back(id);
+      config_post(addresses[i], 0, 32'h0, id);
+      posted.push_back(id);
+    end
+    config_sync();
+
+    // ENGINE_CONTROL writes without start leave the flow field alone
+    for (int e = 0; e < env::engines; e++)
+      config_expect(engine_address(e, ENGINE_CONTROL), 32'hFFFF_FFFF, 32'h0,
+                    "ENGINE_CONTROL after a write without start");
+    config_write(REG_RAMP_TICK, 32'd1024);
+    set_drain(480);
+    for (int f = 0; f < FLOWS; f++) begin
+      post_write(flow_address(f, REGION), 32'h0);
+      post_write(flow_address(f, THRESHOLDS), 32'h0);
+    end
+    config_sync();
+
+    // REGION and THRESHOLDS only while egress is disabled
+    config_write(flow_address(3, FLOW_CONTROL), 32'h2);
+    config_write(flow_address(3, REGION), 32'h0000_0810);
+    config_write(flow_address(3, THRESHOLDS), 32'h0004_0201);
+    config_expect(flow_address(3, REGION), 32'hFFFF_FFFF, 32'h0, "REGION after a refused write");
+    config_write(flow_address(3, FLOW_CONTROL), 32'h0);
+    config_write(flow_address(3, REGION), 32'h0000_0810);
+    config_expect(flow_address(3, REGION), 32'hFFFF_FFFF, 32'h0000_0810, "REGION");
+    config_write(flow_address(3, REGION), 32'h0);
+  endtask
+
+  // Egress-only far flow used for counter and state checks
+  task automatic far_flow(int flow, int start, int size, int low, int start_level, int high,
+                          real out_bytes);
+    flow_setup_t setups[$];
+    flow_setup_t setup;
+    setup = line_flow(flow, start, size, low, start_level, high, 0.0);
+    setup.out_bytes = out_bytes;
+    setup.in_cells = 0.0;
+    setup.ingress = 0;
+    setup.far = 1;
+    setups.push_back(setup);
+    setup_flows(setups);
+  endtask
+
+  function automatic void far_start_cells(int flow, int count, bit ignore_credit);
+    env::far_ignore_credit[flow] = ignore_credit;
+    env::far_quota[flow] = count;
+    env::far_burst[flow] = 1;
+    env::far_rate[flow] = 1.0;
+    env::far_send[flow] = 1;
+  endfunction
+
+  task automatic far_send_cells(int flow, int count, bit ignore_credit);
+    far_start_cells(flow, count, ignore_credit);
+    while (env::far_quota[flow] > 0)
+      @(posedge clk_core);
+    env::far_send[flow] = 0;
+    env::far_burst[flow] = 0;
+    core_cycles(100);
+  endtask
+
+  task automatic check_counters();
+    int fill;
+    int credit;
+    int stored;
+    int state;
+    longint first;
+    longint second;
+    int count_before;
+
+    // Forty cells through the egress FIFO, past its 32-word lead
+    far_flow(8, 248, 8, 0, 1, 8, 256.0);
+    far_send_cells(8, 40, 0);
+    core_cycles(300);
+    if (env::egress_order.count[1][8] != 40)
+      report::fail($sformatf("flow 8 delivered %0d of 40 cells", env::egress_order.count[1][8]));
+
+    // Ingress drop: three cells of a flow whose ingress is disabled
+    env::source_single_flow = 9;
+    env::source_words_left = 3;
+    env::source_on = 1;
+    core_cycles(200);
+    env::source_on = 0;
+    env::source_single_flow = -1;
+    env::ingress_order.announce_gap(0, 9);
+    expect_counter(REG_INGRESS_DROPS, 3, "INGRESS_DROPS");
+    config_write(REG_INGRESS_DROPS, 32'h1234);
+    expect_counter(REG_INGRESS_DROPS, 0, "INGRESS_DROPS after clear");
+
+    // Data for every idle flow is dropped
+    for (int f = 0; f < FLOWS; f++) begin
+      if (f == 8)
+        continue;
+      env::set_far_mode(f, 1);
+      env::egress_order.next_cell[1][f] = env::far_next_cell[f] + 1;
+      env::far_dropped[f]++;
+      far_start_cells(f, 1, 1);
+    end
+    for (int f = 0; f < FLOWS; f++)
+      while (f != 8 && env::far_quota[f] > 0)
+        @(posedge clk_core);
+    for (int f = 0; f < FLOWS; f++) begin
+      env::far_send[f] = 0;
+      env::far_burst[f] = 0;
+      env::far_ignore_credit[f] = 0;
+    end
+    core_cycles(100);
+    expect_counter(REG_EGRESS_DISABLED_DROPS, FLOWS - 1, "EGRESS_DISABLED_DROPS");
+    config_write(REG_EGRESS_DISABLED_DROPS, 32'h0);
+    expect_counter(REG_EGRESS_DISABLED_DROPS, 0, "EGRESS_DISABLED_DROPS after clear");
+
+    // Overflow: nine cells against high 7 with no playout, then the seven
+    // stored and seven more played out through the wrap of a 7-cell region
+    far_flow(11, 0, 7, 0, 7, 7, 0.0);
+    far_send_cells(11, 9, 1);
+    read_status(11, fill, credit, stored, state);
+    if (fill != 7 || state != STATE_RUN)
+      report::fail($sformatf("flow 11 fill %0d state %0d after overflow, expected 7 and Run", fill, state));
+    expect_counter(REG_EGRESS_OVERFLOW_DROPS, 2, "EGRESS_OVERFLOW_DROPS");
+    config_write(REG_EGRESS_OVERFLOW_DROPS, 32'h0);
+    expect_counter(REG_EGRESS_OVERFLOW_DROPS, 0, "EGRESS_OVERFLOW_DROPS after clear");
+    config_write(flow_address(11, OUT_RATE), rate_word(64.0));
+    core_cycles(400);
+    env::egress_order.announce_gap(1, 11);
+    far_send_cells(11, 7, 0);
+    core_cycles(400);
+    if (env::egress_order.count[1][11] != 14)
+      report::fail($sformatf("flow 11 delivered %0d of 14 stored cells", env::egress_order.count[1][11]));
+    config_write(flow_address(11, FLOW_CONTROL), 32'h0);
+    env::registers.egress_enabled[11] = 0;
+    read_status(11, fill, credit, stored, state);
+    if (fill != 0 || state != STATE_IDLE)
+      report::fail($sformatf("flow 11 fill %0d state %0d after disable", fill, state));
+    flow_used[11] = 0;
+    config_write(REG_UNDERRUNS, 32'h0);
+
+    // Underrun: two cells played out, then none
+    far_flow(12, 8, 8, 0, 2, 4, 64.0);
+    far_send_cells(12, 2, 0);
+    core_cycles(400);
+    read_status(12, fill, credit, stored, state);
+    if (fill != 0 || state != STATE_FILL)
+      report::fail($sformatf("flow 12 fill %0d state %0d after underrun, expected 0 and Fill", fill, state));
+    expect_counter(REG_UNDERRUNS, 1, "UNDERRUNS");
+    config_write(REG_UNDERRUNS, 32'h0);
+    expect_counter(REG_UNDERRUNS, 0, "UNDERRUNS after clear");
+
+    // Flush lasts DRAIN_CYCLES between the two absolute credits
+    set_drain(500);
+    env::set_far_mode(13, 1);
+    post_write(flow_address(13, REGION), 32'h0000_0810);
+    post_write(flow_address(13, THRESHOLDS), 32'h0006_0201);
+    config_sync();
+    count_before = env::far_absolute_seen[13];
+    config_write(flow_address(13, FLOW_CONTROL), 32'h2);
+    first = env::core_cycle;
+    state = STATE_IDLE;
+    while (state == STATE_IDLE && env::core_cycle - first < 2 * ROUND_CYCLES)
+      read_status(13, fill, credit, stored, state);
+    if (state != STATE_FLUSH)
+      report::fail($sformatf("flow 13 in state %0d after egress enable, expected Flush", state));
+    while (env::far_absolute_seen[13] < count_before + 1)
+      @(posedge clk_core);
+    first = env::far_absolute_cycle[13];
+    if (env::far_absolute_count[13] != 0)
+      report::fail($sformatf("absolute credit %0d on entry to Flush", env::far_absolute_count[13]));
+    while (env::far_absolute_seen[13] < count_before + 2)
+      @(posedge clk_core);
+    second = env::far_absolute_cycle[13];
+    if (env::far_absolute_count[13] != 6)
+      report::fail($sformatf("absolute credit %0d on entry to Fill, high is 6", env::far_absolute_count[13]));
+    if (second - first < flush_cycles(500) - 8 || second - first > flush_cycles(500) + 40)
+      report::fail($sformatf("Flush lasted %0d cycles with DRAIN_CYCLES 500", second - first));
+    flow_table[13] = line_flow(13, 16, 8, 1, 2, 6, 0.0);
+    flow_table[13].ingress = 0;
+    flow_table[13].far = 1;
+    flow_used[13] = 1;
+    set_drain(480);
+  endtask
+
+  task automatic check_conflicts();
+    longint started;
+    longint took;
+    logic [31:0] data;
+
+    // Flow 14 runs a slow ramp on engine 0
+    far_flow(14, 24, 128, 95, 110, 120, 64.0);
+    config_write(REG_RAMP_TICK, 32'd200);
+    post_write(engine_address(0, IN_TARGET), 32'h0);
+    post_write(engine_address(0, IN_STEP), 32'h0);
+    post_write(engine_address(0, OUT_TARGET), rate_word(74.0));
+    post_write(engine_address(0, OUT_STEP), rate_word(1.0));
+    post_write(engine_address(0, THRESHOLD_TARGET), 32'h007E_0064);
+    config_sync();
+    env::registers.flow_busy[14] = 1;
+    env::registers.thresholds_moving[14] = 1;
+    config_write(engine_address(0, ENGINE_CONTROL), 32'h0000_0E01);
+    started = env::core_cycle;
+    config_expect(engine_address(0, ENGINE_CONTROL), 32'h0000_1F03, 32'h0000_0E01, "engine 0 after start");
+
+    // Second engine on the same flow
+    config_write_error(engine_address(1, ENGINE_CONTROL), 32'h0000_0E01, 0);
+    config_expect(engine_address(1, ENGINE_CONTROL), 32'h0000_0003, 32'h0000_0002,
+                  "engine 1 started on a flow that engine 0 owns");
+
+    // Start of the busy engine on another flow
+    config_write(engine_address(0, ENGINE_CONTROL), 32'h0000_0D01);
+    config_expect(engine_address(0, ENGINE_CONTROL), 32'h0000_1F03, 32'h0000_0E03,
+                  "engine 0 started again while busy");
+
+    // Start on a flow whose egress is disabled
+    config_write(engine_address(2, ENGINE_CONTROL), 32'h0000_0F01);
+    config_expect(engine_address(2, ENGINE_CONTROL), 32'h0000_0003, 32'h0000_0002,
+                  "engine 2 started on a disabled flow");
+
+    // Writes to the flow under the ramp are refused
+    config_write_error(flow_address(14, IN_RATE), 32'h0010_0000, 1);
+    config_write_error(flow_address(14, OUT_RATE), 32'h0010_0000, 1);
+    config_write_error(flow_address(14, THRESHOLDS), 32'h0004_0201, 1);
+
+    // Clearing rejected leaves the ramp running
+    config_write(engine_address(1, ENGINE_CONTROL), 32'h0);
+    config_expect(engine_address(1, ENGINE_CONTROL), 32'h0000_0003, 32'h0, "engine 1 after clear");
+    config_write(engine_address(0, ENGINE_CONTROL), 32'h0);
+    config_expect(engine_address(0, ENGINE_CONTROL), 32'h0000_1F03, 32'h0000_0E01, "engine 0 after clear");
+    config_write(engine_address(2, ENGINE_CONTROL), 32'h0);
+
+    // Ten steps of 200 cycles
+    data = 32'h1;
+    while (data[0]) begin
+      core_cycles(50);
+      config_read(engine_address(0, ENGINE_CONTROL), data);
+      if (env::core_cycle - started > 6000) begin
+        report::fail("engine 0 did not finish a ten-step ramp");
+        break;
+      end
+    end
+    took = env::core_cycle - started;
+    if (took < 9 * 200 || took > 11 * 200 + 300)
+      report::fail($sformatf("ten ticks of 200 cycles took %0d cycles", took));
+    config_expect(engine_address(0, OUT_RATE_NOW), 32'hFFFF_FFFF, rate_word(74.0), "OUT_RATE_NOW");
+    config_expect(flow_address(14, THRESHOLDS), 32'h00FF_FFFF, 32'h007E_6E64, "THRESHOLDS after ramp");
+    env::registers.flow_busy[14] = 0;
+    env::registers.value[flow_address(14, THRESHOLDS)] = 32'h007E_6E64;
+    env::registers.thresholds_moving[14] = 0;
+    flow_table[14].low = 100;
+    flow_table[14].high = 126;
+
+    // RAMP_TICK below 64 acts as 64
+    config_write(REG_RAMP_TICK, 32'd1);
+    config_expect(REG_RAMP_TICK, 32'hFFFF, 32'd1, "RAMP_TICK");
+    post_write(engine_address(0, OUT_TARGET), rate_word(64.0));
+    config_sync();
+    env::registers.flow_busy[14] = 1;
+    config_write(engine_address(0, ENGINE_CONTROL), 32'h0000_0E01);
+    started = env::core_cycle;
+    data = 32'h1;
+    while (data[0]) begin
+      core_cycles(16);
+      config_read(engine_address(0, ENGINE_CONTROL), data);
+      if (env::core_cycle - started > 4000)
+        break;
+    end
+    took = env::core_cycle - started;
+    if (took < 9 * MIN_RAMP_TICK || took > 11 * MIN_RAMP_TICK + 300)
+      report::fail($sformatf("ten ticks with RAMP_TICK 1 took %0d cycles", took));
+    env::registers.flow_busy[14] = 0;
+    config_write(flow_address(14, OUT_RATE), rate_word(64.0));
+    config_write(REG_RAMP_TICK, 32'd1024);
+  endtask
+
+  // Four answers wait while released cells hold fab_tx, and the rest drop
+  task automatic check_answer_queue();
+    flow_setup_t setups[$];
+    flow_setup_t setup;
+    pending_t item;
+    int ids[$];
+    int answered;
+    int dropped_by_block;
+    int fill;
+    int credit;
+    int stored;
+    int state;
+    for (int f = 16; f < FLOWS; f++) begin
+      setup = line_flow(f, 0, 0, 0, 0, 0, 0.0);
+      setup.in_cells = 4.0;
+      setup.egress = 0;
+      setup.far = 1;
+      setups.push_back(setup);
+    end
+    setup_flows(setups);
+    for (int f = 16; f < FLOWS; f++) begin
+      env::source_credit[f] = 2 * CELL_BYTES;
+      env::source_rate[f] = 0.0;
+      env::source_flow_on[f] = 1;
+    end
+    env::source_smallest = CELL_BYTES;
+    env::source_words_left = -1;
+    env::source_on = 1;
+    core_cycles(400);
+    env::source_on = 0;
+    read_status(20, fill, credit, stored, state);
+    if (stored != 2)
+      report::fail($sformatf("flow 20 stores %0d cells with no fabric credit, expected 2", stored));
+
+    env::outstanding_limit = 1000;
+    env::drops_expected = 1;
+    for (int i = 0; i < 40; i++) begin
+      item.id = env::next_id++;
+      item.request = make_request(REG_DRAIN_CYCLES, 0, 32'h0, 8'(item.id));
+      item.expected = env::registers.answer(item.request, item.data_mask, item.error_known);
+      item.check = 1;
+      item.carries_credit = i < 16;
+      item.credit_flow = 16 + i;
+      item.credit_count = 2;
+      item.credit_absolute = 0;
+      env::to_send.push_back(item);
+      ids.push_back(item.id);
+    end
+    core_cycles(1500);
+    while (env::outstanding.size() > 0) begin
+      item = env::outstanding.pop_front();
+      env::results[item.id] = '{done: 1, dropped: 1, answer: '0, cycle: env::core_cycle};
+    end
+    answered = 0;
+    foreach (ids[i]) begin
+      if (env::results.exists(ids[i]) && !env::results[ids[i]].dropped)
+        answered++;
+      env::results.delete(ids[i]);
+    end
+    env::outstanding_limit = 3;
+    env::drops_expected = 0;
+    read_counter(REG_CONFIG_DROPS, dropped_by_block);
+    report::note($sformatf("%0d of 40 requests answered during a release burst", answered));
+    if (dropped_by_block != 40 - answered)
+      report::fail($sformatf("CONFIG_DROPS %0d with %0d of 40 requests answered", dropped_by_block,
+                             answered));
+    if (answered < ANSWER_QUEUE || dropped_by_block == 0)
+      report::fail($sformatf("%0d answers during a release burst, expected at least four and a drop",
+                             answered));
+    config_write(REG_CONFIG_DROPS, 32'h0);
+    expect_counter(REG_CONFIG_DROPS, 0, "CONFIG_DROPS after clear");
+    for (int f = 16; f < FLOWS; f++)
+      if (env::far_rx_cells[f] != 2)
+        report::fail($sformatf("flow %0d: %0d cells released on a grant of 2", f, env::far_rx_cells[f]));
+  endtask
+
+  // Flows 0 to 7 wait in Fill with fills of 1 to 8 cells
+  task automatic check_status();
+    int fill;
+    int credit;
+    int stored;
+    int state;
+    for (int f = 0; f < 8; f++)
+      far_flow(f, 152 + 12 * f, 12, 0, 12, 12, 32.0);
+    for (int f = 0; f < 8; f++)
+      far_send_cells(f, f + 1, 0);
+    for (int f = 0; f < 8; f++) begin
+      read_status(f, fill, credit, stored, state);
+      if (fill != f + 1 || state != STATE_FILL || credit != 0 || stored != 0)
+        report::fail($sformatf("flow %0d status fill %0d credit %0d stored %0d state %0d, expected %0d 0 0 Fill",
+                               f, fill, credit, stored, state, f + 1));
+    end
+  endtask
+
+  // high stops at size, so an engine whose high target lies above size
+  // stays busy
+  task automatic check_high_limit();
+    int engine;
+    int low;
+    int start_level;
+    int high;
+    logic [31:0] data;
+    engine = env::engines - 1;
+    ramp_flow[engine] = 8;
+    config_write(REG_RAMP_TICK, 32'd64);
+    post_write(engine_address(engine, IN_TARGET), 32'h0);
+    post_write(engine_address(engine, IN_STEP), 32'h0);
+    post_write(engine_address(engine, OUT_TARGET), rate_word(256.0));
+    post_write(engine_address(engine, OUT_STEP), 32'h0);
+    post_write(engine_address(engine, THRESHOLD_TARGET), {8'h0, 8'd11, 8'h0, 8'd0});
+    start_engine(engine);
+    config_sync();
+    core_cycles(8 * 64);
+    read_thresholds(8, low, start_level, high);
+    config_read(engine_address(engine, ENGINE_CONTROL), data);
+    if (high != 8 || !data[0])
+      report::fail($sformatf("flow 8 high %0d and engine busy %0d with a target of 11 above size 8",
+                             high, data[0]));
+    config_write(REG_RAMP_TICK, 32'd1024);
+  endtask
+
+  // The sweep's threshold moves touch no other flow
+  task automatic check_untouched();
+    int low;
+    int start_level;
+    int high;
+    int fill;
+    int credit;
+    int stored;
+    int state;
+    for (int f = 0; f < FLOWS; f++) begin
+      if (!flow_used[f] || !flow_table[f].egress)
+        continue;
+      read_thresholds(f, low, start_level, high);
+      read_status(f, fill, credit, stored, state);
+      if (low != flow_table[f].low || start_level != flow_table[f].start_level ||
+          high != flow_table[f].high)
+        report::fail($sformatf("flow %0d thresholds %0d %0d %0d after ramps on other flows, configured %0d %0d %0d",
+                               f, low, start_level, high, flow_table[f].low,
+                               flow_table[f].start_level, flow_table[f].high));
+      if (f < 8 && fill != f + 1)
+        report::fail($sformatf("flow %0d fill %0d after ramps on other flows, expected %0d", f, fill,
+                               f + 1));
+    end
+  endtask
+
+  // In test mode the resets bypass their synchronizers. Line words sent
+  // during a line receive reset are dropped, tvalid falls in a line
+  // transmit reset, and a request on the first edge after a core reset is
+  // taken.
+  task automatic check_test_mode();
+    int id;
+    config_t answer;
+    test_mode = 1'b1;
+    env::reset_edges = 1;
+    core_cycles(4);
+
+    // Line receive
+    rst_lrx_n = 1'b0;
+    lrx_cycles(2);
+    source_words(9, 4);
+    rst_lrx_n = 1'b1;
+    lrx_cycles(4);
+    expect_counter(REG_INGRESS_DROPS, 0, "INGRESS_DROPS after words in a test-mode reset");
+    source_words(9, 2);
+    expect_counter(REG_INGRESS_DROPS, 2, "INGRESS_DROPS after the test-mode reset");
+
+    // Line transmit
+    env::egress_order.announce_gap(1, 8);
+    far_start_cells(8, 40, 0);
+    core_cycles(60);
+    word_waiting();
+    release_ready_later(6);
+    pulse_reset(2, 0, 0.41, 20 * env::ltx_ns);
+    far_send_cells(8, 40, 0);
+    core_cycles(300);
+
+    // Core
+    env::registers.reset();
+    rst_core_n = 1'b0;
+    #(20 * env::lrx_ns);
+    @(negedge clk_core);
+    config_post(REG_RAMP_TICK, 0, 32'h0, id);
+    env::inject_in_reset = 1;
+    @(posedge clk_core);
+    #0.3;
+    rst_core_n = 1'b1;
+    env::inject_in_reset = 0;
+    config_wait(id, answer);
+    core_cycles(4);
+    test_mode = 1'b0;
+    env::reset_edges = RESET_EDGES;
+  endtask
+
+  // Every engine, twice, with targets and steps whose bits take both values
+  // in every position, rates finishing after the thresholds and then
+  // before them. Half the engines start first, and each of the others is
+  // started on the flows of its two neighbours, which must be refused.
+  // Regions overlap, since no cell flows.
+  function automatic int sweep_flow(int pass, int engine);
+    return (pass == 0) ? 16 + engine : 31 - engine;
+  endfunction
+
+  task automatic check_engine_bits();
+    flow_setup_t setups[$];
+    flow_setup_t setup;
+    bit no_source[12];
+    bit started[12];
+    rate_t in_now;
+    rate_t out_now;
+    int engines;
+    int owner;
+    engines = env::engines;
+    config_write(REG_RAMP_TICK, 32'd64);
+    set_drain(992);
+    for (int pass = 0; pass < 2; pass++) begin
+      setups.delete();
+      for (int e = 0; e < engines; e++) begin
+        setup = line_flow(sweep_flow(pass, e), 0, 255, 0, 0, 0, 0.0);
+        setup.low = (pass == 0) ? 250 : 8;
+        setup.start_level = setup.low;
+        setup.high = setup.low;
+        in_now = 32'h1234_5678 ^ (32'h1111_1111 * e);
+        out_now = 32'h0F1E_2D3C ^ (32'h0101_0101 * e);
+        if (pass == 1) begin
+          in_now = ~in_now;
+          out_now = ~out_now;
+        end
+        setup.in_cells = rate_value(in_now);
+        setup.out_bytes = rate_value(out_now);
+        setup.ingress = 0;
+        setup.far = 1;
+        setups.push_back(setup);
+        no_source[e] = 0;
+      end
+      setup_flows(setups);
+      for (int e = 0; e < engines; e++) begin
+        in_now = rate_word(setups[e].in_cells);
+        out_now = rate_word(setups[e].out_bytes);
+        if (pass == 0)
+          program_ramp(e, sweep_flow(pass, e), in_now, out_now, in_now ^ 32'hA5A5_0F0F,
+                       out_now ^ 32'h5A5A_F0F0, 250, 250, 255, 255, 8);
+        else
+          program_ramp(e, sweep_flow(pass, e), in_now, out_now, in_now ^ 32'hA5A5_0F0F,
+                       out_now ^ 32'h5A5A_F0F0, 8, 8, 0, 16, 2);
+      end
+      config_sync();
+
+      // Refused starts on flows that a busy engine owns
+      for (int e = 0; e < engines; e++) begin
+        started[e] = (e % 2) == pass;
+        if (started[e])
+          start_engine(e);
+      end
+      config_sync();
+      for (int e = 0; e < engines; e++) begin
+        if (started[e])
+          continue;
+        for (int side = 0; side < 2; side++) begin
+          owner = (side == 0) ? (e + 1) % engines : (e + engines - 1) % engines;
+          config_write(engine_address(e, ENGINE_CONTROL), {19'h0, 5'(sweep_flow(pass, owner)), 7'h0, 1'b1});
+          config_expect(engine_address(e, ENGINE_CONTROL), 32'h0000_0003, 32'h0000_0002,
+                        $sformatf("engine %0d started on the flow of busy engine %0d", e, owner));
+          config_write(engine_address(e, ENGINE_CONTROL), 32'h0);
+        end
+      end
+      run_ramps(engines, 64, no_source, no_source, started);
+      for (int e = 0; e < engines; e++) begin
+        post_write(flow_address(sweep_flow(pass, e), FLOW_CONTROL), 32'h0);
+        flow_used[sweep_flow(pass, e)] = 0;
+      end
+      config_sync();
+    end
+    config_write(REG_RAMP_TICK, 32'd1024);
+    set_drain(480);
+  endtask
+
+  task automatic test_config();
+    check_reset_values();
+    check_access();
+    check_counters();
+    check_conflicts();
+    check_status();
+    check_engine_bits();
+    check_untouched();
+    check_answer_queue();
+    settle_and_check(1);
+    check_high_limit();
+    check_test_mode();
+  endtask
+
+  // -------------------------------------------------------------
+  // Fill correction against a far end off by 200 ppm
+  // -------------------------------------------------------------
+
+  task automatic test_fill_tracking();
+    int flow;
+    int poll[$];
+    flow = 5;
+    set_drain(480);
+    far_flow(flow, 0, 64, 8, 8, 48, env::bytes_per_round(real'(CELL_BYTES)));
+    env::far_rate[flow] = flow_table[flow].out_bytes / (CELL_BYTES * ROUND_CYCLES);
+    env::far_ppm[flow] = -200.0;
+    env::far_send[flow] = 1;
+    poll.push_back(flow);
+    start_polling(poll, 0);
+    core_cycles(16000);
+    env::far_ppm[flow] = 200.0;
+    core_cycles(12000);
+    stop_polling();
+    expect_no_drops(1);
+    report::note($sformatf("fill %0d to %0d over %0d reads, far end waited for credit in %0d cycles",
+                           poll_fill_low, poll_fill_high, poll_count, env::far_waiting_cycles[flow]));
+    settle_and_check(1);
+  endtask
+
+  // -------------------------------------------------------------
+  // Fabric credit on ingress release
+  // -------------------------------------------------------------
+
+  task automatic source_words(int flow, int count);
+    env::source_single_flow = flow;
+    env::source_words_left = count;
+    env::source_smallest = CELL_BYTES;
+    env::source_on = 1;
+    while (env::source_words_left != 0)
+      @(posedge clk_core);
+    env::source_on = 0;
+    env::source_single_flow = -1;
+    core_cycles(300);
+  endtask
+
+  task automatic expect_status(int flow, int credit_expected, int stored_expected, string what);
+    int fill;
+    int credit;
+    int stored;
+    int state;
+    read_status(flow, fill, credit, stored, state);
+    if (credit != credit_expected || stored != stored_expected)
+      report::fail($sformatf("%s: flow %0d credit %0d stored %0d, expected %0d and %0d", what, flow,
+                             credit, stored, credit_expected, stored_expected));
+  endtask
+
+  // Cells that a flow with cells always waiting releases in a number of
+  // rounds, starting with full pacing credit
+  function automatic int paced_releases(rate_t rate, int rounds, logic [19:0] fraction);
+    pacer_model pacer;
+    int released;
+    pacer = new;
+    pacer.fraction = fraction;
+    pacer.credit = pacing_cap(rate);
+    released = 0;
+    for (int r = 0; r < rounds; r++) begin
+      released += pacer.credit;
+      pacer.credit = 0;
+      pacer.slot(rate, 1);
+    end
+    return released + pacer.credit;
+  endfunction
+
+  task automatic test_credit();
+    flow_setup_t setups[$];
+    flow_setup_t setup;
+    int flow;
+    int paced;
+    int fewest;
+    int most;
+    longint released;
+    longint enabled;
+    longint started;
+    int burst;
+    longint counts[FLOWS];
+    int flows[$];
+    int rounds;
+    rate_t rate;
+    cell_t reserved_cell;
+
+    flow = 20;
+    for (int f = 20; f <= 21; f++) begin
+      setup = line_flow(f, 0, 0, 0, 0, 0, 0.0);
+      setup.in_cells = (f == 20) ? 2.0 : 0.5;
+      setup.egress = 0;
+      setup.far = 1;
+      setups.push_back(setup);
+    end
+    set_drain(480);
+    setup_flows(setups);
+    env::ingress_order.gaps_free[0][flow] = 1;
+
+    // No credit, so nothing leaves and two cells wait
+    source_words(flow, 5);
+    if (env::far_rx_cells[flow] != 0)
+      report::fail($sformatf("%0d cells left with no fabric credit", env::far_rx_cells[flow]));
+    expect_status(flow, 0, 2, "no credit");
+    expect_counter(REG_INGRESS_DROPS, 3, "INGRESS_DROPS");
+
+    // A grant of three lets exactly three go
+    grant(flow, 3, 0);
+    core_cycles(200);
+    expect_status(flow, 1, 0, "after a grant of 3");
+    source_words(flow, 4);
+    if (env::far_rx_cells[flow] != 3)
+      report::fail($sformatf("%0d cells left on a grant of 3", env::far_rx_cells[flow]));
+    expect_status(flow, 0, 2, "grant spent");
+    expect_counter(REG_INGRESS_DROPS, 4, "INGRESS_DROPS");
+
+    // Disabling ingress discards the stored cells
+    config_write(flow_address(flow, FLOW_CONTROL), 32'h0);
+    core_cycles(2 * ROUND_CYCLES);
+    expect_status(flow, 0, 0, "ingress disabled");
+    config_write(flow_address(flow, FLOW_CONTROL), 32'h1);
+
+    // Absolute returns replace the balance
+    grant(flow, 10, 0);
+    core_cycles(100);
+    expect_status(flow, 10, 0, "after adding 10");
+    grant(flow, 1, 1);
+    core_cycles(100);
+    expect_status(flow, 1, 0, "after absolute 1");
+    source_words(flow, 3);
+    if (env::far_rx_cells[flow] != 4)
+      report::fail($sformatf("%0d cells left in all, expected 4", env::far_rx_cells[flow]));
+    expect_status(flow, 0, 2, "absolute 1 spent");
+
+    // Saturation at 255, then absolute again
+    config_write(flow_address(flow, FLOW_CONTROL), 32'h0);
+    grant(flow, 200, 0);
+    grant(flow, 200, 0);
+    core_cycles(100);
+    expect_status(flow, 255, 0, "after adding 400");
+    grant(flow, 5, 1);
+    core_cycles(100);
+    expect_status(flow, 5, 0, "after absolute 5");
+
+    // A reserved cell type still carries its credit return
+    reserved_cell = make_cell(add_credit(make_header(TYPE_RESERVED, 0), flow, 7, 0), '0);
+    env::raw_cells.push_back(reserved_cell);
+    core_cycles(50);
+    expect_status(flow, 12, 0, "after a reserved cell carrying 7");
+
+    // Pacing: flow 21 at 0.5 cells a round with ample fabric credit
+    flow = 21;
+    env::ingress_order.gaps_free[0][flow] = 1;
+    grant(flow, 255, 1);
+    core_cycles(300);
+    rate = rate_word(0.5);
+    released = env::far_rx_cells[flow];
+    env::source_single_flow = flow;
+    env::source_words_left = -1;
+    env::source_on = 1;
+    rounds = 80;
+    started = env::core_cycle;
+    while (env::far_rx_cells[flow] == released)
+      @(posedge clk_core);
+    core_cycles(24);
+    burst = int'(env::far_rx_cells[flow] - released);
+    if (burst < pacing_cap(rate) || burst > pacing_cap(rate) + 1)
+      report::fail($sformatf("flow 21 released %0d cells at once after idling, its pacing cap is %0d",
+                             burst, pacing_cap(rate)));
+    core_cycles(ROUND_CYCLES * rounds - int'(env::core_cycle - started));
+    env::source_on = 0;
+    env::source_single_flow = -1;
+    paced = int'(env::far_rx_cells[flow] - released);
+    fewest = paced_releases(rate, rounds - 1, 20'h0);
+    most = paced_releases(rate, rounds + 1, 20'hFFFFF);
+    report::note($sformatf("flow 21 released %0d cells in %0d rounds at 0.5, model %0d to %0d", paced,
+                           rounds, fewest, most));
+    if (paced < fewest || paced > most)
+      report::fail($sformatf("flow 21 released %0d cells in %0d rounds, the pacer allows %0d to %0d",
+                             paced, rounds, fewest, most));
+    core_cycles(300);
+
+    // Disabling ingress clears the pacing credit and the fraction, so at an
+    // eighth of a cell a round the first cell after re-enabling waits for
+    // the eighth slot. The first case disables with full credit and no
+    // cells, the second seven rounds after a release, near a carry.
+    config_write(flow_address(flow, IN_RATE), rate_word(0.125));
+    grant(flow, 255, 1);
+    core_cycles(32 * ROUND_CYCLES);
+    for (int restart = 0; restart < 2; restart++) begin
+      if (restart == 1) begin
+        env::source_single_flow = flow;
+        env::source_words_left = -1;
+        env::source_on = 1;
+        core_cycles(4 * ROUND_CYCLES);
+        released = env::far_rx_cells[flow];
+        while (env::far_rx_cells[flow] == released)
+          @(posedge clk_core);
+        core_cycles(7 * ROUND_CYCLES - 16);
+      end
+      config_write(flow_address(flow, FLOW_CONTROL), 32'h0);
+      core_cycles(2 * ROUND_CYCLES);
+      config_write(flow_address(flow, FLOW_CONTROL), 32'h1);
+      enabled = env::core_cycle;
+      released = env::far_rx_cells[flow];
+      env::source_single_flow = flow;
+      env::source_words_left = 2;
+      env::source_on = 1;
+      while (env::far_rx_cells[flow] == released && env::core_cycle - enabled < 20 * ROUND_CYCLES)
+        @(posedge clk_core);
+      env::source_on = 0;
+      env::source_single_flow = -1;
+      report::note($sformatf("first cell %0d cycles after ingress was enabled again at 0.125",
+                             env::core_cycle - enabled));
+      if (env::core_cycle - enabled < 6 * ROUND_CYCLES || env::core_cycle - enabled > 19 * ROUND_CYCLES / 2)
+        report::fail($sformatf("first cell %0d cycles after ingress was enabled at 0.125 a round",
+                               env::core_cycle - enabled));
+      core_cycles(300);
+    end
+
+    // Every flow paced at its own rate, with ample fabric credit and cells
+    // always waiting
+    setups.delete();
+    for (int f = 0; f < FLOWS; f++) begin
+      setup = line_flow(f, 0, 0, 0, 0, 0, 0.0);
+      setup.in_cells = 0.1 + 0.0075 * f;
+      setup.egress = 0;
+      setup.far = 1;
+      setups.push_back(setup);
+      env::ingress_order.gaps_free[0][f] = 1;
+    end
+    setup_flows(setups);
+    for (int f = 0; f < FLOWS; f++)
+      grant(f, 255, 1);
+    core_cycles(32 * ROUND_CYCLES);
+    for (int f = 0; f < FLOWS; f++) begin
+      counts[f] = env::far_rx_cells[f];
+      env::source_flow_on[f] = 0;
+    end
+    all_flows_list(flows);
+    start_source(flows, 1.0, CELL_BYTES);
+    rounds = 60;
+    core_cycles(ROUND_CYCLES * rounds);
+    env::source_on = 0;
+    core_cycles(100);
+    for (int f = 0; f < FLOWS; f++) begin
+      rate = rate_word(setups[f].in_cells);
+      paced = int'(env::far_rx_cells[f] - counts[f]);
+      fewest = paced_releases(rate, rounds - 1, 20'h0);
+      most = paced_releases(rate, rounds + 4, 20'hFFFFF);
+      if (paced < fewest || paced > most)
+        report::fail($sformatf("flow %0d released %0d cells in %0d rounds, the pacer allows %0d to %0d",
+                               f, paced, rounds, fewest, most));
+    end
+    config_write(REG_INGRESS_DROPS, 32'h0);
+  endtask
+
+  function automatic void all_flows_list(ref int flows[$]);
+    for (int f = 0; f < FLOWS; f++)
+      flows.push_back(f);
+  endfunction
+
+  // -------------------------------------------------------------
+  // Densest legal fabric bursts at full line load
+  // -------------------------------------------------------------
+
+  task automatic test_burst();
+    int all[$];
+    bit illegal;
+    int value;
+    illegal = $value$plusargs("illegal_burst=%d", value) && value != 0;
+    set_drain(480);
+    full_load_flows(FLOWS, 8, 3, 5, 8);
+    for (int f = 0; f < FLOWS; f++)
+      all.push_back(f);
+    start_source(all, 1.0, CELL_BYTES);
+    wait_lead();
+    ltx_cycles(200);
+    env::ltx_no_gap = 1;
+    if (illegal) begin
+      env::shaper_on = 0;
+      env::illegal_idle_after = 2 * BURST_ALLOWANCE;
+      fabric_burst(4 * BURST_ALLOWANCE, 0);
+      env::shaper_on = 1;
+    end
+    for (int burst = 0; burst < 3; burst++) begin
+      core_cycles(1000);
+      fabric_burst(2 * BURST_ALLOWANCE, 0);
+      while (env::held_count > 0 || env::bucket > 0)
+        @(posedge clk_core);
+    end
+    core_cycles(1500);
+    expect_no_drops(1);
+    env::ltx_no_gap = 0;
+    settle_and_check(1);
+  endtask
+
+  initial begin
+    #0;
+    initial_reset();
+    read_engine_count();
+    report::note($sformatf("test %s, seed %0d, %0d ramp engines, clk_core %0.6f ns", test_name,
+                           env::seed, env::engines, env::core_ns));
+    case (test_name)
+      "workload":      test_workload();
+      "random_ready":  test_random_ready();
+      "ppm":           test_ppm();
+      "ramp":          test_ramp();
+      "collision":     test_collision();
+      "reset_lrx":     test_reset_lrx();
+      "reset_ltx":     test_reset_ltx();
+      "reset_core":    test_reset_core();
+      "config":        test_config();
+      "fill_tracking": test_fill_tracking();
+      "credit":        test_credit();
+      "burst":         test_burst();
+      default:         report::fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("FIGURE cycles %0d", env::core_cycle);
+    report::finish();
+  end
+
+endmodule
