@@ -83,3 +83,15 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 synth = "build/dubline_hao/1_synth.v"
 odb   = "build/dubline_hao/final.odb"
 gds   = "build/dubline_hao/final.gds"
+
+# ==============================================================
+# Scan
+# ==============================================================
+
+# Scan chains are stitched in the layout. The RTL holds scan_out at 0
+# and leaves scan_in unread, so functional mode compares the rest.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement"

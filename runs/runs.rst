@@ -1,0 +1,72 @@
+.. =============================================================
+.. runs.rst
+.. Table of implementation runs
+.. =============================================================
+
+=====================
+Dubline-HAO Run Table
+=====================
+
+Every run that decided something is listed below with the stage it reached.
+Slack is at SS for setup and at FF for hold, in ps, with ideal clocks before the
+clock tree. Placed cells exclude tap cells. A dash marks a figure that the stage
+does not give yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Placed cells
+     - Record
+   * - r01
+     - 8a5a049 (RTL, 8 engines)
+     - placement
+     - -352
+     - -956,150
+     - -20.2
+     - not kept
+     - 
+     - 13,441
+     - 79,604
+     - r01_first_placement.rst
+   * - r02
+     - 512ac5e
+     - placement
+     - -123
+     - -313,717
+     - -19.8
+     - 0 tiles
+     - 
+     - 12,715
+     - 75,031
+     - r02_crossing_bound.rst
+   * - r03
+     - working tree
+     - placement
+     - +34.7
+     - 0
+     - -19.8
+     - 
+     - 
+     - 13,812
+     - 82,986
+     - r03_pipelined_rtl.rst
+   * - r04
+     - 79024ff
+     - placement
+     - +34.8
+     - 0
+     - -20.4
+     - 13 tiles
+     - 
+     - 13,618
+     - 80,524
+     - r04_placed.rst
