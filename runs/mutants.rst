@@ -7,11 +7,12 @@
 Mutant Survivors
 =======================
 
-``make mutants`` on the RTL of commit 79024ff and the testbench of commit
-1e3f180 passed its bars with 86.7% of the mutants over all modules and 80.0% of
-those in control logic caught. Eight mutants survived. Each one needs a better
-test, and none has one yet. The survivors, as ``signoff`` printed them, are
-listed below.
+``make mutants``, run by ``.ci/run`` on a clean clone of commit ee39141, passed its bars
+with 90.0% of the mutants over all modules and 80.0% of those in control logic
+caught. Seven were set aside by ``signoff``'s rule, because each changes only a
+RAM's idle pins, unused reads or scan mode, and were drawn again. Seven mutants
+survived. Each needs a better test, and none has one yet. The survivors, as
+``signoff`` printed them, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -19,10 +20,6 @@ listed below.
    * - Mutant
      - Draw
      - Place and change
-   * - 7
-     - all
-     - ``rtl/clock_gate.sv:13``: the test enable of a playout clock gate stuck
-       at 0. Only scan shift shows it, and the testbench has no scan run.
    * - 10
      - all
      - ``rtl/cell_store.sv:58``: bit 0 of the constant in ``stored[f] != 2'd2``

@@ -24,8 +24,11 @@ The report, with ideal clocks, 30 ps setup uncertainty and 5% derate::
     clk_core     ff     hold        -20.4      -6393.5        454
 
 Hold at FF is left for repair after the clock tree, where the macro clock offset
-and the real insertion delays decide it. The floorplan check passed every item
-but the scan chains, which are not stitched yet. The placed-cell count is 80,524
+and the real insertion delays decide it. The floorplan check
+(``scripts/check_floorplan.tcl``) passed every item but the scan chains, which
+are not stitched yet and are reported as open. It was seen to fail on a bad
+input: with a settings copy that set ``FLOOR_UTILIZATION = 50`` it printed
+``FAIL utilization setting`` and exited non-zero. The placed-cell count is 80,524
 at four engines, the low end of the legal range, against the estimate of about
 50,000. ``signoff --early`` on the placed database is given in the README.
 

@@ -35,8 +35,8 @@ figure, with the run and commit that produced it (records in `runs/`).
 | Synthesized cells | at most 150,000 (1.5 x 100,000) | 79,631 | r04, 79024ff |
 | Throughput figures | >= 1000 each | line_rx 1000, line_tx 1000, fabric_rx 1000 words or cells per kcycle | bench, 1e3f180 |
 | Testbench | every run passes | 12 of 12 runs pass | bench, 1e3f180 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 80.0% | mutants, 1e3f180 |
-| Coverage | 90% of lines and branches | COVERAGE | coverage, 1e3f180 |
+| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 80.0%, 7 survivors | CI, ee39141 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 98.8% of branches | coverage, 1e3f180 |
 | Constraints before routing | signoff --early | lock, placement, sdc, constrained, exceptions pass | r04, 79024ff |
 
 ## Status
@@ -54,7 +54,7 @@ Open:
 - Scan stitching and the shift simulation through every chain; clock trees with the SRAM clock offset; hold repair; routing, GDS and the hand-off views; a whole `signoff` run in both modes. Every figure after placement is therefore missing.
 - The placed-cell figure is about 60% above the specification's estimate of 50,000 (see `runs/r01_first_placement.rst`).
 - The hold-buffer, insertion-delay, skew, IR-drop and four-state simulation scripts are not written yet.
-- Eight mutant survivors, listed in `runs/mutants.rst`, still need better tests.
+- Seven mutant survivors, listed in `runs/mutants.rst`, still need better tests.
 - RTL freeze is not declared.
 
 ## Layout of the repository
