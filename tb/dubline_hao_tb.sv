@@ -1601,6 +1601,10 @@ module dubline_hao_tb;
       env::far_ignore_credit[f] = 0;
     end
     core_cycles(100);
+    for (int f = 0; f < FLOWS; f++)
+      if (f != 8)
+        config_expect(flow_address(f, FLOW_STATUS), 32'h000C_00FF, 32'h0,
+                      $sformatf("flow %0d status after a cell in Idle", f));
     expect_counter(REG_EGRESS_DISABLED_DROPS, FLOWS - 1, "EGRESS_DISABLED_DROPS");
     config_write(REG_EGRESS_DISABLED_DROPS, 32'h0);
     expect_counter(REG_EGRESS_DISABLED_DROPS, 0, "EGRESS_DISABLED_DROPS after clear");
@@ -1859,6 +1863,94 @@ module dubline_hao_tb;
     end
   endtask
 
+  // Lowering high waits for a cell played out without owing credit, and
+  // THRESHOLDS shows the old high until then. Flow 9 plays a cell every 16
+  // rounds, so the wait is long enough to be seen.
+  task automatic check_lowering();
+    int low;
+    int start_level;
+    int high;
+    int waits;
+    logic [31:0] data;
+    far_flow(9, 100, 16, 0, 4, 8, 2.0);
+    far_send_cells(9, 6, 0);
+    core_cycles(2 * ROUND_CYCLES);
+    ramp_flow[0] = 9;
+    config_write(REG_RAMP_TICK, 32'd64);
+    post_write(engine_address(0, IN_TARGET), 32'h0);
+    post_write(engine_address(0, IN_STEP), 32'h0);
+    post_write(engine_address(0, OUT_TARGET), rate_word(2.0));
+    post_write(engine_address(0, OUT_STEP), 32'h0);
+    post_write(engine_address(0, THRESHOLD_TARGET), {8'h0, 8'd7, 8'h0, 8'd0});
+    start_engine(0);
+    config_sync();
+    waits = 0;
+    data = 32'h1;
+    while (data[0] && waits < 40) begin
+      core_cycles(ROUND_CYCLES);
+      config_read(engine_address(0, ENGINE_CONTROL), data);
+      read_thresholds(9, low, start_level, high);
+      if (data[0] && high != 8)
+        report::fail($sformatf("flow 9 shows high %0d while its lowering to 7 waits", high));
+      waits++;
+    end
+    if (data[0] || high != 7)
+      report::fail($sformatf("flow 9 high %0d, engine busy %0d after the lowering", high, data[0]));
+    report::note($sformatf("lowering of high waited %0d rounds", waits));
+    env::registers.flow_busy[9] = 0;
+    env::registers.thresholds_moving[9] = 0;
+    env::registers.value[flow_address(9, THRESHOLDS)] = {8'h0, 8'd7, 8'd4, 8'd0};
+    flow_table[9].high = 7;
+    config_write(flow_address(9, OUT_RATE), rate_word(64.0));
+    flow_table[9].out_bytes = 64.0;
+    config_write(REG_RAMP_TICK, 32'd1024);
+  endtask
+
+  // Every flow, in a region of four cells with high 3 and no playout,
+  // keeps three of five cells sent without credit
+  task automatic check_overflow_all();
+    flow_setup_t setups[$];
+    flow_setup_t setup;
+    int fill;
+    int credit;
+    int stored;
+    int state;
+    for (int f = 0; f < FLOWS; f++) begin
+      post_write(flow_address(f, FLOW_CONTROL), 32'h0);
+      flow_used[f] = 0;
+    end
+    config_sync();
+    for (int f = 0; f < FLOWS; f++) begin
+      setup = line_flow(f, 4 * f, 4, 0, 3, 3, 0.0);
+      setup.out_bytes = 0.0;
+      setup.in_cells = 0.0;
+      setup.ingress = 0;
+      setup.far = 1;
+      setups.push_back(setup);
+      env::egress_order.announce_gap(1, f);
+    end
+    setup_flows(setups);
+    for (int f = 0; f < FLOWS; f++)
+      far_start_cells(f, 5, 1);
+    for (int f = 0; f < FLOWS; f++)
+      while (env::far_quota[f] > 0)
+        @(posedge clk_core);
+    for (int f = 0; f < FLOWS; f++) begin
+      env::far_send[f] = 0;
+      env::far_burst[f] = 0;
+      env::far_ignore_credit[f] = 0;
+    end
+    core_cycles(100);
+    for (int f = 0; f < FLOWS; f++) begin
+      read_status(f, fill, credit, stored, state);
+      if (fill != 3 || state != STATE_RUN)
+        report::fail($sformatf("flow %0d fill %0d state %0d after five cells against high 3", f,
+                               fill, state));
+    end
+    expect_counter(REG_EGRESS_OVERFLOW_DROPS, 2 * FLOWS, "EGRESS_OVERFLOW_DROPS");
+    config_write(REG_EGRESS_OVERFLOW_DROPS, 32'h0);
+  endtask
+
   // high stops at size, so an engine whose high target lies above size
   // stays busy
   task automatic check_high_limit();
@@ -1872,16 +1964,16 @@ module dubline_hao_tb;
     config_write(REG_RAMP_TICK, 32'd64);
     post_write(engine_address(engine, IN_TARGET), 32'h0);
     post_write(engine_address(engine, IN_STEP), 32'h0);
-    post_write(engine_address(engine, OUT_TARGET), rate_word(256.0));
+    post_write(engine_address(engine, OUT_TARGET), 32'h0);
     post_write(engine_address(engine, OUT_STEP), 32'h0);
-    post_write(engine_address(engine, THRESHOLD_TARGET), {8'h0, 8'd11, 8'h0, 8'd0});
+    post_write(engine_address(engine, THRESHOLD_TARGET), {8'h0, 8'd7, 8'h0, 8'd0});
     start_engine(engine);
     config_sync();
     core_cycles(8 * 64);
     read_thresholds(8, low, start_level, high);
     config_read(engine_address(engine, ENGINE_CONTROL), data);
-    if (high != 8 || !data[0])
-      report::fail($sformatf("flow 8 high %0d and engine busy %0d with a target of 11 above size 8",
+    if (high != 4 || !data[0])
+      report::fail($sformatf("flow 8 high %0d and engine busy %0d with a target of 7 above size 4",
                              high, data[0]));
     config_write(REG_RAMP_TICK, 32'd1024);
   endtask
@@ -1933,13 +2025,16 @@ module dubline_hao_tb;
     expect_counter(REG_INGRESS_DROPS, 2, "INGRESS_DROPS after the test-mode reset");
 
     // Line transmit
-    env::egress_order.announce_gap(1, 8);
-    far_start_cells(8, 40, 0);
+    config_write(flow_address(9, OUT_RATE), rate_word(256.0));
+    core_cycles(200);
+    env::egress_order.announce_gap(1, 9);
+    far_start_cells(9, 40, 0);
     core_cycles(60);
     word_waiting();
+    env::egress_order.announce_gap(1, 9);
     release_ready_later(6);
     pulse_reset(2, 0, 0.41, 20 * env::ltx_ns);
-    far_send_cells(8, 40, 0);
+    far_send_cells(9, 40, 0);
     core_cycles(300);
 
     // Core
@@ -2047,11 +2142,13 @@ module dubline_hao_tb;
     check_access();
     check_counters();
     check_conflicts();
+    check_lowering();
     check_status();
     check_engine_bits();
     check_untouched();
     check_answer_queue();
     settle_and_check(1);
+    check_overflow_all();
     check_high_limit();
     check_test_mode();
   endtask
