@@ -10,8 +10,8 @@ Mutant Survivors
 ``make mutants``, run by ``.ci/run`` on a clean clone of commit ee39141, passed its bars
 with 90.0% of the mutants over all modules and 80.0% of those in control logic
 caught. Seven were set aside by ``signoff``'s rule, because each changes only a
-RAM's idle pins, unused reads or scan mode, and were drawn again. Seven mutants
-survived. Each needs a better test, and none has one yet. The survivors, as
+RAM's idle pins, unused reads or scan mode, and were drawn again. The same run on the
+testbench of commit f42324b gave the same figures. Seven mutants survived. Each needs a better test, and none has one yet. The survivors, as
 ``signoff`` printed them, are listed below.
 
 .. list-table::

@@ -33,9 +33,9 @@ figure, with the run and commit that produced it (records in `runs/`).
 | Static IR drop | within 3% per rail | not run | |
 | Placed cells | about 50,000 | 80,524 at RAMP_ENGINES = 4, the low end of its range | r04, 79024ff |
 | Synthesized cells | at most 150,000 (1.5 x 100,000) | 79,631 | r04, 79024ff |
-| Throughput figures | >= 1000 each | line_rx 1000, line_tx 1000, fabric_rx 1000 words or cells per kcycle | bench, 1e3f180 |
-| Testbench | every run passes | 12 of 12 runs pass | bench, 1e3f180 |
-| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 80.0%, 7 survivors | CI, ee39141 |
+| Throughput figures | >= 1000 each | line_rx 1000, line_tx 1000, fabric_rx 1000 words or cells per kcycle | bench, f42324b |
+| Testbench | every run passes | 12 of 12 runs pass, about 6 s of simulation together | bench, f42324b |
+| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 80.0%, 7 survivors | mutants, f42324b |
 | Coverage | 90% of lines and branches | 99.7% of lines, 98.8% of branches | coverage, 1e3f180 |
 | Constraints before routing | signoff --early | lock, placement, sdc, constrained, exceptions pass | r04, 79024ff |
 
@@ -55,6 +55,7 @@ Open:
 - The placed-cell figure is about 60% above the specification's estimate of 50,000 (see `runs/r01_first_placement.rst`).
 - The hold-buffer, insertion-delay, skew, IR-drop and four-state simulation scripts are not written yet.
 - Seven mutant survivors, listed in `runs/mutants.rst`, still need better tests.
+- The crossings check of `signoff`, which covers the foreign-reset synchronizers of review case C4, needs the final netlist and has not run.
 - RTL freeze is not declared.
 
 ## Layout of the repository
