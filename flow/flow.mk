@@ -98,7 +98,7 @@ LOAD_INPUTS   = flow/load.tcl
 TIMED_INPUTS  = flow/load.tcl constraints/func.sdc
 
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.stamp FORCE
-	$(call stamp,flow/floorplan.tcl flow/pins.tcl $(LOAD_INPUTS),FLOOR_% ROUTE_% TAP_CELL SCAN_%,$(BUILD_DIR)/synth.stamp)
+	$(call stamp,flow/floorplan.tcl flow/pins.tcl $(LOAD_INPUTS),FLOOR_% ROUTE_MIN_LAYER ROUTE_MAX_LAYER TAP_CELL SCAN_%,$(BUILD_DIR)/synth.stamp)
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/floorplan.stamp | $(BUILD_DIR)/1_synth.v
 	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
@@ -131,20 +131,69 @@ $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/global.stamp FORCE
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/place.stamp | $(BUILD_DIR)/5_1_global.odb
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
 
-$(BUILD_DIR)/report.stamp: $(BUILD_DIR)/place.stamp FORCE
-	$(call stamp,flow/report.tcl $(TIMED_INPUTS),PLACE_%,$(BUILD_DIR)/place.stamp)
+# ==============================================================
+# Clock trees, scan chains and repair
+# ==============================================================
 
-$(REPORT_DIR)/place.rpt: $(BUILD_DIR)/report.stamp | $(BUILD_DIR)/5_place.odb
-	$(call run_stage,report,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report.tcl)
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.stamp FORCE
+	$(call stamp,flow/cts.tcl $(TIMED_INPUTS),CTS_%,$(BUILD_DIR)/place.stamp)
+
+$(BUILD_DIR)/6_1_cts.odb: $(BUILD_DIR)/cts.stamp | $(BUILD_DIR)/5_place.odb
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD_DIR)/stitch.stamp: $(BUILD_DIR)/cts.stamp FORCE
+	$(call stamp,flow/stitch.tcl $(TIMED_INPUTS),STITCH_%,$(BUILD_DIR)/cts.stamp)
+
+$(BUILD_DIR)/6_2_stitch.odb: $(BUILD_DIR)/stitch.stamp | $(BUILD_DIR)/6_1_cts.odb
+	$(call run_stage,stitch,$(OPENROAD) flow/stitch.tcl)
+
+$(BUILD_DIR)/cts_repair.stamp: $(BUILD_DIR)/stitch.stamp FORCE
+	$(call stamp,flow/cts_repair.tcl flow/shift_repair.tcl $(TIMED_INPUTS) constraints/shift.sdc,REPAIR_%,$(BUILD_DIR)/stitch.stamp)
+
+$(BUILD_DIR)/6_3_cts_repair.odb: $(BUILD_DIR)/cts_repair.stamp | $(BUILD_DIR)/6_2_stitch.odb
+	$(call run_stage,cts_repair,$(OPENROAD) flow/cts_repair.tcl)
+	$(call run_stage,shift_repair,$(OPENROAD) flow/shift_repair.tcl)
+
+# ==============================================================
+# Routing and the final database
+# ==============================================================
+
+$(BUILD_DIR)/groute.stamp: $(BUILD_DIR)/cts_repair.stamp FORCE
+	$(call stamp,flow/groute.tcl $(TIMED_INPUTS),ROUTE_% REPAIR_%,$(BUILD_DIR)/cts_repair.stamp)
+
+$(BUILD_DIR)/7_1_groute.odb: $(BUILD_DIR)/groute.stamp | $(BUILD_DIR)/6_3_cts_repair.odb
+	$(call run_stage,groute,$(OPENROAD) flow/groute.tcl)
+
+$(BUILD_DIR)/droute.stamp: $(BUILD_DIR)/groute.stamp FORCE
+	$(call stamp,flow/droute.tcl $(LOAD_INPUTS),ROUTE_%,$(BUILD_DIR)/groute.stamp)
+
+$(BUILD_DIR)/7_2_route.odb: $(BUILD_DIR)/droute.stamp | $(BUILD_DIR)/7_1_groute.odb
+	$(call run_stage,droute,$(OPENROAD) flow/droute.tcl)
+
+$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/droute.stamp FORCE
+	$(call stamp,flow/finish.tcl $(TIMED_INPUTS),FINISH_%,$(BUILD_DIR)/droute.stamp)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.stamp | $(BUILD_DIR)/7_2_route.odb
+	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
+
+# ==============================================================
+# Reports
+# ==============================================================
+
+# A report of any stage's database, with its picture
+REPORT_STAGE ?= 5_place
+
+$(REPORT_DIR)/$(REPORT_STAGE).rpt: $(BUILD_DIR)/$(REPORT_STAGE).odb flow/report.tcl $(TIMED_INPUTS)
+	$(call run_stage,report_$(REPORT_STAGE),env REPORT_STAGE=$(REPORT_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report.tcl)
 	@# The viewer draws no cells below 0.2 um a pixel, so the small copy
 	@# for the README and the run records is scaled from the full picture.
-	convert $(BUILD_DIR)/place.png -resize 40% -colors 64 $(BUILD_DIR)/place_small.png
+	convert $(BUILD_DIR)/$(REPORT_STAGE).png -resize 40% -colors 64 $(BUILD_DIR)/$(REPORT_STAGE)_small.png
 
 # ==============================================================
 # Targets
 # ==============================================================
 
-.PHONY: synth floorplan pdn scan global-place place report check-floorplan ci-place
+.PHONY: synth floorplan pdn scan global-place place cts stitch cts-repair groute droute finish report check-floorplan ci-place
 
 synth:        $(BUILD_DIR)/1_synth.v
 floorplan:    $(BUILD_DIR)/2_floorplan.odb
@@ -152,7 +201,13 @@ pdn:          $(BUILD_DIR)/3_pdn.odb
 scan:         $(BUILD_DIR)/4_scan.odb
 global-place: $(BUILD_DIR)/5_1_global.odb
 place:        $(BUILD_DIR)/5_place.odb
-report:       $(REPORT_DIR)/place.rpt
+cts:          $(BUILD_DIR)/6_1_cts.odb
+stitch:       $(BUILD_DIR)/6_2_stitch.odb
+cts-repair:   $(BUILD_DIR)/6_3_cts_repair.odb
+groute:       $(BUILD_DIR)/7_1_groute.odb
+droute:       $(BUILD_DIR)/7_2_route.odb
+finish:       $(BUILD_DIR)/final.odb
+report:       $(REPORT_DIR)/$(REPORT_STAGE).rpt
 
 CHECK_DB ?= $(BUILD_DIR)/5_place.odb
 

@@ -9,6 +9,12 @@ set start_db   $build_dir/5_1_global.odb
 source flow/load.tcl
 
 read_sdc constraints/func.sdc
+
+# The flow leaves scan_en free, so that its net gets a buffer tree and
+# the shift paths get hold repair. Sign-off's modes hold it by case
+# analysis.
+unset_case_analysis [get_ports scan_en]
+
 estimate_parasitics -placement
 
 # ==============================================================

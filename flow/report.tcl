@@ -1,18 +1,28 @@
 # ==============================================================
 # report.tcl
-# Timing, size and picture of the placed block
+# Timing, size and picture of a stage's database
 # ==============================================================
 
 set build_dir  $::env(BUILD_DIR)
 set report_dir $::env(REPORT_DIR)
-set start_db   $build_dir/5_place.odb
+set stage      $::env(REPORT_STAGE)
+set start_db   $build_dir/$stage.odb
 source flow/load.tcl
 
+# Ideal clocks before the tree, the built tree after it, and extracted
+# wires once routed.
+if {$stage ne "5_place"} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/func.sdc
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 set block  [ord::get_db_block]
-set report [open $report_dir/place.rpt w]
+set report [open $report_dir/$stage.rpt w]
 
 proc line {args} {
   global report
@@ -30,8 +40,7 @@ proc area_of {inst} {
 # ==============================================================
 
 # Worst and total negative slack by capturing clock, and over all paths
-# (with the bounded crossings and resets), with ideal clocks, since the
-# tree is not built yet.
+# (with the bounded crossings and resets).
 line "%-12s %-6s %-6s %10s %12s %10s" group corner check "WNS (ps)" "TNS (ps)" failing
 foreach corner [string tolower $::env(PLACE_CORNERS)] {
   foreach group [concat [lsort [lmap clock [all_clocks] {get_name $clock}]] all] {
@@ -62,16 +71,26 @@ set taps       0
 set tap_area   0.0
 set macro_area 0.0
 set slvt       0
+set hold       0
+set hold_area  0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set physical 0
+  foreach pattern $::env(FINISH_PHYSICAL_CELLS) {
+    if {[string match $pattern [$master getName]]} { set physical 1 }
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [area_of $inst]}]
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     incr taps
     set tap_area [expr {$tap_area + [area_of $inst]}]
-  } else {
+  } elseif {!$physical} {
     incr cells
     set cell_area [expr {$cell_area + [area_of $inst]}]
+    if {[string match hold* [$inst getName]]} {
+      incr hold
+      set hold_area [expr {$hold_area + [area_of $inst]}]
+    }
     if {[string match *_SL [$master getName]]} {
       incr slvt
     }
@@ -88,6 +107,8 @@ line "%-24s %10.1f um2" "macro area" $macro_area
 line "%-24s %10.1f um2" "core area" $core_area
 line "%-24s %10.1f %%" "utilization" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 line "%-24s %10.1f %%" "SLVT share of cells" [expr {100.0 * $slvt / max($cells, 1)}]
+line "%-24s %10d" "hold buffers" $hold
+line "%-24s %10.1f %%" "hold buffer area" [expr {100.0 * $hold_area / max($cell_area, 1)}]
 close $report
 
 # ==============================================================
@@ -96,4 +117,4 @@ close $report
 
 # The grid's straps would hide the cells, so supply nets are left out.
 save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $build_dir/place.png
+  $build_dir/$stage.png

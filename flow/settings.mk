@@ -101,6 +101,12 @@ PDN_MACRO_PITCH    = 4.32
 SCAN_PLAIN_FLOPS   = *.stage_1* *.stage_2*
 SCAN_ENABLE_PORT   = scan_en
 
+# Chains are cut from each domain's flops, in order of clock-tree leaf
+# and place, in bands of 20 um across the core.
+STITCH_CHAINS      = 16
+STITCH_BAND        = 20
+STITCH_PORT_BUFFER = BUFx2_ASAP7_75t_L A Y
+
 # ==============================================================
 # Placement
 # ==============================================================
@@ -113,8 +119,50 @@ PLACE_SETUP_MARGIN = 40
 PLACE_MAX_UTIL     = 60
 
 # ==============================================================
+# Clock trees
+# ==============================================================
+
+# One strong buffer throughout, on the M5 wire model that load.tcl sets.
+# SLVT keeps clk_core within 350 ps at SS (321 ps placed, against 376
+# in LVT). The memories' clock pins join the register tree after the
+# build, through a buffer each, two levels above their registers' leaf.
+CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_SL
+CTS_BUFFERS          = BUFx12f_ASAP7_75t_SL
+CTS_CLUSTER_SIZE     = 20
+CTS_CLUSTER_DIAMETER = 40
+CTS_CLOCK_PORTS      = clk_core clk_lrx clk_ltx
+CTS_MACRO_CLOCK_PINS = clk wclk rclk
+CTS_MACRO_BUFFER     = BUFx12f_ASAP7_75t_SL
+CTS_MACRO_LEVELS     = 2
+CTS_GATE_CELL        = ICGx4_ASAP7_75t_L
+
+# ==============================================================
+# Repair after the tree
+# ==============================================================
+
+# Hold repair uses the kit's delay cells and keeps 15 ps for routing.
+REPAIR_SETUP_MARGIN  = 20
+REPAIR_HOLD_MARGIN   = 15
+REPAIR_MAX_UTIL      = 62
+REPAIR_HOLD_CELLS    = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# ==============================================================
 # Routing
 # ==============================================================
 
-ROUTE_MIN_LAYER    = M2
-ROUTE_MAX_LAYER    = M7
+ROUTE_MIN_LAYER       = M2
+ROUTE_MAX_LAYER       = M7
+ROUTE_CLOCK_MIN_LAYER = M4
+ROUTE_ADJUSTMENT      = 0.25
+ROUTE_SETUP_MARGIN    = 10
+ROUTE_HOLD_MARGIN     = 10
+ROUTE_END_ITERATION   = 64
+ROUTE_FILL_CELLS      = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
+                        DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L \
+                        DECAPx10_ASAP7_75t_L
+
+# ==============================================================
+# Final database
+# ==============================================================
+
+FINISH_PHYSICAL_CELLS = TAPCELL* FILLER* DECAP*

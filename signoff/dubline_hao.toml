@@ -6,6 +6,11 @@
 include = "signoff/dubline_hao.limits.toml"
 design  = "design.json"
 
+# A stage's database can stand in for the final one while working,
+# for example -D stage=6_2_stitch with --only crossings.
+[vars]
+stage = "final"
+
 # ==============================================================
 # Modes
 # ==============================================================
@@ -81,7 +86,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [files]
 synth = "build/dubline_hao/1_synth.v"
-odb   = "build/dubline_hao/final.odb"
+odb   = "build/dubline_hao/$stage.odb"
 gds   = "build/dubline_hao/final.gds"
 
 # ==============================================================
@@ -95,3 +100,92 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement"
+
+# ==============================================================
+# Structure
+# ==============================================================
+
+# Header bits 41 to 0 of a fabric cell are reserved: sent as 0 and
+# ignored on receive (doc/interface.rst, 2.2).
+[[allow]]
+what   = "constant_output"
+names  = [
+  "fab_tx_cell[256]", "fab_tx_cell[257]", "fab_tx_cell[258]",
+  "fab_tx_cell[259]", "fab_tx_cell[260]", "fab_tx_cell[261]",
+  "fab_tx_cell[262]", "fab_tx_cell[263]", "fab_tx_cell[264]",
+  "fab_tx_cell[265]", "fab_tx_cell[266]", "fab_tx_cell[267]",
+  "fab_tx_cell[268]", "fab_tx_cell[269]", "fab_tx_cell[270]",
+  "fab_tx_cell[271]", "fab_tx_cell[272]", "fab_tx_cell[273]",
+  "fab_tx_cell[274]", "fab_tx_cell[275]", "fab_tx_cell[276]",
+  "fab_tx_cell[277]", "fab_tx_cell[278]", "fab_tx_cell[279]",
+  "fab_tx_cell[280]", "fab_tx_cell[281]", "fab_tx_cell[282]",
+  "fab_tx_cell[283]", "fab_tx_cell[284]", "fab_tx_cell[285]",
+  "fab_tx_cell[286]", "fab_tx_cell[287]", "fab_tx_cell[288]",
+  "fab_tx_cell[289]", "fab_tx_cell[290]", "fab_tx_cell[291]",
+  "fab_tx_cell[292]", "fab_tx_cell[293]", "fab_tx_cell[294]",
+  "fab_tx_cell[295]", "fab_tx_cell[296]", "fab_tx_cell[297]"
+]
+reason = "reserved header bits of the transmitted fabric cell are 0"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "fab_rx_cell[256]", "fab_rx_cell[257]", "fab_rx_cell[258]",
+  "fab_rx_cell[259]", "fab_rx_cell[260]", "fab_rx_cell[261]",
+  "fab_rx_cell[262]", "fab_rx_cell[263]", "fab_rx_cell[264]",
+  "fab_rx_cell[265]", "fab_rx_cell[266]", "fab_rx_cell[267]",
+  "fab_rx_cell[268]", "fab_rx_cell[269]", "fab_rx_cell[270]",
+  "fab_rx_cell[271]", "fab_rx_cell[272]", "fab_rx_cell[273]",
+  "fab_rx_cell[274]", "fab_rx_cell[275]", "fab_rx_cell[276]",
+  "fab_rx_cell[277]", "fab_rx_cell[278]", "fab_rx_cell[279]",
+  "fab_rx_cell[280]", "fab_rx_cell[281]", "fab_rx_cell[282]",
+  "fab_rx_cell[283]", "fab_rx_cell[284]", "fab_rx_cell[285]",
+  "fab_rx_cell[286]", "fab_rx_cell[287]", "fab_rx_cell[288]",
+  "fab_rx_cell[289]", "fab_rx_cell[290]", "fab_rx_cell[291]",
+  "fab_rx_cell[292]", "fab_rx_cell[293]", "fab_rx_cell[294]",
+  "fab_rx_cell[295]", "fab_rx_cell[296]", "fab_rx_cell[297]"
+]
+reason = "reserved header bits of the received fabric cell are ignored"
+
+# ==============================================================
+# Clock-domain crossings
+# ==============================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_line_rx.write_gray"]
+reason = "Gray write pointer of the line receive FIFO into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_egress_fifo.write_gray"]
+reason = "Gray write pointer of the egress FIFO into clk_ltx"
+
+# The top bit of a Gray count equals the binary count's, and synthesis
+# merges the two registers.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_egress_fifo.read_gray", "u_egress_fifo.read_binary[6]"]
+reason = "Gray read pointer of the egress FIFO into clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_line_rx.g_entry[*].data", "u_line_rx.g_entry[*].flow", "u_line_rx.g_entry[*].last_byte"]
+reason = "line receive FIFO entries, read in clk_core only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_egress_fifo.g_flow[*].flow"]
+reason = "egress FIFO flow entries, read in clk_ltx only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_lrx_n", "rst_ltx_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_core.stage_2", "u_reset_lrx.stage_2", "u_reset_ltx.stage_2"]
+modes  = ["func"]
+reason = "a domain's synchronized reset into the reset synchronizers of the domains that share a FIFO with it"

@@ -1,0 +1,25 @@
+# ==============================================================
+# droute.tcl
+# Detailed routing
+# ==============================================================
+
+set build_dir  $::env(BUILD_DIR)
+set report_dir $::env(REPORT_DIR)
+set start_db   $build_dir/7_1_groute.odb
+source flow/load.tcl
+
+set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
+                   -clock  $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
+
+detailed_route \
+  -bottom_routing_layer $::env(ROUTE_MIN_LAYER) \
+  -top_routing_layer $::env(ROUTE_MAX_LAYER) \
+  -output_drc $report_dir/droute_drc.rpt \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) \
+  -verbose 1
+
+# The kit's technology LEF states no antenna rules, so this finds
+# nothing by construction and is kept for the log.
+check_antennas -report_file $report_dir/antennas.rpt
+
+write_db $build_dir/7_2_route.odb
