@@ -519,16 +519,19 @@ um2.
 6.3 SRAM clock offset
 ---------------------
 
-The SRAM clock pins are taken off the tree builder's macro tree and connected
-after clock tree synthesis to a point of the register tree that is earlier than
-their input registers by a measured offset of about 40 ps. The offset adds to
-the hold margin of every macro input and to the setup margin of every read path.
+The SRAM clock pins are taken off the net before clock tree synthesis, so that
+the tree builder does not put them on a macro tree of their own. After the
+build, each memory gets a buffer of its own, fed from the tree net two levels
+above the leaf that clocks most of its input registers. The memory is then
+clocked about one buffer stage, some 20 to 30 ps at SS, ahead of its input
+registers, and its 25 fF clock pins stay off the tree. The offset adds to the
+hold margin of every macro input and to the setup margin of every read path.
 It costs only setup on the register-to-macro paths, which are short because the
 macro inputs are registered beside the pins. The offset counts against the 80 ps
-skew limit, which includes the macro clock pins, so it is held to at most 50 ps
-and the registers of the domain keep about 30 ps between them. The same applies
-to the lane read clocks on the clk_ltx tree. Port registers sit within 30 ps of
-their domain's mean clock arrival.
+skew limit, which includes the macro clock pins. The egress FIFO's read clocks
+are fed from the root of clk_ltx, whose tree has only two levels. Port registers
+sit near their domain's mean clock arrival, within the limits of the sign-off
+configuration.
 
 7 Floorplan
 ===========
@@ -624,9 +627,14 @@ on the east and west edges are on M4, and those on the south edge on M5.
 
 ``clk_core`` enters on the south edge, and the two line clocks enter on the west
 edge, each in its own half. Each domain has its own tree, with insertion delay at
-most 350 ps and skew at most 80 ps, macro clock pins included. Clock gates on the kit's ICG cell, behind the ``clock_gate`` wrapper,
-drive wide register banks that are written rarely (the packer residues, the line
-receive FIFO entries and the per-engine registers).
+most 350 ps and skew at most 80 ps, macro clock pins included. Each clock pin
+drives one BUFx12f placed at the pin, and the trees are built of BUFx12f in
+SLVT on the M5 wire model, in clusters of at most 20 sinks and 40 um. The LVT
+version of the same tree reached 376 ps at SS in clk_core. Clock gates on the
+kit's ICG cell, behind the ``clock_gate`` wrapper, drive wide register banks that
+are written rarely (the packer residues, the line receive FIFO entries and the
+per-engine registers). The wrapper names ICGx1 in RVT, and the flow sizes every
+gate to ICGx4 in LVT, since each drives a subtree of its own.
 
 7.6 Layers
 ----------
@@ -714,9 +722,12 @@ because it has no scan twin, and the plain flops are swapped for SDFH flops in
 the database. SDFHx1 has only an inverted output, so the chains invert between
 stages. There are 16 chains, each inside one clock domain, and every domain has
 at least one. The rest are shared out by flop count, so that the chains are of
-about equal length. Chains are stitched by location after global placement, so
-that neighbours on a chain share a clock-tree leaf and shift paths need few hold
-buffers. No chain needs a lockup latch.
+about equal length. Chains are stitched after the clock tree is built: the
+leaves of a domain are taken in bands 20 um high across the core, alternating in
+direction, and the flops of each leaf from nearest to nearest. Neighbours on a
+chain then share a clock-tree leaf, so shift paths need few hold buffers. No
+chain needs a lockup latch. Each chain has a BUFx2 between its scan ports and
+its first and last flop.
 
 Synchronizer flops (``sync_bits``) and reset synchronizer flops (``sync_reset``)
 are left out of the chains. The reset synchronizers are bypassed when

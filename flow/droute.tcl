@@ -8,12 +8,25 @@ set report_dir $::env(REPORT_DIR)
 set start_db   $build_dir/7_1_groute.odb
 source flow/load.tcl
 
+# ==============================================================
+# Fill
+# ==============================================================
+
+# Filler goes in before detailed routing, so that the router sees the
+# final rows. Each threshold voltage has its own implant, so every row
+# gap takes filler of its neighbors' flavor.
+filler_placement $::env(ROUTE_FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# ==============================================================
+# Routing
+# ==============================================================
+
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
                    -clock  $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 
 detailed_route \
-  -bottom_routing_layer $::env(ROUTE_MIN_LAYER) \
-  -top_routing_layer $::env(ROUTE_MAX_LAYER) \
   -output_drc $report_dir/droute_drc.rpt \
   -droute_end_iter $::env(ROUTE_END_ITERATION) \
   -verbose 1

@@ -48,14 +48,4 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/groute_electrical.rpt
 
-# ==============================================================
-# Fill
-# ==============================================================
-
-# Filler goes in before detailed routing, so that the router sees the
-# final rows.
-filler_placement $::env(ROUTE_FILL_CELLS)
-check_placement -verbose
-global_connect
-
 write_db $build_dir/7_1_groute.odb

@@ -157,9 +157,9 @@ ROUTE_ADJUSTMENT      = 0.25
 ROUTE_SETUP_MARGIN    = 10
 ROUTE_HOLD_MARGIN     = 10
 ROUTE_END_ITERATION   = 64
-ROUTE_FILL_CELLS      = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
-                        DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L \
-                        DECAPx10_ASAP7_75t_L
+ROUTE_FILL_CELLS      = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                          DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                          DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 # ==============================================================
 # Final database

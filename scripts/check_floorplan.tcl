@@ -449,25 +449,34 @@ proc driver_port {net} {
 }
 
 proc follow {net} {
-  # The scan flop or port that a chain net reaches, through buffers and inverters.
-  for {set depth 0} {$depth < 64} {incr depth} {
+  # The scan flop or scan output that a chain net reaches, through
+  # buffers and inverters. The net also feeds functional logic, so every
+  # buffered branch is searched, and exactly one must be found.
+  set found {}
+  set visited [dict create]
+  set queue [list $net]
+  while {[llength $queue] && [dict size $visited] < 256} {
+    set queue [lassign $queue net]
+    if {[dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    # Port registers also reach their functional output ports.
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName]] }
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
     }
-    set next ""
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if {[[$iterm getMTerm] getName] eq "SI"} {
-        return [list flop [$iterm getInst]]
-      }
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+        lappend found [list flop [$iterm getInst]]
+      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
         set next [[[$iterm getInst] findITerm Y] getNet]
+        if {$next ne "NULL"} { lappend queue $next }
       }
     }
-    if {$next eq "" || $next eq "NULL"} { return {} }
-    set net $next
   }
-  return {}
+  if {[llength $found] != 1} {
+    return [list branch "[llength $found] scan inputs or ports"]
+  }
+  return [lindex $found 0]
 }
 
 if {!$stitched} {

@@ -1,0 +1,47 @@
+# ==============================================================
+# checks.mk
+# Layout targets that the sign-off command does not measure
+# ==============================================================
+
+.PHONY: check-clock-tree check-hold-buffers check-vt check-layout
+
+# flow.mk already gives CHECK_DB the placed database for
+# check-floorplan, so these targets take final.odb unless CHECK_DB is
+# given on the command line or in the environment.
+LAYOUT_DB = $(if $(filter command line environment,$(origin CHECK_DB)),$(CHECK_DB),$(BUILD_DIR)/final.odb)
+
+# The clock tree is judged at SS and FF whatever placement repairs at.
+CHECK_CORNERS = ss ff
+CHECK_ENV     = env CHECK_DB=$(LAYOUT_DB) REPORT_DIR=$(REPORT_DIR) PLACE_CORNERS="$(CHECK_CORNERS)"
+
+CLOCK_TREE_CHECK   = $(CHECK_ENV) $(OPENROAD) scripts/check_clock_tree.tcl
+HOLD_BUFFERS_CHECK = $(CHECK_ENV) $(OPENROAD) scripts/check_hold_buffers.tcl
+VT_CHECK           = $(CHECK_ENV) $(OPENROAD) scripts/check_vt.tcl
+
+# check_floorplan.tcl writes no report of its own, so its output is kept.
+FLOORPLAN_CHECK = $(CHECK_ENV) SETTINGS=$(SETTINGS) $(OPENROAD) scripts/check_floorplan.tcl \
+                  > $(REPORT_DIR)/check_floorplan.rpt 2>&1; \
+                  status=$$?; cat $(REPORT_DIR)/check_floorplan.rpt; test $$status -eq 0
+
+check-clock-tree: | $(LIBS_SS) $(LIBS_FF)
+	@mkdir -p $(REPORT_DIR)
+	$(CLOCK_TREE_CHECK)
+
+check-hold-buffers: | $(LIBS_SS) $(LIBS_FF)
+	@mkdir -p $(REPORT_DIR)
+	$(HOLD_BUFFERS_CHECK)
+
+check-vt:
+	@mkdir -p $(REPORT_DIR)
+	$(VT_CHECK)
+
+# Every check runs, and the target fails if any of them failed.
+check-layout: | $(LIBS_SS) $(LIBS_FF)
+	@mkdir -p $(REPORT_DIR)
+	@failed=""; \
+	( $(FLOORPLAN_CHECK) ) || failed="$$failed floorplan"; \
+	$(CLOCK_TREE_CHECK) || failed="$$failed clock-tree"; \
+	$(HOLD_BUFFERS_CHECK) || failed="$$failed hold-buffers"; \
+	$(VT_CHECK) || failed="$$failed vt"; \
+	if [ -n "$$failed" ]; then echo "LAYOUT CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "LAYOUT CHECKS PASS"
