@@ -6,6 +6,8 @@
 .DEFAULT_GOAL := place
 
 include flow/flow.mk
+include flow/checks.mk
+include flow/sim.mk
 
 SIGNOFF_CONFIG = signoff/dubline_hao.toml
 SIGNOFF_OUT    = build/signoff
@@ -14,7 +16,7 @@ SIGNOFF_OUT    = build/signoff
 # Function
 # ==============================================================
 
-.PHONY: bench mutants coverage early ci
+.PHONY: bench mutants coverage function early ci
 
 # Testbench runs on the RTL, with the lock and design.json checks
 bench:
@@ -25,6 +27,10 @@ mutants:
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+# All of the above in one run, which builds and runs the three side by side
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # ==============================================================
 # Constraints and taps before routing
@@ -40,7 +46,6 @@ early: $(EARLY_DB)
 # ==============================================================
 
 ci:
-	$(MAKE) bench
-	$(MAKE) mutants
+	$(MAKE) function
 	$(MAKE) ci-place
 	$(MAKE) early

@@ -390,7 +390,10 @@ engine moves each rate toward its target by its step, stopping at the target,
 writes both shadow words and makes both active at the next round boundary. It
 also moves ``low`` one cell toward its target, and ``high`` one cell toward its
 target as given in 6.3. The engine is done, and ``busy`` falls, when both rates,
-``low`` and ``high`` have reached their targets.
+``low`` and ``high`` have reached their targets. The engine tests this on its
+ticks, so a lowering of ``high`` that waits for a played cell (6.3) ends
+``busy`` at the first tick after ``high`` reaches its target, up to
+``RAMP_TICK`` core cycles later.
 
 6.2 Conflicts
 -------------
@@ -621,7 +624,8 @@ Each engine e has the registers below at 0x0400 + 16e.
 A write to ``ENGINE_CONTROL`` with bit 0 clear only clears ``rejected``. A
 rejected start is answered without ``error``, and an accepted start clears
 ``rejected``. ``busy`` falls at the round boundary after the last step's bank bits
-have flipped and its threshold move is done. The other
+have flipped and its threshold move is done, or at the first tick after a
+waiting lowering of ``high`` completes (6.1). The other
 engine registers reset to 0.
 
 8 Resets

@@ -7,42 +7,195 @@
 Mutant Survivors
 =======================
 
-``make mutants``, run by ``.ci/run`` on a clean clone of commit ee39141, passed its bars
-with 90.0% of the mutants over all modules and 80.0% of those in control logic
-caught. Seven were set aside by ``signoff``'s rule, because each changes only a
-RAM's idle pins, unused reads or scan mode, and were drawn again. The same run on the
-testbench of commit f42324b gave the same figures. Seven mutants survived. Each needs a better test, and none has one yet. The survivors, as
-``signoff`` printed them, are listed below.
+1 Result
+========
+
+``signoff`` draws 30 mutants over all modules and 20 more in control logic, and
+the draw depends only on the RTL, which is unchanged here. With the testbench of
+commit 5f1e4a6, seven mutants survived. Four new checks in the testbench catch
+four of them, two are equivalent (section 3), and one differs only in an outcome
+that the interface specification leaves open (section 4). The figures of both
+runs are compared below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Testbench of 5f1e4a6
+     - Testbench with the new checks
+   * - Caught, all modules (bar 85%)
+     - 27 of 30, 90.0%
+     - 29 of 30, 96.7%
+   * - Caught, control logic (bar 70%)
+     - 16 of 20, 80.0%
+     - 18 of 20, 90.0%
+   * - Set aside by rule and drawn again
+     - 7
+     - 7
+   * - Survivors
+     - 7
+     - 3 (mutants 26, 99, 101)
+   * - Check time
+     - 719 s, ``-j 6``
+     - 535 s, ``-j 3``, beside bench and coverage
+
+The new figures come from
+``signoff run signoff/dubline_hao.toml -j 3 --only lock,design,bench,mutants,coverage``,
+the command of ``make function``, on the working tree. Mutant 7 of the first
+draw, the test enable of a clock gate stuck at 0, is the one set aside in the
+count of all modules.
+
+2 Survivors of 5f1e4a6
+======================
+
+Each survivor was read for the difference it makes at the ports. The table gives
+the change, that difference and the check that now catches it, with the run that
+caught it.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Draw
      - Place and change
+     - Difference at the ports
+     - Check, run
    * - 10
-     - all
-     - ``rtl/cell_store.sv:58``: bit 0 of the constant in ``stored[f] != 2'd2``
-       inverted, in the cell store's write decision.
+     - ``rtl/cell_store.sv:58``, flow 14: the constant of ``stored[f] != 2'd2`` made 3
+     - A third completed cell of flow 14, with two stored, is written over the
+       oldest instead of being dropped. ``FLOW_STATUS`` shows 3 stored cells and
+       ``INGRESS_DROPS`` misses the drop.
+     - ``check_two_slots``, ``test=credit``
    * - 26
-     - all
-     - ``rtl/reassembly.sv:588``: ``slot_drain_write`` stuck at 1.
+     - ``rtl/reassembly.sv:588``: ``slot_drain_write`` stuck at 1
+     - None (section 3.1)
+     - survives
    * - 28
-     - all
-     - ``rtl/reassembly.sv:937``: bit 3 of ``headroom[f]`` inverted in the
-       ``room_down`` test of flow 23.
+     - ``rtl/reassembly.sv:937``, flow 23: bit 3 of ``headroom`` inverted in
+       ``room_down``
+     - A cell of flow 23 that meets a lowering of high, taken from owed credit,
+       is dropped with 8 or 9 cells of headroom, or stored with 0 or 1.
+     - ``check_move_meets_cell``, ``test=ramp``
    * - 99
-     - control
-     - ``rtl/reassembly.sv:360``: ``event_status`` stuck at 1 in the status
-       read of the fill.
+     - ``rtl/reassembly.sv:360``: ``event_status`` stuck at 1 as the load enable
+       of ``status_fill``
+     - None (section 3.2)
+     - survives
    * - 100
-     - control
-     - ``rtl/reassembly.sv:538``: ``visible_down`` stuck at 0.
+     - ``rtl/reassembly.sv:538``: ``visible_down`` stuck at 0
+     - A ramp whose last step lowers high from owed credit stays busy until the
+       next tick.
+     - ``check_lowering_ends``, ``test=config``
    * - 101
-     - control
-     - ``rtl/reassembly.sv:847``: ``state[f] == RUN`` stuck at 1 in the
-       underrun decision.
+     - ``rtl/reassembly.sv:847``: ``state[f] == RUN`` stuck at 1 in
+       ``underrun_hot``
+     - ``UNDERRUNS`` counts one more when a disabling of egress meets the serve
+       of the flow's last cell (section 4).
+     - survives
    * - 109
-     - control
-     - ``rtl/reassembly.sv:794``: the condition ``store_here & !serve_here``
-       inverted in the update of ``fill_nonzero``.
+     - ``rtl/reassembly.sv:794``: ``store_here & !serve_here`` inverted as the
+       condition that loads ``fill_nonzero``
+     - A flow in Run with no cell stored is served. This needs Run with an empty
+       region, which ``start_level`` = 0 gives.
+     - ``check_empty_run``, ``test=config``
+
+The new checks are these:
+
+- ``check_two_slots`` sends three cells on every flow with no fabric credit. Each
+  flow must show two stored cells, ``INGRESS_DROPS`` must count 32, and a grant
+  of two must release exactly the first two cells of each flow, in order.
+- ``check_move_meets_cell`` covers the row "Threshold move and a cell write in one
+  cycle" of section 6.2 of the interface specification. Flows 20 to 23 each
+  receive and play out two cells a round, with every cell at the same offset
+  from the flow's own slot, so credit is owed in every slot. Each of 16 passes
+  raises high to 12 cells above the peak fill and lowers it to 6, a cell a tick,
+  and then moves the offset by one cycle. In one pass every lowering meets a
+  cell, with 8 or 9 cells of headroom at one of them at least. No cell may be
+  dropped or lost. The same change of ``room_down``, made by hand on flows 20, 21
+  and 22 in a copy of the RTL, was caught in the same pass as on flow 23.
+- ``check_lowering_ends`` starts a one-step ramp that lowers high from owed
+  credit, with ``RAMP_TICK`` at 1024. ``busy`` must fall within four rounds of
+  ``THRESHOLDS`` showing the new high, following section 7.2 of the interface
+  specification.
+- ``check_empty_run`` sets ``start_level`` to 0, so the flow enters Run with an
+  empty region and its allowance saturates. Three cells sent rounds apart must
+  each leave once, with three underruns and no other word.
+
+Each check was seen to fail on its mutant, in the ``signoff`` run above and in a
+local build of the mutated netlist with ``+signoff_mutant=N``. The first error
+of each run was:
+
+::
+
+    10   [9458.2 ns] ERROR three cells with no fabric credit: flow 14 credit 0 stored 3, expected 0 and 2
+    28   [16226.0 ns] ERROR ltx: origin 1 flow 23 cell 346, expected 345 (lost cells)
+    100  [17787.6 ns] ERROR flow 10: high lowered to 15 at cycle 17883, engine idle at 18899
+    109  [7194.9 ns] ERROR ltx: word for flow 10 is not a cell of any stream (bytes 0-3 ffffffff)
+
+3 Equivalent mutants
+====================
+
+3.1 Mutant 26
+-------------
+
+``slot_drain_write`` enables the write of a flow's drain count
+(``drain_rounds``) in the flow's slot. It is set for a flow that enters Flush
+(``ahead_entry``) or is in Flush. Stuck at 1, the count is also written in the
+slots of flows in Idle, Fill and Run, with the value read a cycle earlier less
+one.
+
+The count is read only by ``ahead_flush_done``, which is qualified by the state
+Flush. A flow reaches Flush only from Idle, through ``slot_entry`` in its slot,
+and in that slot both designs write ``drain_initial``, since ``ahead_entry``
+selects it in both. From then until the flow leaves Flush, both designs write the
+same value in the same slots. Every value that the mutant writes outside Flush is
+therefore replaced at the next entry before it is read, and no output can
+differ. Only the drain clock gate opens more often.
+
+3.2 Mutant 99
+-------------
+
+``status_fill`` is loaded when ``event_status`` is set, and the mutant loads it
+in every cycle. The register is read only by the configuration agent, as part of
+the answer word of a ``FLOW_STATUS`` read while the agent waits for the status
+(``WAIT_STATUS``). In that state the answer register of the request is written
+from the status word in every cycle, and the last write is in the cycle in which
+``status_valid`` completes the request. The entry is then done and is not written
+again.
+
+``status_valid`` is ``event_status`` delayed by one cycle, so in that cycle
+``status_fill`` holds, in both designs, the value formed in the cycle of
+``event_status``. Every answer therefore carries the same fill, and no output can
+differ.
+
+4 Mutant 101
+============
+
+``underrun_hot`` requires a serve, the state Run, a fill of one and no cell
+stored in the same cycle. The serve (``served_hot``) follows the playout's
+decision by one cycle, and the playout serves only flows in Run. A flow can leave
+Run within that cycle in two ways:
+
+- An underrun of the same flow in the cycle of the decision. The ready rule
+  excludes it, because a flow served in that cycle is served again only with two
+  cells stored.
+- A ``FLOW_CONTROL`` write that clears the egress enable in that cycle. The state
+  then becomes Idle at once.
+
+The mutant therefore differs only when the disabling of a flow's egress takes
+effect between the decision to serve its last cell and the serve. ``UNDERRUNS``
+then counts one underrun more, and nothing else changes, because Idle takes
+precedence over the return to Fill. The word itself leaves in both designs.
+
+The interface specification does not say whether a serve that meets the
+disabling of its flow counts as an underrun, and section 6.2 lists no such pair.
+No test can require either count until the specification states the outcome, so
+mutant 101 stays a survivor. Once it is stated, a test can sweep the cycle of the
+disabling write across the serve of a single stored cell, as the threshold test
+above sweeps the cell across the move.
+
+5 Not checked
+=============
+
+The ``signoff`` proofs of mutants 26, 99 and 101 did not finish, so the arguments
+above rest on reading the RTL. The new draw with ``--seed`` was not run. The
+mutant runs were made with three threads, not with the eight of CI.

@@ -1143,6 +1143,118 @@ module dubline_hao_tb;
     report::note($sformatf("%0d fill checks", poll_count));
     expect_no_drops(0);
     settle_and_check(1);
+    check_move_meets_cell();
+  endtask
+
+  // -------------------------------------------------------------
+  // Lowering of high that meets a cell
+  // -------------------------------------------------------------
+
+  // Ramp of one flow's high, with low and the rates held
+  task automatic move_high(int engine, int flow, int target);
+    post_write(engine_address(engine, THRESHOLD_TARGET), {8'h0, 8'(target), 8'h0, 8'(flow_table[flow].low)});
+    ramp_flow[engine] = flow;
+    start_engine(engine);
+  endtask
+
+  // Peak fill over a few reads spread across a round
+  task automatic peak_fill(int flow, output int peak);
+    int fill;
+    int credit;
+    int stored;
+    int state;
+    peak = 0;
+    for (int i = 0; i < 4; i++) begin
+      read_status(flow, fill, credit, stored, state);
+      if (state != STATE_RUN)
+        report::fail($sformatf("flow %0d in state %0d while it plays out", flow, state));
+      if (fill > peak)
+        peak = fill;
+      core_cycles(7);
+    end
+  endtask
+
+  // A cell that meets a lowering of high in one cycle is compared with the
+  // new high. Flows 20 to 23 each receive and play out two cells a round,
+  // so the fill holds and credit is owed in every slot, and their cells keep
+  // one offset from the flow's own slot. Each pass raises high to 12 cells
+  // above the peak fill and lowers it to 6, a cell a tick. The offset moves
+  // by one cycle a pass, so in one of the 16 passes every lowering meets a
+  // cell, one of them with 8 or 9 cells of headroom.
+  task automatic check_move_meets_cell();
+    flow_setup_t setups[$];
+    flow_setup_t setup;
+    int peak[FLOWS];
+    int target;
+    logic [31:0] data;
+
+    for (int f = 0; f < FLOWS; f++) begin
+      if (flow_used[f])
+        post_write(flow_address(f, FLOW_CONTROL), 32'h0);
+      flow_used[f] = 0;
+    end
+    config_sync();
+    config_write(REG_UNDERRUNS, 32'h0);
+    for (int f = 20; f < 24; f++) begin
+      setup = line_flow(f, 32 * (f - 20), 32, 1, 4, 16, 0.0);
+      setup.out_bytes = 64.0;
+      setup.in_cells = 0.0;
+      setup.ingress = 0;
+      setup.far = 1;
+      setups.push_back(setup);
+    end
+    config_write(REG_RAMP_TICK, 32'(MIN_RAMP_TICK));
+    setup_flows(setups);
+    for (int e = 0; e < 4; e++) begin
+      post_write(engine_address(e, IN_TARGET), 32'h0);
+      post_write(engine_address(e, IN_STEP), 32'h0);
+      post_write(engine_address(e, OUT_TARGET), rate_word(64.0));
+      post_write(engine_address(e, OUT_STEP), 32'h0);
+    end
+    config_sync();
+    for (int f = 20; f < 24; f++) begin
+      env::far_rate[f] = 2.0 / ROUND_CYCLES;
+      env::far_phase[f] = f % 16;
+      env::far_send[f] = 1;
+    end
+    core_cycles(20 * ROUND_CYCLES);
+
+    for (int pass = 0; pass < 16; pass++) begin
+      for (int f = 20; f < 24; f++)
+        env::far_phase[f] = (pass + f) % 16;
+      core_cycles(4 * ROUND_CYCLES);
+      for (int f = 20; f < 24; f++)
+        peak_fill(f, peak[f]);
+
+      // Up to 12 above the peak fill, then down to 6
+      for (int step = 0; step < 2; step++) begin
+        for (int f = 20; f < 24; f++)
+          move_high(f - 20, f, peak[f] + ((step == 0) ? 12 : 6));
+        config_sync();
+        core_cycles(9 * MIN_RAMP_TICK);
+        for (int f = 20; f < 24; f++) begin
+          target = peak[f] + ((step == 0) ? 12 : 6);
+          config_read(engine_address(f - 20, ENGINE_CONTROL), data);
+          if (data[0])
+            report::fail($sformatf("engine %0d still busy moving flow %0d high to %0d", f - 20, f,
+                                   target));
+          env::registers.flow_busy[f] = 0;
+          env::registers.thresholds_moving[f] = 0;
+          flow_table[f].high = target;
+          env::registers.value[flow_address(f, THRESHOLDS)] =
+            {8'h0, 8'(target), 8'(flow_table[f].start_level), 8'(flow_table[f].low)};
+          config_expect(flow_address(f, THRESHOLDS), 32'h00FF_FFFF,
+                        env::registers.value[flow_address(f, THRESHOLDS)], "THRESHOLDS after a move");
+        end
+      end
+    end
+
+    expect_no_drops(1);
+    for (int f = 20; f < 24; f++) begin
+      env::far_send[f] = 0;
+      env::far_phase[f] = -1;
+    end
+    settle_and_check(1);
   endtask
 
   // -------------------------------------------------------------
@@ -1644,6 +1756,7 @@ module dubline_hao_tb;
     expect_counter(REG_UNDERRUNS, 1, "UNDERRUNS");
     config_write(REG_UNDERRUNS, 32'h0);
     expect_counter(REG_UNDERRUNS, 0, "UNDERRUNS after clear");
+    check_empty_run();
 
     // Flush lasts DRAIN_CYCLES between the two absolute credits
     set_drain(500);
@@ -1676,6 +1789,36 @@ module dubline_hao_tb;
     flow_table[13].far = 1;
     flow_used[13] = 1;
     set_drain(480);
+  endtask
+
+  // With start_level 0 a flow enters Run with no cell stored, and its
+  // allowance grows until it saturates. The playout still waits for a
+  // cell, so each of three cells sent rounds apart leaves once and ends
+  // in an underrun.
+  task automatic check_empty_run();
+    int fill;
+    int credit;
+    int stored;
+    int state;
+    far_flow(10, 32, 8, 0, 0, 4, 64.0);
+    core_cycles(70 * ROUND_CYCLES);
+    read_status(10, fill, credit, stored, state);
+    if (fill != 0 || state != STATE_RUN)
+      report::fail($sformatf("flow 10 fill %0d state %0d with start level 0, expected 0 and Run",
+                             fill, state));
+    for (int i = 0; i < 3; i++) begin
+      far_send_cells(10, 1, 0);
+      core_cycles(4 * ROUND_CYCLES);
+    end
+    if (env::egress_order.count[1][10] != 3)
+      report::fail($sformatf("flow 10 delivered %0d words for 3 cells", env::egress_order.count[1][10]));
+    read_status(10, fill, credit, stored, state);
+    if (fill != 0 || state != STATE_RUN)
+      report::fail($sformatf("flow 10 fill %0d state %0d after three underruns", fill, state));
+    expect_counter(REG_UNDERRUNS, 3, "UNDERRUNS with start level 0");
+    config_write(REG_UNDERRUNS, 32'h0);
+    config_write(flow_address(10, FLOW_CONTROL), 32'h0);
+    flow_used[10] = 0;
   endtask
 
   task automatic check_conflicts();
@@ -1904,6 +2047,67 @@ module dubline_hao_tb;
     config_write(flow_address(9, OUT_RATE), rate_word(64.0));
     flow_table[9].out_bytes = 64.0;
     config_write(REG_RAMP_TICK, 32'd1024);
+  endtask
+
+  // A ramp whose last step lowers high by one owed cell ends at the next
+  // round boundary, so busy falls a round or two after THRESHOLDS shows
+  // the new high and long before the next tick. Flow 10 plays out and
+  // receives two cells a round, so credit is owed in every slot.
+  task automatic check_lowering_ends();
+    int low;
+    int start_level;
+    int high;
+    longint started;
+    longint lowered;
+    longint finished;
+    logic [31:0] data;
+    far_flow(10, 32, 24, 2, 6, 16, 64.0);
+    env::far_rate[10] = 2.0 / ROUND_CYCLES;
+    env::far_quota[10] = -1;
+    env::far_send[10] = 1;
+    core_cycles(40 * ROUND_CYCLES);
+    ramp_flow[0] = 10;
+    config_write(REG_RAMP_TICK, 32'd1024);
+    post_write(engine_address(0, IN_TARGET), 32'h0);
+    post_write(engine_address(0, IN_STEP), 32'h0);
+    post_write(engine_address(0, OUT_TARGET), rate_word(64.0));
+    post_write(engine_address(0, OUT_STEP), 32'h0);
+    post_write(engine_address(0, THRESHOLD_TARGET), {8'h0, 8'd15, 8'h0, 8'd2});
+    start_engine(0);
+    config_sync();
+    started = env::core_cycle;
+    lowered = -1;
+    finished = -1;
+    while (finished < 0 && env::core_cycle - started < 3000) begin
+      read_thresholds(10, low, start_level, high);
+      if (lowered < 0 && high == 15)
+        lowered = env::core_cycle;
+      config_read(engine_address(0, ENGINE_CONTROL), data);
+      if (!data[0])
+        finished = env::core_cycle;
+    end
+
+    // The two may change between the reads of one poll
+    if (lowered < 0) begin
+      read_thresholds(10, low, start_level, high);
+      if (high == 15)
+        lowered = env::core_cycle;
+    end
+    report::note($sformatf("flow 10 high lowered at %0d, engine idle at %0d", lowered, finished));
+    if (lowered < 0 || finished < 0 || finished - lowered > 4 * ROUND_CYCLES)
+      report::fail($sformatf("flow 10: high lowered to 15 at cycle %0d, engine idle at %0d",
+                             lowered, finished));
+    env::registers.flow_busy[10] = 0;
+    env::registers.thresholds_moving[10] = 0;
+    env::registers.value[flow_address(10, THRESHOLDS)] = {8'h0, 8'd15, 8'd6, 8'd2};
+    flow_table[10].high = 15;
+
+    // Drain and disable
+    env::far_send[10] = 0;
+    core_cycles(20 * ROUND_CYCLES);
+    config_write(flow_address(10, FLOW_CONTROL), 32'h0);
+    config_write(REG_UNDERRUNS, 32'h0);
+    flow_used[10] = 0;
   endtask
 
   // Every flow, in a region of four cells with high 3 and no playout,
@@ -2137,17 +2341,26 @@ module dubline_hao_tb;
     set_drain(480);
   endtask
 
-  task automatic test_config();
+  // The configuration test runs in three parts, each in a process of its
+  // own (see the test selection at the end)
+  task automatic test_config_registers();
     check_reset_values();
     check_access();
     check_counters();
     check_conflicts();
     check_lowering();
+    check_lowering_ends();
+  endtask
+
+  task automatic test_config_engines();
     check_status();
     check_engine_bits();
     check_untouched();
     check_answer_queue();
     settle_and_check(1);
+  endtask
+
+  task automatic test_config_limits();
     check_overflow_all();
     check_high_limit();
     check_test_mode();
@@ -2221,6 +2434,56 @@ module dubline_hao_tb;
     end
     return released + pacer.credit;
   endfunction
+
+  // Three cells on every flow with no fabric credit: two are stored and the
+  // third is dropped, and a grant of two releases the first two in order
+  task automatic check_two_slots();
+    int first[FLOWS];
+    longint counts[FLOWS];
+    for (int f = 0; f < FLOWS; f++)
+      post_write(flow_address(f, FLOW_CONTROL), 32'h0);
+    config_sync();
+    core_cycles(2 * ROUND_CYCLES);
+    for (int f = 0; f < FLOWS; f++) begin
+      grant(f, 0, 1);
+      post_write(flow_address(f, FLOW_CONTROL), 32'h1);
+    end
+    config_sync();
+    config_write(REG_INGRESS_DROPS, 32'h0);
+
+    for (int f = 0; f < FLOWS; f++) begin
+      first[f] = env::source_cells(f);
+      counts[f] = env::far_rx_cells[f];
+      env::ingress_order.gaps_free[0][f] = 0;
+      env::ingress_order.announce_resume(0, f, first[f]);
+      env::source_flow_on[f] = 1;
+      env::source_rate[f] = 0.0;
+      env::source_credit[f] = 3 * CELL_BYTES;
+    end
+    env::source_smallest = CELL_BYTES;
+    env::source_words_left = -1;
+    env::source_single_flow = -1;
+    env::source_on = 1;
+    core_cycles(300);
+    env::source_on = 0;
+    core_cycles(50);
+    for (int f = 0; f < FLOWS; f++)
+      expect_status(f, 0, 2, "three cells with no fabric credit");
+    expect_counter(REG_INGRESS_DROPS, FLOWS, "INGRESS_DROPS after three cells on every flow");
+
+    // Pacing at a tenth of a cell a round may hold the second cell for ten
+    // rounds
+    for (int f = 0; f < FLOWS; f++)
+      grant(f, 2, 0);
+    core_cycles(24 * ROUND_CYCLES);
+    for (int f = 0; f < FLOWS; f++) begin
+      if (env::far_rx_cells[f] != counts[f] + 2 || env::ingress_order.next_cell[0][f] != first[f] + 2)
+        report::fail($sformatf("flow %0d released %0d cells on a grant of 2, up to cell %0d from %0d",
+                               f, env::far_rx_cells[f] - counts[f],
+                               env::ingress_order.next_cell[0][f] - 1, first[f]));
+      env::ingress_order.gaps_free[0][f] = 1;
+    end
+  endtask
 
   task automatic test_credit();
     flow_setup_t setups[$];
@@ -2384,6 +2647,7 @@ module dubline_hao_tb;
       env::ingress_order.gaps_free[0][f] = 1;
     end
     setup_flows(setups);
+    check_two_slots();
     for (int f = 0; f < FLOWS; f++)
       grant(f, 255, 1);
     core_cycles(32 * ROUND_CYCLES);
@@ -2449,6 +2713,21 @@ module dubline_hao_tb;
     settle_and_check(1);
   endtask
 
+  // =============================================================
+  // Test selection
+  // =============================================================
+
+  // Each test runs in a process of its own, and the configuration test in
+  // three chained ones. Verilator inlines every task into the process that
+  // calls it, and one process holding every test takes minutes to compile.
+  bit bench_ready = 0;
+  int config_part = 0;
+
+  task automatic end_test();
+    $display("FIGURE cycles %0d", env::core_cycle);
+    report::finish();
+  endtask
+
   initial begin
     #0;
     initial_reset();
@@ -2456,22 +2735,53 @@ module dubline_hao_tb;
     report::note($sformatf("test %s, seed %0d, %0d ramp engines, clk_core %0.6f ns", test_name,
                            env::seed, env::engines, env::core_ns));
     case (test_name)
-      "workload":      test_workload();
-      "random_ready":  test_random_ready();
-      "ppm":           test_ppm();
-      "ramp":          test_ramp();
-      "collision":     test_collision();
-      "reset_lrx":     test_reset_lrx();
-      "reset_ltx":     test_reset_ltx();
-      "reset_core":    test_reset_core();
-      "config":        test_config();
-      "fill_tracking": test_fill_tracking();
-      "credit":        test_credit();
-      "burst":         test_burst();
-      default:         report::fail($sformatf("unknown test %s", test_name));
+      "workload", "random_ready", "ppm", "ramp", "collision", "reset_lrx", "reset_ltx",
+      "reset_core", "config", "fill_tracking", "credit", "burst": bench_ready = 1;
+      default: report::fail($sformatf("unknown test %s", test_name));
     endcase
-    $display("FIGURE cycles %0d", env::core_cycle);
-    report::finish();
+  end
+
+`define BENCH_TEST(NAME) \
+  initial begin \
+    wait (bench_ready); \
+    if (test_name == `"NAME`") begin \
+      test_``NAME(); \
+      end_test(); \
+    end \
+  end
+
+  `BENCH_TEST(workload)
+  `BENCH_TEST(random_ready)
+  `BENCH_TEST(ppm)
+  `BENCH_TEST(ramp)
+  `BENCH_TEST(collision)
+  `BENCH_TEST(reset_lrx)
+  `BENCH_TEST(reset_ltx)
+  `BENCH_TEST(reset_core)
+  `BENCH_TEST(fill_tracking)
+  `BENCH_TEST(credit)
+  `BENCH_TEST(burst)
+
+`undef BENCH_TEST
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "config") begin
+      test_config_registers();
+      config_part = 1;
+    end
+  end
+
+  initial begin
+    wait (config_part == 1);
+    test_config_engines();
+    config_part = 2;
+  end
+
+  initial begin
+    wait (config_part == 2);
+    test_config_limits();
+    end_test();
   end
 
 endmodule

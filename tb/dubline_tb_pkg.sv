@@ -279,6 +279,9 @@ package dubline_tb_pkg;
     static int     far_waiting_cycles[FLOWS];
     static longint far_rx_cells[FLOWS];
 
+    // Cycle of every 16 in which a far flow sends, or -1 for any
+    static int     far_phase[FLOWS];
+
     // Configuration
     static register_map registers;
     static int     next_id = 0;
@@ -317,6 +320,7 @@ package dubline_tb_pkg;
         far_ignore_credit[f] = 0;
         far_hold[f] = 0;
         far_burst[f] = 0;
+        far_phase[f] = -1;
         far_quota[f] = -1;
         far_next_cell[f] = 0;
         far_dropped[f] = 0;

@@ -233,11 +233,20 @@ module fabric_model
   // Far end
   // =============================================================
 
+  // A flow bound to a phase sends in that cycle of every 16, and a cell
+  // that it missed there half a period later
   function automatic bit far_eligible(int flow);
+    int phase;
     if (!env::far_mode[flow] || !env::far_send[flow] || env::far_hold[flow])
       return 0;
     if (env::far_quota[flow] == 0)
       return 0;
+    if (env::far_phase[flow] >= 0) begin
+      phase = int'(env::core_cycle % 16);
+      if (phase != env::far_phase[flow] &&
+          !(phase == (env::far_phase[flow] + 8) % 16 && env::far_accumulated[flow] >= 1.5))
+        return 0;
+    end
     if (env::far_credit[flow].balance == 0 && !env::far_ignore_credit[flow])
       return 0;
     return env::far_burst[flow] || env::far_accumulated[flow] >= 1.0;
