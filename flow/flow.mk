@@ -170,10 +170,16 @@ $(BUILD_DIR)/droute.stamp: $(BUILD_DIR)/groute.stamp FORCE
 $(BUILD_DIR)/7_2_route.odb: $(BUILD_DIR)/droute.stamp | $(BUILD_DIR)/7_1_groute.odb
 	$(call run_stage,droute,$(OPENROAD) flow/droute.tcl)
 
-$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/droute.stamp FORCE
-	$(call stamp,flow/finish.tcl $(TIMED_INPUTS),FINISH_%,$(BUILD_DIR)/droute.stamp)
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/droute.stamp FORCE
+	$(call stamp,flow/eco.tcl $(TIMED_INPUTS),ECO_% ROUTE_% REPAIR_HOLD_CELLS,$(BUILD_DIR)/droute.stamp)
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.stamp | $(BUILD_DIR)/7_2_route.odb
+$(BUILD_DIR)/7_3_eco.odb: $(BUILD_DIR)/eco.stamp | $(BUILD_DIR)/7_2_route.odb
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+
+$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/eco.stamp FORCE
+	$(call stamp,flow/finish.tcl $(TIMED_INPUTS),FINISH_%,$(BUILD_DIR)/eco.stamp)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.stamp | $(BUILD_DIR)/7_3_eco.odb
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
 
 # ==============================================================
@@ -193,7 +199,7 @@ $(REPORT_DIR)/$(REPORT_STAGE).rpt: $(BUILD_DIR)/$(REPORT_STAGE).odb flow/report.
 # Targets
 # ==============================================================
 
-.PHONY: synth floorplan pdn scan global-place place cts stitch cts-repair groute droute finish report check-floorplan ci-place
+.PHONY: synth floorplan pdn scan global-place place cts stitch cts-repair groute droute eco finish report check-floorplan ci-place
 
 synth:        $(BUILD_DIR)/1_synth.v
 floorplan:    $(BUILD_DIR)/2_floorplan.odb
@@ -206,6 +212,7 @@ stitch:       $(BUILD_DIR)/6_2_stitch.odb
 cts-repair:   $(BUILD_DIR)/6_3_cts_repair.odb
 groute:       $(BUILD_DIR)/7_1_groute.odb
 droute:       $(BUILD_DIR)/7_2_route.odb
+eco:          $(BUILD_DIR)/7_3_eco.odb
 finish:       $(BUILD_DIR)/final.odb
 report:       $(REPORT_DIR)/$(REPORT_STAGE).rpt
 

@@ -162,6 +162,16 @@ ROUTE_FILL_CELLS      = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASA
                           DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 # ==============================================================
+# Timing ECO on the routed database
+# ==============================================================
+
+# Extracted wires are lighter than the estimates, and hold at FF missed
+# by up to 17 ps on the routed block. The ECO repairs hold with 8 ps to
+# spare and leaves setup, which had 167 ps, to itself.
+ECO_SETUP_MARGIN      = 0
+ECO_HOLD_MARGIN       = 8
+
+# ==============================================================
 # Final database
 # ==============================================================
 

@@ -9,7 +9,8 @@ Dubline-HAO Run Table
 
 Every run that decided something is listed below with the stage it reached.
 Slack is at SS for setup and at FF for hold, in ps, with ideal clocks before the
-clock tree. Placed cells exclude tap cells. A dash marks a figure that the stage
+clock tree, propagated clocks after it, and estimated parasitics before the
+final database. Placed cells exclude tap cells. A dash marks a figure that the stage
 does not give yet.
 
 .. list-table::
@@ -70,3 +71,25 @@ does not give yet.
      - 13,618
      - 80,524
      - r04_placed.rst
+   * - r05
+     - 338cbe8
+     - clock tree, repair
+     - +20.0
+     - 0
+     - +14.7
+     - 
+     - 
+     - 15,009
+     - 89,367
+     - r05_clock_tree.rst
+   * - r06
+     - 1129deb
+     - global route
+     - +9.2
+     - 0
+     - +10.9
+     - 0 (23.97% used)
+     - 
+     - 
+     - 
+     - r06_route.rst

@@ -155,12 +155,20 @@ set ratio_room [expr {2.16 / $core_h + 0.432 / $core_w}]
 result [expr {abs($ratio - $target_aspect) <= $target_aspect * $ratio_room}] "outline" \
   [format "core %.2f x %.2f um, height %.3f times width" $core_w $core_h $ratio]
 
+# Filler and decap cells only fill the rows after placement, so they
+# are not counted.
+set physical [setting FINISH_PHYSICAL_CELLS]
 set cell_area  0.0
 set macro_area 0.0
 set macros     {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set filler 0
+  foreach pattern $physical {
+    if {$pattern ne "TAPCELL*" && [string match $pattern [$master getName]]} { set filler 1 }
+  }
+  if {$filler} continue
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
