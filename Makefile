@@ -8,6 +8,7 @@
 include flow/flow.mk
 include flow/checks.mk
 include flow/sim.mk
+include flow/views.mk
 
 SIGNOFF_CONFIG = signoff/dubline_hao.toml
 SIGNOFF_OUT    = build/signoff
@@ -49,3 +50,22 @@ ci:
 	$(MAKE) function
 	$(MAKE) ci-place
 	$(MAKE) early
+
+# ==============================================================
+# Sign-off
+# ==============================================================
+
+.PHONY: signoff
+
+# The whole block from the checkout to GDS and views, the sign-off
+# command on it, then the project's own checks. Every part runs, and
+# the target fails if any part failed. Only SIGNOFF PASS signs off.
+signoff: $(BUILD_DIR)/final.odb
+	$(MAKE) gds views THREADS=$(THREADS)
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full || failed="$$failed signoff"; \
+	$(MAKE) check-layout THREADS=$(THREADS) || failed="$$failed layout"; \
+	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) four-state || failed="$$failed four-state"; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
+	echo "SIGNOFF TARGET DONE: see the verdict of $(SIGNOFF_OUT)/full"

@@ -31,7 +31,8 @@ Dubline-HAO Block Specification.
      - The macros appear as references to the kit's fake memory cells.
    * - Abstract
      - ``dubline_hao.lef``
-     - Pins on M4 and M5, obstructions on M1 to M7, supply pins on M9
+     - Pins on M4 and M5, obstructions on M1 to M9 and the implant layers,
+       supply pins on M9
    * - Timing model
      - ``dubline_hao_SS.lib``, ``dubline_hao_TT.lib``, ``dubline_hao_FF.lib``
      - Mode func. Each corner is written in its own session, and from
@@ -46,8 +47,9 @@ Dubline-HAO Block Specification.
      - ``dubline_hao_func.sdc``, ``dubline_hao_shift.sdc``
      - Copies of the block's constraints for modes func and shift
    * - Hold buffers
-     - ``hold_buffers.rpt``
-     - Delay-cell area by domain pair and by macro
+     - ``reports/check_hold_buffers.rpt``
+     - Delay-cell area by domain pair and by macro, written by
+       ``make check-hold-buffers`` beside the views' folder
 
 A timing model written with several corners loaded takes the slow clock-to-output
 for every corner, which hides hold at the chip, so each corner gets its own

@@ -1,0 +1,199 @@
+.. =============================================================
+.. handoff.rst
+.. Hand-off views and their checks
+.. =============================================================
+
+======================================
+Dubline-HAO Hand-off Views
+======================================
+
+1 Views
+=======
+
+The block ``dubline_hao`` is handed to chip integration as a set of views that
+are written from the final database, ``build/dubline_hao/final.odb`` (routed
+and filled). ``make gds`` streams the layout, and ``make views`` writes the
+layout and every other view into ``build/dubline_hao/views/``. Each view is
+written under a temporary name, checked, and renamed only once its check has
+passed. A view is written again whenever ``final.odb``, its script or its
+constraints change.
+
+The views, the command that writes each and what it is checked against are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Written by
+     - Checked against
+   * - Layout
+     - ``dubline_hao.gds``
+     - KLayout, from ``final.def`` and the cells' GDS
+     - The DEF and the merge log (section 2)
+   * - Abstract
+     - ``dubline_hao.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+     - The die size, and every port's direction and pin layers
+   * - Netlist
+     - ``dubline_hao.v``
+     - ``write_verilog``, without physical-only cells
+     - The instance count of every master in the database
+   * - Parasitics
+     - ``dubline_hao.spef``
+     - ``extract_parasitics`` with the kit's rules
+     - Every routed signal net has a D_NET, and no signal net is unrouted
+   * - Timing models
+     - ``dubline_hao_SS.lib``, ``dubline_hao_TT.lib``, ``dubline_hao_FF.lib``
+     - ``write_timing_model``, one session a corner
+     - Every signal port is a pin, and every port that STA times has its arc
+   * - Constraints
+     - ``dubline_hao_func.sdc``, ``dubline_hao_shift.sdc``
+     - Copies of ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - None
+
+The abstract has its signal pins on M4 and M5 and its supply pins on M9. Because
+it is written with ``-bloat_occupied_layers``, it obstructs every layer that the
+block uses over the whole outline, M8 and M9 included, and the implant layers of
+the three threshold flavors.
+
+2 Layout
+========
+
+``final.def`` is written from ``final.odb`` and streamed by the platform's
+``util/def2stream.py``. The cells' layout comes from the kit's L, R and SL
+libraries. Standard cells stay instances of their library cells, so that LVS can
+hold each one to the kit's layout. The memories (``fakeram7_64x256``,
+``fakeram_256x128``, ``fakeregfile_64x64``) have no layout in the kit and remain
+empty cells, which the sign-off decks take as black boxes.
+
+KLayout reads the LEF files named in its ``.lyt`` relative to the DEF's folder.
+A wrong path drops vias and cells with no more than a warning, so the ``.lyt`` is
+generated beside the DEF from the platform's ``asap7.lyt``. The stream-out check
+(``flow/gds.py``) then fails on any of the following:
+
+- a warning or error in the merge log, other than the DEF unit note and the
+  three empty memories;
+- a top cell other than ``dubline_hao`` alone;
+- a DEF instance that is missing from the GDS, or has another cell or placement
+  there, or a GDS instance that is not in the DEF;
+- a layer whose shape count, wires and vias together, differs from that of the
+  DEF read again with every LEF named by its absolute path, or no vias at all.
+
+3 Timing models
+===============
+
+Each corner's model is written in its own OpenROAD session, with only that
+corner's libraries loaded. With several corners loaded, every model would take
+the slow corner's clock-to-output and hide hold misses at the chip. The session
+reads the SPEF, propagates the clocks and reads the functional constraints with
+their port budgets counted from the tree's mean arrival.
+
+The models are written from ``func_model.sdc``, which the make rule derives in
+the build folder from ``constraints/func.sdc`` by dropping its
+``set_driving_cell``. ``write_timing_model`` would otherwise count the clock
+port's driving cell into every arc, and the chip would read the block's hold as
+better than flat timing gives.
+
+The kit's extraction rules describe one process corner, so the three models read
+the same SPEF and differ only in their cell libraries. The memories have a
+typical view only, so every figure in the models that passes through a memory is
+an estimate. The reserved header bits of the fabric cells (bits 297 to 256 of
+``fab_rx_cell`` and ``fab_tx_cell``) are ignored on receive and tied to 0 on
+transmit, so the models give them no arcs.
+
+4 Running
+=========
+
+The per-corner sessions are independent, so ``make -j 3 views THREADS=1`` runs
+them side by side once the SPEF is written.
+
+5 Status
+========
+
+The views were written and checked from the routed and filled ``final.odb`` of
+the current flow, with ``make -j 2 views THREADS=1``, which took 8.6 minutes.
+The results are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Result
+     - Run time (s)
+   * - DEF
+     - Written
+     - 14
+   * - Layout
+     - 217,523 instances and 1,091,407 vias, each layer's shape count equal to
+       the DEF's, and no warning in the merge beyond the three memories
+     - 18 to merge, 367 to check
+   * - Abstract
+     - 1,273 pins, 162.000 x 241.920 um
+     - 21
+   * - Netlist
+     - 89,609 instances of 120 masters
+     - 16
+   * - Parasitics
+     - 90,646 nets, with no signal net unrouted
+     - 80
+   * - Timing models
+     - 1,273 pins and 1,740 arcs at each corner. Setup arcs of 569 inputs, hold
+       arcs of 573 inputs and clock-to-output arcs of 573 outputs agree with STA.
+     - 132 (SS), 140 (TT), 145 (FF)
+
+The models differ by corner as they should. The clock-to-output of
+``fab_tx_valid`` into the smallest load is 371 ps at SS, 284 ps at TT and 237 ps
+at FF, and the latest insertion delay of ``clk_core`` is 302 ps, 246 ps and
+220 ps.
+
+Each check was also seen to fail on a bad input, as listed below. The timing
+model's check ran on the placed database with placement estimates in place of
+the SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Database
+     - Bad input
+     - Result
+   * - Layout
+     - Routed
+     - ``.lyt`` with the technology LEF's path one folder short
+     - The merge passes, with 1,048,995 vias dropped and a warning for each. The
+       check fails on those warnings and on 42,412 vias against 1,091,407 in the
+       DEF.
+   * - Layout
+     - Placed
+     - ``.lyt`` generated from another folder, so that no LEF is found
+     - Fails on the warnings and on 57,987 instances placed elsewhere
+   * - Layout
+     - Placed
+     - Merge without ``GDS_ALLOW_EMPTY``
+     - The merge fails on the three memories
+   * - Abstract
+     - Placed
+     - The pin ``scan_en`` removed from the written LEF
+     - Fails with ``scan_en missing``
+   * - Netlist
+     - Placed
+     - ``write_verilog`` without ``-remove_cells``
+     - Fails with 5,988 ``TAPCELL_ASAP7_75t_L`` instances that the database's
+       logic does not have
+   * - Parasitics
+     - Placed
+     - A database without signal routing
+     - Fails with 81,938 signal nets that have no wires
+   * - Model constraints
+     - None
+     - A ``set_driving_cell`` indented, so that the filter misses it
+     - Fails with ``set_driving_cell left``
+   * - Timing model
+     - Placed
+     - One setup arc of ``fab_rx_cell[7]`` renamed in the written model
+     - Fails with ``fab_rx_cell[7] has no setup arc to clk_core``
+
+The views have not been read by a chip-level flow, and the sign-off decks have
+not yet run on this GDS.
