@@ -76,7 +76,7 @@ set_output_delay {*}$ltx_arrival -max 1000 [get_ports {ltx_tvalid ltx_tdata* ltx
 set_output_delay {*}$ltx_arrival -min -40  [get_ports {ltx_tvalid ltx_tdata* ltx_tkeep* ltx_tdest*}]
 
 # ==============================================================
-# Resets and scan ports
+# Resets
 # ==============================================================
 
 # Reset pins are asynchronous and enter through reset synchronizers,
@@ -84,10 +84,30 @@ set_output_delay {*}$ltx_arrival -min -40  [get_ports {ltx_tvalid ltx_tdata* ltx
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_core_n rst_lrx_n rst_ltx_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_lrx_n rst_ltx_n}]
 
-# Scan ports move data only while scan_en is high, and shift.sdc
-# times them there.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# ==============================================================
+# Scan ports, south edge
+# ==============================================================
+
+# The chains do not shift in this mode, so scan_in reaches only scan
+# inputs that scan_en deselects. scan_out shows the last flop of its
+# chain, which lies in clk_core for chains 0 to 13, in clk_lrx for
+# chain 14 and in clk_ltx for chain 15. The ports keep the budgets of
+# their clock's edge.
+set_input_delay  {*}$core_arrival -max 380 [get_ports scan_in*]
+set_input_delay  {*}$core_arrival -min 40  [get_ports scan_in*]
+
+set core_scan_outputs {}
+for {set chain 0} {$chain < 14} {incr chain} {
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_output_delay {*}$core_arrival -max 425 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_arrival -min -20 [get_ports $core_scan_outputs]
+
+set_output_delay {*}$lrx_arrival -max 1000 [get_ports {scan_out[14]}]
+set_output_delay {*}$lrx_arrival -min -40  [get_ports {scan_out[14]}]
+
+set_output_delay {*}$ltx_arrival -max 1000 [get_ports {scan_out[15]}]
+set_output_delay {*}$ltx_arrival -min -40  [get_ports {scan_out[15]}]
 
 # ==============================================================
 # Clock crossings

@@ -1,83 +1,64 @@
 # ==============================================================
 # eco.tcl
-# Timing ECO on the routed database
+# Shift-mode hold repair and routing of the ECO
 # ==============================================================
 
 set build_dir  $::env(BUILD_DIR)
 set report_dir $::env(REPORT_DIR)
-set start_db   $build_dir/7_2_route.odb
+set start_db   $build_dir/7_3_eco_func.odb
 source flow/load.tcl
+source flow/eco_common.tcl
 
-set block [ord::get_db_block]
-
+# In shift the test clock reaches all three trees at once. The clock
+# gates' test enable is left free, because OpenSTA passes no edge
+# through a gate whose enable is held at 1, and the data pins of the
+# scan flops are timed as sign-off times them.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
+read_sdc constraints/shift.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
 
-# Slack is judged on extracted wires, as sign-off judges it.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# ==============================================================
-# Edits
-# ==============================================================
-
-# Cells that exist now are locked, so that only new and resized cells
-# move in legalization.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-remove_fillers
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
                    -clock  $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
-global_route -start_incremental
+set_global_routing_layer_adjustment $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning
+eco_parasitics $build_dir/eco_shift.spef
+report_worst_slack -min -digits 1
+
+global_route -start_incremental
+eco_snapshot
+
+# The nets that the functional session changed are touched again, so
+# that the incremental router takes them up.
+foreach net [eco_nets] {
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin disconnect
+      $pin connect $net
+      break
+    }
+  }
+}
+
 unset_dont_use $::env(REPAIR_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_dont_use $::env(REPAIR_HOLD_CELLS)
 
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    if {[$inst getPlacementStatus] ne "FIRM"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+eco_legalize
+eco_mark
 
-# Nets whose pins were added, moved or resized lose their wires and are
-# routed again.
+# Nets of new, resized and moved cells lose their wires and are routed
+# again.
 set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set changed 1
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    set changed [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
-  }
-  if {!$changed} continue
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr touched
-    }
+foreach net [eco_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr touched
   }
 }
 puts "eco: wires of $touched nets removed"
 
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
 
 detailed_route \
   -output_drc $report_dir/eco_drc.rpt \

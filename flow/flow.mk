@@ -170,16 +170,19 @@ $(BUILD_DIR)/droute.stamp: $(BUILD_DIR)/groute.stamp FORCE
 $(BUILD_DIR)/7_2_route.odb: $(BUILD_DIR)/droute.stamp | $(BUILD_DIR)/7_1_groute.odb
 	$(call run_stage,droute,$(OPENROAD) flow/droute.tcl)
 
+# The timing ECO is a stage of its own and does not feed final.odb yet:
+# its detailed routing did not converge (runs/r06_route.rst).
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/droute.stamp FORCE
-	$(call stamp,flow/eco.tcl $(TIMED_INPUTS),ECO_% ROUTE_% REPAIR_HOLD_CELLS,$(BUILD_DIR)/droute.stamp)
+	$(call stamp,flow/eco_func.tcl flow/eco.tcl flow/eco_common.tcl $(TIMED_INPUTS) constraints/shift.sdc,ECO_% ROUTE_% REPAIR_HOLD_CELLS TIE_%,$(BUILD_DIR)/droute.stamp)
 
 $(BUILD_DIR)/7_3_eco.odb: $(BUILD_DIR)/eco.stamp | $(BUILD_DIR)/7_2_route.odb
+	$(call run_stage,eco_func,$(OPENROAD) flow/eco_func.tcl)
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
-$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/eco.stamp FORCE
-	$(call stamp,flow/finish.tcl $(TIMED_INPUTS),FINISH_%,$(BUILD_DIR)/eco.stamp)
+$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/droute.stamp FORCE
+	$(call stamp,flow/finish.tcl $(TIMED_INPUTS),FINISH_%,$(BUILD_DIR)/droute.stamp)
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.stamp | $(BUILD_DIR)/7_3_eco.odb
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.stamp | $(BUILD_DIR)/7_2_route.odb
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
 
 # ==============================================================

@@ -165,11 +165,11 @@ ROUTE_FILL_CELLS      = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASA
 # Timing ECO on the routed database
 # ==============================================================
 
-# Extracted wires are lighter than the estimates, and hold at FF missed
-# by up to 17 ps on the routed block. The ECO repairs hold with 8 ps to
-# spare and leaves setup, which had 167 ps, to itself.
-ECO_SETUP_MARGIN      = 0
-ECO_HOLD_MARGIN       = 8
+# The routed block missed setup by 4 ps at SS in func and hold by up to
+# 76 ps at FF in shift, on the paths between trees. The ECO repairs both
+# with 10 ps to spare, on wires extracted as sign-off extracts them.
+ECO_SETUP_MARGIN      = 10
+ECO_HOLD_MARGIN       = 10
 
 # ==============================================================
 # Final database

@@ -7,6 +7,10 @@
 Dubline-HAO Run Table
 =====================
 
+The RTL is frozen at commit 79024ff, the RTL of runs r04 to r06. A later RTL
+change needs a reason from a report, a review finding or a failing test, given
+in its commit and in a run record here.
+
 Every run that decided something is listed below with the stage it reached.
 Slack is at SS for setup and at FF for hold, in ps, with ideal clocks before the
 clock tree, propagated clocks after it, and estimated parasitics before the
@@ -92,4 +96,15 @@ does not give yet.
      - 
      - 
      - 
+     - r06_route.rst
+   * - r06
+     - 1129deb
+     - routed, sign-off run
+     - -3.7
+     - -9.2
+     - -75.5 (shift)
+     - 0
+     - 160 (2 rules)
+     - 15,035
+     - 89,600
      - r06_route.rst

@@ -189,3 +189,24 @@ scheme = "reset"
 from   = ["u_reset_core.stage_2", "u_reset_lrx.stage_2", "u_reset_ltx.stage_2"]
 modes  = ["func"]
 reason = "a domain's synchronized reset into the reset synchronizers of the domains that share a FIFO with it"
+
+# ==============================================================
+# Outline
+# ==============================================================
+
+# The outline of the first placed run (r04) is fixed from RTL freeze:
+# a core of 157.68 x 237.60 um, 1.5 times as high as wide, at 56%.
+[[goal]]
+figure = "core_width_um"
+min    = 157.67
+max    = 157.69
+
+[[goal]]
+figure = "core_height_um"
+min    = 237.59
+max    = 237.61
+
+[[goal]]
+figure = "utilisation_pct"
+min    = 54.5
+max    = 57.5
