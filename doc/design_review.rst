@@ -178,3 +178,27 @@ reason for none, and what covers it. Testbench runs are named by their
      - Ingress counts returned fabric credit per flow and releases a cell only
        with both pacing and fabric credit.
      - credit
+
+2 Results of the layout runs
+============================
+
+The findings whose cover is a run of the routed block were judged in the whole
+sign-off run of r06 (``runs/r06_route.rst``), as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Result
+   * - R9
+     - Output hold passes in func at every corner. In shift, 261 ltx outputs
+       miss hold by up to 60.4 ps at FF, because shift-mode budgets count from
+       the test clock's mean arrival, which clk_core sets. Open.
+   * - R10
+     - Static drop is 9.45% on VDD at the egress FIFO register files, against
+       3%. Open.
+   * - R11
+     - The floorplan check passes on the routed block.
+   * - C4
+     - The crossings check passes on the final netlist with the reset, Gray
+       pointer and FIFO entry schemes listed in the sign-off configuration.

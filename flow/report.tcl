@@ -15,8 +15,15 @@ if {$stage ne "5_place"} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/func.sdc
+# The kit's rules hold one corner, so the extracted wires are written
+# once and read into every corner.
 if {$stage eq "final"} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build_dir/final_report.spef
+  foreach corner [string tolower $::env(PLACE_CORNERS)] {
+    read_spef -corner $corner $build_dir/final_report.spef
+  }
 } else {
   estimate_parasitics -placement
 }

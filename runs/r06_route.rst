@@ -34,10 +34,14 @@ detailed routing, which first failed because no SLVT filler was named
     [INFO DRT-0199]   Number of violations = 0.
     [INFO DRT-0267] cpu time = 19:05:42, elapsed time = 02:17:14, memory = 36229.49 (MB), peak = 40790.00 (MB)
 
-The stage took 8,609 s. The project's own timing report of ``final`` read setup
-+167.0 ps at SS, which was wrong: it extracted the wires in a session with two
-corners and no process corner defined. The ECO scripts define one and read the
-SPEF into each corner, and then read -3.8 ps against sign-off's -3.7 ps.
+The stage took 8,609 s. The project's own timing report of ``final`` first read
+setup +167.0 ps at SS, which was wrong: it extracted the wires in a session with
+two corners and no process corner defined. ``flow/report.tcl`` now defines one,
+writes the SPEF and reads it into each corner, and then reads what sign-off
+reads::
+
+    clk_core     ss     setup        -3.7         -9.2          3
+    clk_core     ff     hold          7.7          0.0          0
 
 2 Sign-off run
 ==============

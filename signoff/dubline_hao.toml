@@ -57,6 +57,29 @@ modes     = ["shift"]
 output_ns = [-0.040, 1.000]
 
 # ==============================================================
+# Scan ports in functional mode
+# ==============================================================
+
+# The specification budgets the scan ports in shift mode only. In func
+# they keep the budgets of their chains' clock edges, as func.sdc sets
+# them: the fabric edge's for clk_core, the line edge's for the line
+# clocks (chains 14 and 15).
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.040, 0.380]
+
+[[timing.port]]
+name      = ["scan_out[14]", "scan_out[15]"]
+modes     = ["func"]
+output_ns = [-0.040, 1.000]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [-0.020, 0.425]
+
+# ==============================================================
 # Macros
 # ==============================================================
 
