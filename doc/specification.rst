@@ -529,7 +529,10 @@ hold margin of every macro input and to the setup margin of every read path.
 It costs only setup on the register-to-macro paths, which are short because the
 macro inputs are registered beside the pins. The offset counts against the 80 ps
 skew limit, which includes the macro clock pins. The egress FIFO's read clocks
-are fed from the root of clk_ltx, whose tree has only two levels. Port registers
+are fed from the root of clk_ltx, whose tree has only two levels. On the routed
+block (run r06) the core memories are clocked 17 to 31 ps ahead of their
+domain's mean register arrival at SS, the egress FIFO's write clocks 0 to 13 ps
+ahead, and its read clocks 10 to 18 ps behind. Port registers
 sit near their domain's mean clock arrival, within the limits of the sign-off
 configuration.
 

@@ -108,7 +108,50 @@ stopped. The ECO is therefore not in ``final.odb``, and ``make finish`` takes th
 routed database of section 1. The cause was not found; the router was given
 guides only for the nets that the incremental global route took up.
 
-4 Next run
+4 Run with the pending list
+===========================
+
+A third whole run (``build/signoff/full3``, commit 713a454 for the
+configuration, the same ``final.odb`` and GDS) followed the scan ports'
+budgets in the configuration and ``signoff/pending``. Its lines::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 38 s
+    PASS  size         2 of 2 items passed, 39 s
+    PASS  structure    7 of 7 items passed, 51 s
+    PASS  grid         7 of 7 items passed, 63 s
+    PASS  design       14 of 14 items passed, 66 s
+    PASS  equiv        6 of 6 items passed, 147 s
+    PASS  bench        17 of 17 items passed, 160 s
+    PASS  coverage     3 of 3 items passed, 209 s
+    OPEN  electrical   7 of 13 items passed, 340 s
+    PASS  parasitics   3 of 3 items passed, 340 s
+    OPEN  slack        35 of 42 items passed, 345 s
+    PASS  corners      11 of 11 items passed, 345 s
+    PASS  lvs          7 of 7 items passed, 381 s
+    PASS  crossings    9 of 9 items passed, 496 s
+    PASS  macros       15 of 15 items passed, 527 s
+    PASS  gatesim      24 of 24 items passed, 645 s
+    PASS  power        5 of 5 items passed, 652 s
+    OPEN  ir           0 of 2 items passed, 821 s
+    OPEN  drc          3 of 5 items passed, 959 s
+    PASS  mutants      2 of 2 items passed, 1053 s
+    PASS  routing      6 of 6 items passed, 1183 s
+    OPEN  rtl          3 of 6 items passed, 1194 s
+    PASS  exceptions   3 of 3 items passed, 1517 s
+    OPEN  clocks       14 of 16 items passed, 1517 s
+    PASS  constrained  19 of 19 items passed, 1518 s
+    PASS  sdc          22 of 22 items passed, 1518 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN dubline_hao (not signed off): 22 passed; open: rtl, ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+5 Next run
 ==========
 
 Each failure above needs a change before routing, so the next full run should

@@ -11,11 +11,12 @@ clk_core at 1.0625 GHz, two 450 MHz line clocks and nine SRAM macros.
 ![Routed dubline_hao, run r06](runs/r06_routed.png)
 
 The block is **not signed off**. It is routed, streamed to GDS and judged by a
-whole `signoff` run in both modes at SS, TT and FF (run r06,
-`runs/r06_route.rst`). Twenty checks pass; slack in shift mode, one setup path
-in func, tie-net slew, clock-pin slew on one leaf, two DRC rules at the power
-grid's via stacks, static IR drop and the register-level proof against the RTL
-do not, and stand in `signoff/pending`. The RTL is frozen at commit 79024ff.
+whole `signoff` run in both modes at SS, TT and FF, which ends `SIGNOFF OPEN`:
+22 checks pass, and rtl, ir, drc, slack, clocks and electrical fail with every
+failing item in `signoff/pending` (run r06, `runs/r06_route.rst`). The open items
+are slack in shift mode and one setup path in func, tie-net slew, clock-pin slew
+on one leaf, two DRC rules at the power grid's via stacks, static IR drop, and
+the register-level proof against the RTL. The RTL is frozen at commit 79024ff.
 
 ## Targets and results
 
@@ -31,6 +32,7 @@ figure, with the run and the commit of the flow that produced it (records in
 | Hold buffers | under 10% of standard-cell area | 3.98% (598.5 um2 in 5,864 delay cells) | r06, 1129deb |
 | Insertion delay per domain | at most 350 ps | 306.0 ps clk_core, 160.8 ps clk_lrx, 170.1 ps clk_ltx at SS | r06, 1129deb |
 | Skew per domain, macro pins included | at most 80 ps | 67.7 ps clk_core, 26.3 ps clk_lrx, 41.6 ps clk_ltx at SS | r06, 1129deb |
+| SRAM clock offset | measured, inside the skew limit | core memories 17 to 31 ps ahead of their domain's mean at SS; egress FIFO write clocks 0 to 13 ps ahead, read clocks 10 to 18 ps behind | r06, 1129deb |
 | Outline | rectangle, height 1.5 x width | core 157.68 x 237.60 um, 1.507 | r06, 1129deb |
 | Utilization | 56% | 56.0% | r06, 1129deb |
 | Routing layers | signals M1 to M7, M8 and M9 power | met, 0 router violations, no wire above M7 | r06, 1129deb |
