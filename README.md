@@ -67,7 +67,7 @@ Open (each in `signoff/pending` with its figure):
 - DRC at the grid's via stacks between M6 and M8, and static IR drop at the register files.
 - The register-level proof against the RTL, which synthesis's renaming of array registers defeats; equivalence with the synthesized netlist and gatesim pass.
 - The placed-cell figure is about 80% above the specification's estimate of 50,000.
-- The next full run carries the fixes listed in `runs/r06_route.rst`, section 4.
+- The next full run carries the fixes listed in `runs/r06_route.rst`, section 5.
 
 ## Layout of the repository
 
