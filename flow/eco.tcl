@@ -66,7 +66,7 @@ filler_placement $::env(ROUTE_FILL_CELLS)
 global_connect
 check_placement -verbose
 
-write_db $build_dir/7_3_eco.odb
+write_db $build_dir/7_3_eco_route.odb
 
 # ==============================================================
 # Timing on the new wires

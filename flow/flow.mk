@@ -178,20 +178,30 @@ $(BUILD_DIR)/droute.stamp: $(BUILD_DIR)/routes.stamp FORCE
 $(BUILD_DIR)/7_2_route.odb: $(BUILD_DIR)/droute.stamp | $(BUILD_DIR)/7_1_routes.odb
 	$(call run_stage,droute,$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) flow/droute.tcl)
 
-# The timing ECO is a stage of its own and does not feed final.odb yet.
-# Its detailed routing sweeps the whole die and needs about 35 GB,
-# whatever the size of the change (runs/r07_eco_trial.rst).
+# The threshold ECO: cells on the paths that detailed routing left below
+# the setup margin, and drivers of nets over the slew limit, take their
+# SLVT twins, which have the same outline and pins, so no wire changes.
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/droute.stamp FORCE
-	$(call stamp,flow/eco_func.tcl flow/eco.tcl flow/eco_common.tcl $(TIMED_INPUTS) constraints/shift.sdc,ECO_% ROUTE_% REPAIR_HOLD_CELLS PLACE_CORNERS,$(BUILD_DIR)/droute.stamp)
+	$(call stamp,flow/eco_swap.tcl flow/eco_common.tcl $(TIMED_INPUTS),ECO_% DONT_USE PLACE_CORNERS,$(BUILD_DIR)/droute.stamp)
 
 $(BUILD_DIR)/7_3_eco.odb: $(BUILD_DIR)/eco.stamp | $(BUILD_DIR)/7_2_route.odb
+	$(call run_stage,eco_swap,$(OPENROAD) flow/eco_swap.tcl)
+
+# The placement ECO (sizing, hold buffers, incremental routing) stays a
+# stage of its own beside the chain. Its detailed routing sweeps the
+# whole die and needs about 35 GB, whatever the size of the change
+# (runs/r07_eco_trial.rst).
+$(BUILD_DIR)/eco_route.stamp: $(BUILD_DIR)/droute.stamp FORCE
+	$(call stamp,flow/eco_func.tcl flow/eco.tcl flow/eco_common.tcl $(TIMED_INPUTS) constraints/shift.sdc,ECO_% ROUTE_% REPAIR_HOLD_CELLS PLACE_CORNERS,$(BUILD_DIR)/droute.stamp)
+
+$(BUILD_DIR)/7_3_eco_route.odb: $(BUILD_DIR)/eco_route.stamp | $(BUILD_DIR)/7_2_route.odb
 	$(call run_stage,eco_func,$(OPENROAD) flow/eco_func.tcl)
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
-$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/droute.stamp FORCE
-	$(call stamp,flow/finish.tcl $(TIMED_INPUTS),FINISH_%,$(BUILD_DIR)/droute.stamp)
+$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/eco.stamp FORCE
+	$(call stamp,flow/finish.tcl $(TIMED_INPUTS),FINISH_%,$(BUILD_DIR)/eco.stamp)
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.stamp | $(BUILD_DIR)/7_2_route.odb
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.stamp | $(BUILD_DIR)/7_3_eco.odb
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
 
 # ==============================================================
@@ -213,7 +223,7 @@ $(REPORT_DIR)/$(REPORT_NAME).rpt: $(BUILD_DIR)/$(REPORT_STAGE).odb flow/report.t
 # Targets
 # ==============================================================
 
-.PHONY: synth floorplan pdn scan global-place place cts stitch cts-repair groute droute eco finish report check-floorplan ci-place
+.PHONY: synth floorplan pdn scan global-place place cts stitch cts-repair groute droute eco eco-route finish report check-floorplan ci-place
 
 synth:        $(BUILD_DIR)/1_synth.v
 floorplan:    $(BUILD_DIR)/2_floorplan.odb
@@ -227,6 +237,7 @@ cts-repair:   $(BUILD_DIR)/6_3_cts_repair.odb
 groute:       $(BUILD_DIR)/7_1_routes.odb
 droute:       $(BUILD_DIR)/7_2_route.odb
 eco:          $(BUILD_DIR)/7_3_eco.odb
+eco-route:    $(BUILD_DIR)/7_3_eco_route.odb
 finish:       $(BUILD_DIR)/final.odb
 report:       $(REPORT_DIR)/$(REPORT_NAME).rpt
 

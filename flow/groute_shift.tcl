@@ -22,12 +22,17 @@ repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -max_utilization $
 unset_dont_use $::env(REPAIR_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTIL)
 set_dont_use $::env(REPAIR_HOLD_CELLS)
+
+# Shift repair resizes gates of the reset fan-out, whose larger inputs
+# then load long nets (r08: 0.379 ns at _076614_/A once extracted).
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 detailed_placement
 check_placement -verbose
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/groute_shift_electrical.rpt
 
 # ==============================================================
 # Global routing

@@ -200,8 +200,16 @@ ROUTE_CLOCK_MIN_LAYER = M4
 # routing markers, most of them on M2 and M3.
 ROUTE_ADJUSTMENTS     = M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.15
 
-# r06 lost 13 ps of setup from the global-route estimate to extraction.
-ROUTE_SETUP_MARGIN    = 25
+# r06 lost 13 ps of setup from the global-route estimate to extraction,
+# r08 37 ps on its three worst endpoints (reassembly), which 25 ps of
+# margin left at -12.7 ps.
+ROUTE_SETUP_MARGIN    = 40
+# r08 met the slew limit on global routes and broke it on 56 pins once
+# extracted (0.379 ns against 0.32, 18% over). Repair on global routes
+# aims 20% inside the slew and capacitance limits, and repairs again
+# after shift repair resizes cells.
+ROUTE_SLEW_MARGIN     = 20
+ROUTE_CAP_MARGIN      = 20
 ROUTE_HOLD_MARGIN     = 10
 ROUTE_END_ITERATION   = 64
 
@@ -224,6 +232,12 @@ ECO_HOLD_MARGIN       = 10
 # Each hold repair adds at most 0.3% of the instances, about 290 delay
 # cells on 95,600 placed cells, so that the ECO stays a patch.
 ECO_MAX_BUFFER_PERCENT = 0.3
+
+# The threshold ECO of the flow (flow/eco_swap.tcl) swaps cells to their
+# SLVT twins, which keep outline and pins, so it needs no routing. A swap
+# that leaves a path at FF below 5 ps of hold is taken back.
+ECO_SWAP_HOLD_FLOOR   = 5
+ECO_SWAP_ROUNDS       = 8
 
 # ==============================================================
 # Final database
