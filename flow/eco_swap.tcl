@@ -40,14 +40,16 @@ proc note {args} {
 # Candidates
 # ==============================================================
 
-# A cell is swapped only if it is a plain logic cell of the kit in LVT or
-# RVT, drives no clock net, and its SLVT twin is allowed. Registers keep
-# their threshold, so that the clock-to-output delays that hold repair
-# counted on stay as they are; tree buffers keep theirs, so that the
-# insertion delays stay matched.
-proc twin_of {inst} {
+# A cell is swapped only if it is a cell of the kit in LVT or RVT, drives
+# no clock net, and its SLVT twin is allowed. On setup paths registers
+# keep their threshold, so that the clock-to-output delays that hold
+# repair counted on stay as they are; a register that drives a net over
+# the slew limit may take its twin, under the hold check below. Tree
+# buffers keep theirs, so that the insertion delays stay matched.
+proc twin_of {inst {registers 0}} {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [$master isSequential]} { return "" }
+  if {[$master getType] ne "CORE"} { return "" }
+  if {[$master isSequential] && !$registers} { return "" }
   if {![regexp {^(.+)_ASAP7_75t_(R|L)$} [$master getName] -> base vt]} { return "" }
   set twin ${base}_ASAP7_75t_SL
   foreach pattern $::env(DONT_USE) {
@@ -64,9 +66,9 @@ proc twin_of {inst} {
 # Swaps made, by instance name, with the master each had before
 set swapped [dict create]
 
-proc swap_inst {inst} {
+proc swap_inst {inst {registers 0}} {
   global swapped
-  set twin [twin_of $inst]
+  set twin [twin_of $inst $registers]
   if {$twin eq ""} { return 0 }
   set name [$inst getName]
   dict set swapped $name [[$inst getMaster] getName]
@@ -74,8 +76,9 @@ proc swap_inst {inst} {
   return 1
 }
 
+# Worst slack over every path group at one corner
 proc worst {min_max corner} {
-  set ends [find_timing_paths -path_delay $min_max -corner $corner]
+  set ends [find_timing_paths -path_delay $min_max -corner $corner -sort_by_slack -group_path_count 1]
   if {[llength $ends] == 0} { return "none" }
   return [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]]
 }
@@ -141,7 +144,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
       if {[$driver is_top_level_port]} continue
       set inst [$block findInst [get_full_name [$driver instance]]]
       if {$inst ne "NULL" && ![dict exists $swapped [$inst getName]]} {
-        incr count [swap_inst $inst]
+        incr count [swap_inst $inst 1]
       }
     }
   }

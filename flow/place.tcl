@@ -26,8 +26,13 @@ estimate_parasitics -placement
 remove_buffers
 
 # A buffer at every port keeps the outside load and slew off the port
-# registers.
+# registers. buffer_ports skips an input held by case analysis, and
+# test_mode then drove its six loads across the die from the port (r08:
+# 0.379 ns at SS on _076614_/A once routed, which no repair could reach),
+# so its case is lifted for the call.
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports test_mode]
 
 repair_design
 
