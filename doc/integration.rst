@@ -564,27 +564,36 @@ platform under ``$FLOW_HOME``. The commands are listed below.
    * - ``make signoff THREADS=8``
      - The whole flow to GDS and views, the sign-off run and the project's own
        checks, in about four and a half hours
-   * - ``make synth floorplan pdn scan global-place place cts stitch cts-repair groute droute finish``
+   * - ``make synth floorplan pdn scan global-place place cts stitch cts-repair groute droute eco finish``
      - The stages one by one, each writing its database to
        ``build/dubline_hao/``. ``groute`` runs global routing and then the
        ``groute_shift`` stage, which repairs mode shift and routes again, and
-       writes ``7_1_routes.odb``.
+       writes ``7_1_routes.odb``. ``eco`` is the threshold ECO on the routed
+       database (``7_3_eco.odb``), from which ``finish`` writes ``final.odb``.
    * - ``make gds views``
      - The layout and every view of section 1 from ``final.odb``
    * - ``make check-layout``, ``make scan-shift``, ``make four-state``
      - The project's own checks of the floorplan, clock trees, hold buffers, Vt
        mix, scan chains and reset states
-   * - ``make eco``
-     - The timing ECO on the routed database, written to ``7_3_eco.odb``
+   * - ``make eco-route``
+     - The placement ECO on the routed database (sizing and delay cells with
+       incremental routing), written to ``7_3_eco_route.odb`` beside the chain
 
 Each stage reruns only when the content of its scripts, settings or inputs
 changes. ``THREADS`` sets the thread count of every stage except detailed
 routing, which runs on its own ``ROUTE_THREADS`` (10). Detailed routing needs
-about 42 GB, so it must run alone on a 48 GB machine. The ECO's own detailed
-routing needs about 35 GB.
+about 42 GB, so it must run alone on a 48 GB machine.
 
-``make eco`` is not yet part of the chain. ``final.odb`` is built from
-``7_2_route.odb``, so the views carry no ECO until the ECO joins the chain.
+The threshold ECO (``flow/eco_swap.tcl``) extracts the routed wires with the
+kit's rules and swaps cells to their SLVT twins: every cell on the worst path
+to each func endpoint below ``ECO_SETUP_MARGIN`` at SS, and the driver of each
+net over the slew limit. The kit's threshold twins share outline and pin
+shapes and differ only in the implant layer, so no wire changes and no routing
+is needed. A swapped cell on a path below ``ECO_SWAP_HOLD_FLOOR`` of hold at FF
+gets its old master back. It writes ``reports/eco_swap.rpt`` with each swap.
+
+The placement ECO (``make eco-route``) is not part of the chain. Its detailed
+routing sweeps the whole die at about 35 GB whatever the size of the change.
 
 A change asked for after release is made as an ECO on the released database.
 The released RTL and scripts stay as they are, so that make still rebuilds that

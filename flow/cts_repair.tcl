@@ -22,7 +22,12 @@ estimate_parasitics -placement
 # Electrical and setup repair
 # ==============================================================
 
+# repair_design skips nets that case analysis holds constant, and the
+# fan-out of test_mode is constant in both modes, so its case is lifted
+# for the call (r08: 0.379 ns at SS on its loads once routed).
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -max_utilization $::env(REPAIR_MAX_UTIL)
 
 # ==============================================================

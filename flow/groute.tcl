@@ -40,7 +40,12 @@ report_tns -digits 1
 # ==============================================================
 
 global_route -start_incremental
+# repair_design skips nets that case analysis holds constant, and the
+# fan-out of test_mode is constant in both modes, so its case is lifted
+# for the call (r08: 0.379 ns at SS on its loads once routed).
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -max_utilization $::env(REPAIR_MAX_UTIL)
 unset_dont_use $::env(REPAIR_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTIL)

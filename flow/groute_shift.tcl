@@ -23,9 +23,13 @@ unset_dont_use $::env(REPAIR_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTIL)
 set_dont_use $::env(REPAIR_HOLD_CELLS)
 
-# Shift repair resizes gates of the reset fan-out, whose larger inputs
-# then load long nets (r08: 0.379 ns at _076614_/A once extracted).
+# Shift repair resizes gates, so the electrical repair runs again.
+# repair_design skips nets that case analysis holds constant, and the
+# fan-out of test_mode is constant in both modes, so its case is lifted
+# for the call (r08: 0.379 ns at SS on its loads once routed).
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+set_case_analysis 1 [get_ports test_mode]
 detailed_placement
 check_placement -verbose
 

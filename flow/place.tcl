@@ -30,11 +30,11 @@ remove_buffers
 # test_mode then drove its six loads across the die from the port (r08:
 # 0.379 ns at SS on _076614_/A once routed, which no repair could reach),
 # so its case is lifted for the call.
+# repair_design skips constant nets too, so the case stays lifted for it.
 unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs
-set_case_analysis 0 [get_ports test_mode]
-
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # ==============================================================
 # Timing repair
