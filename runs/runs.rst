@@ -163,3 +163,14 @@ does not give yet.
      - 15,398
      - 92,355
      - r08_route.rst
+   * - r09
+     - 3af905f (fresh clone)
+     - global route; stopped in detailed routing
+     - +37.5
+     - 0
+     - +11.1
+     - 0 (28.71% used)
+     - 
+     - 15,452
+     - 92,793
+     - r09_release_attempt.rst

@@ -21,6 +21,13 @@ Two items stay open, each in `signoff/pending` with its figure: func setup at
 SS (-12.7 ps on 3 endpoints) and signal slew at SS (0.379 ns against 0.32 ns on
 56 pins after routing). The RTL is frozen at commit 79024ff.
 
+Run r09 (`runs/r09_release_attempt.rst`) is `make signoff THREADS=8` on a fresh
+clone of commit 3af905f, with the fixes for both items and the threshold ECO in
+the chain. It reached detailed routing with func setup +37.5 ps at SS and no
+electrical violator on global routes, and was stopped there with the session:
+on its host the whole flow needs about eight hours. It has no sign-off verdict,
+so the figures below remain r08's.
+
 ## Targets and results
 
 The table gives each target of the specification against the figure of run r08
@@ -67,9 +74,9 @@ Closed:
 
 Open:
 
-- Func setup at SS, -12.7 ps on 3 endpoints (reassembly `accepting` into `event_hot`), which was +24.1 ps at global route; signal slew of 0.379 ns on 56 pins at SS (0.322 ns on 2 at TT), on a few long nets of the reset fan-out and reassembly logic. Both are left to the scripted ECO.
-- The scripted ECO on the routed database (`make eco`) removes the old guides of untouched nets and reroutes only the touched ones, but its detailed routing still sweeps the whole die at about 35 GB and has not been run to the end (`runs/r07_eco_trial.rst`), so `final.odb` carries no ECO.
-- `make signoff` has not yet been run end to end from a clean checkout. In r08 the final database was written by the committed `flow/finish.tcl` on r08's routed database, after a net-naming fix in `flow/cts.tcl` that a rebuild applies from the tree on.
+- Func setup at SS, -12.7 ps on 3 endpoints (reassembly `accepting` into `event_hot`), which was +24.1 ps at global route; signal slew of 0.379 ns on 56 pins at SS (0.322 ns on 2 at TT). The slew misses sit on the fan-out of `test_mode`, which case analysis made constant, so that neither `buffer_ports` nor `repair_design` touched it, and on reassembly nets that crossed the limit only once extracted. The flow of 3af905f lifts that case for every electrical repair, repairs 20% inside the limits on global routes, keeps 40 ps of setup margin there, and ends with a threshold ECO (`flow/eco_swap.tcl`: SLVT twins on the paths below the margin and on the drivers of slow nets, with the same outline and pins, so no wire changes). r09 shows the effect to global routing only (func setup +37.5 ps, no electrical violator); no routed database of this flow has been judged.
+- The placement ECO with incremental routing (`make eco-route`) removes the old guides of untouched nets and reroutes only the touched ones, but its detailed routing still sweeps the whole die at about 35 GB and has not been run to the end (`runs/r07_eco_trial.rst`). It is not part of the chain.
+- `make signoff` has not yet run end to end from a clean checkout: r09 did so up to detailed routing. The release run (`--release`), the views of a routed database since r06 and the README's figures from a release run are still to come.
 - The placed-cell figure is about 85% above the specification's estimate of 50,000.
 
 ## Layout of the repository
@@ -100,15 +107,19 @@ two halves, and the target fails if either fails.
 
 `make signoff THREADS=8` rebuilds the block from the checkout to GDS and views,
 runs the whole `signoff` run and then the own checks (`make check-layout
-scan-shift four-state`). It takes about four and a half hours, most of it in
-detailed routing. The flow stages are `make synth floorplan pdn scan
-global-place place cts stitch cts-repair groute droute finish gds views`; each
-writes its database to `build/dubline_hao/` and reruns only when the content of
-its inputs changes. `THREADS` pins the thread count of every stage except
-detailed routing, which runs on its own pinned `ROUTE_THREADS` (10). Detailed
-routing needs about 42 GB whatever its thread count, so it must run alone on a
-48 GB machine. `make eco` is the scripted ECO on the routed database
-(`runs/r07_eco_trial.rst`); it is not yet part of the chain to `final.odb`.
+scan-shift four-state`). It took about four and a half hours to the final
+database on the host of r08 and would take about eight on the host of r09,
+which ran each stage 1.3 to 2.1 times slower; most of it is detailed routing. The flow stages are `make synth floorplan pdn scan global-place place
+cts stitch cts-repair groute droute eco finish gds views`; each writes its
+database to `build/dubline_hao/` and reruns only when the content of its inputs
+changes. `THREADS` pins the thread count of every stage except detailed
+routing, which runs on its own pinned `ROUTE_THREADS` (10). Detailed routing
+needs about 42 GB whatever its thread count, so it must run alone on a 48 GB
+machine. The `eco` stage is the threshold ECO on the routed database: it swaps
+cells on the paths below the setup margin, and drivers of nets over the slew
+limit, to their SLVT twins, which have the same outline and pins, so no wire
+changes. `make eco-route` is the placement ECO with incremental routing,
+beside the chain (`runs/r07_eco_trial.rst`).
 
 Tools needed: `signoff` (the project's sign-off command; only its SIGNOFF PASS
 counts as signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus
