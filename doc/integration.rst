@@ -564,7 +564,7 @@ platform under ``$FLOW_HOME``. The commands are listed below.
    * - ``make signoff THREADS=8``
      - The whole flow to GDS and views, the sign-off run and the project's own
        checks, in about four and a half hours on the host of r08 and about
-       eight on the slower host of r09
+       nine on the slower host of r09
    * - ``make synth floorplan pdn scan global-place place cts stitch cts-repair groute droute eco finish``
      - The stages one by one, each writing its database to
        ``build/dubline_hao/``. ``groute`` runs global routing and then the

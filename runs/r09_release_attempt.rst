@@ -11,7 +11,8 @@ Run r09 is ``make signoff THREADS=8`` on a fresh clone of commit 3af905f,
 with ``build/`` a link to a new, empty folder under ``/var/cache``. It carried
 the fixes for the two items that r08 left open (func setup at SS and signal
 slew at SS) and the threshold ECO as a stage of the chain. It reached detailed
-routing and was stopped there with the session, so it has no final database,
+routing and was stopped after the first pass, since it could not end within
+the session, so it has no final database,
 no views and no sign-off verdict. Its figures up to global routing are given
 below, with the ECO tried on its globally routed database.
 
@@ -152,10 +153,33 @@ not yet run on a routed database.
 =========================================
 
 Detailed routing started on ``ROUTE_THREADS=10``. Pin access took 11 minutes.
-The first pass reached 90% after 60 minutes with 14,068 markers and 35.0 GB
-resident; r08's whole first pass took 35 minutes and ended at 28,574 markers.
+The first pass ended after 76 minutes at 28,287 markers, against r08's 35
+minutes and 28,574 markers::
 
-This host runs the flow 1.3 to 2.1 times slower than the host of r08, stage by
+    [INFO DRT-0199]   Number of violations = 28287.
+    [INFO DRT-0267] cpu time = 11:28:53, elapsed time = 01:16:01, memory = 35371.62 (MB), peak = 37734.84 (MB)
+
+Its progress by elapsed time within the pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Done
+     - 10%
+     - 30%
+     - 50%
+     - 70%
+     - 90%
+     - 100%
+   * - Minutes
+     - 2.5
+     - 9.3
+     - 20.5
+     - 36.7
+     - 59.9
+     - 75.9
+
+This host runs the flow 1.3 to 2.2 times slower than the host of r08, stage by
 stage (``logs/runtime.txt``, in s):
 
 .. list-table::
@@ -177,16 +201,68 @@ stage (``logs/runtime.txt``, in s):
      - 894, 598
      - 1,839, 1,223
 
-Synthesis has the same inputs in both runs, so its 1.67 times is the host's.
+Synthesis has the same inputs in both runs, so its 1.67 times is the host's;
+the first routing pass, with about the same markers, took 2.2 times as long.
 groute and groute_shift also did more repair than in r08 (the larger setup
 margin and the two new electrical repairs), and global placement, placement and
 the clock tree ran beside a four-thread placement in a separate build. At this
-rate detailed routing needs about five hours and ``make signoff`` about eight,
-which is longer than the session that started it. The run was stopped in
-detailed routing, and a 16 GB swap file had been added as a guard while the
-reports above ran beside it.
+rate detailed routing needs about six hours and ``make signoff`` about nine,
+which is longer than the session that started it. The run was stopped after the
+first pass, and a 16 GB swap file had been added as a guard, and not used,
+while the reports above ran beside it.
 
-5 Open
+5 Detailed routing on 14 threads
+================================
+
+To learn whether more threads would bring the run within a session, the same
+``flow/droute.tcl`` was started on a copy of r09's ``7_1_routes.odb`` on 14
+threads (scratch build, resident memory sampled from ``/proc`` every 20 s) and
+stopped during its first pass. Pin access took 7.2 minutes against 11.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Done in pass 1
+     - 10 threads: minutes, GB (router's figure)
+     - 14 threads: minutes, GB (router's figure)
+   * - 10%
+     - 2.5, 12.2
+     - 1.9, 13.0
+   * - 30%
+     - 9.3, 26.5
+     - 6.8, 27.7
+   * - 50%
+     - 20.5, 30.4
+     - 14.7, 30.8
+   * - 70%
+     - 36.7, 32.2
+     - 24.8, 32.9
+   * - 80%
+     - 48.5, 34.6
+     - 31.2, 36.0
+   * - 90%
+     - 59.9, 35.0
+     - 37.6, 36.0
+   * - 100%
+     - 75.9, 35.6
+     - 50.6, 36.7
+   * - End of pass (markers, peak)
+     - 76.0, 37.7 (28,287)
+     - 50.7, 39.8 (28,287)
+
+The markers at each step, and at the end of the pass, were the same on both
+thread counts, and the pass took 50.7 minutes against 76.0 (1.50 times
+faster). The router's peak grew by 2.1 GB for the four added threads, and the
+resident peak (VmHWM) of the 14-thread run was already 40.8 GB at the end of
+its first pass. r08's whole-run peak on 10 threads was 42.4 GB resident,
+reached in a later pass, so the 14-thread peak would lie near 45 GB of the
+machine's 47, which was not measured since the later passes did not run.
+``ROUTE_THREADS`` stays at 10, whose peak is measured to fit without swap. 14
+threads would save about a third of detailed routing (on this host some two
+hours), which would still leave ``make signoff`` near seven hours here, beyond
+a session.
+
+6 Open
 ======
 
 - Whether the fixes close func setup and signal slew at sign-off is not known

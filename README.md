@@ -25,7 +25,7 @@ Run r09 (`runs/r09_release_attempt.rst`) is `make signoff THREADS=8` on a fresh
 clone of commit 3af905f, with the fixes for both items and the threshold ECO in
 the chain. It reached detailed routing with func setup +37.5 ps at SS and no
 electrical violator on global routes, and was stopped there with the session:
-on its host the whole flow needs about eight hours. It has no sign-off verdict,
+on its host the whole flow needs about nine hours. It has no sign-off verdict,
 so the figures below remain r08's.
 
 ## Targets and results
@@ -108,8 +108,8 @@ two halves, and the target fails if either fails.
 `make signoff THREADS=8` rebuilds the block from the checkout to GDS and views,
 runs the whole `signoff` run and then the own checks (`make check-layout
 scan-shift four-state`). It took about four and a half hours to the final
-database on the host of r08 and would take about eight on the host of r09,
-which ran each stage 1.3 to 2.1 times slower; most of it is detailed routing. The flow stages are `make synth floorplan pdn scan global-place place
+database on the host of r08 and would take about nine on the host of r09,
+which ran each stage 1.3 to 2.2 times slower; most of it is detailed routing. The flow stages are `make synth floorplan pdn scan global-place place
 cts stitch cts-repair groute droute eco finish gds views`; each writes its
 database to `build/dubline_hao/` and reruns only when the content of its inputs
 changes. `THREADS` pins the thread count of every stage except detailed
