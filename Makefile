@@ -75,10 +75,14 @@ ci:
 # The whole block from the checkout to GDS and views, the sign-off
 # command on it, then the project's own checks. Every part runs, and
 # the target fails if any part failed. Only SIGNOFF PASS signs off.
+# A release run records its figures in runs/signoff.csv:
+#   make signoff THREADS=8 SIGNOFF_FLAGS=--record
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD_DIR)/final.odb
 	$(MAKE) gds views THREADS=$(THREADS)
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || failed="$$failed signoff"; \
 	$(MAKE) check-layout THREADS=$(THREADS) || failed="$$failed layout"; \
 	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) four-state || failed="$$failed four-state"; \

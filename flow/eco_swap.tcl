@@ -182,9 +182,12 @@ note "hold: %d endpoints below %s ps at %s, %d swaps reverted" \
 
 note "end: %d cells swapped to SLVT; setup %s ps at %s, hold %s ps at %s, %d slew violators at %s" \
   [dict size $swapped] [worst max $slow] $slow [worst min $fast] $fast [llength [slew_violators]] $slow
+set list [open $report_dir/eco_swap.list w]
 dict for {name master} $swapped {
   puts $log "  $name $master -> [[[$block findInst $name] getMaster] getName]"
+  puts $list "$name $master"
 }
+close $list
 close $log
 
 write_db $build_dir/7_3_eco.odb

@@ -14,6 +14,10 @@ include $(SETTINGS)
 SETTINGS_VARS := $(shell sed -n 's/^\([A-Z][A-Z0-9_]*\)[ \t]*[:?]*=.*/\1/p' $(SETTINGS))
 DESIGN_FILES   = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
+# A stage that fails leaves no database behind that looks finished, also
+# where one recipe runs two sessions on one file.
+.DELETE_ON_ERROR:
+
 LOG_DIR    = $(BUILD_DIR)/logs
 REPORT_DIR = $(BUILD_DIR)/reports
 
@@ -182,10 +186,13 @@ $(BUILD_DIR)/7_2_route.odb: $(BUILD_DIR)/droute.stamp | $(BUILD_DIR)/7_1_routes.
 # the setup margin, and drivers of nets over the slew limit, take their
 # SLVT twins, which have the same outline and pins, so no wire changes.
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/droute.stamp FORCE
-	$(call stamp,flow/eco_swap.tcl flow/eco_common.tcl $(TIMED_INPUTS),ECO_% DONT_USE PLACE_CORNERS,$(BUILD_DIR)/droute.stamp)
+	$(call stamp,flow/eco_swap.tcl flow/eco_swap_shift.tcl flow/eco_common.tcl $(TIMED_INPUTS) constraints/shift.sdc,ECO_% DONT_USE PLACE_CORNERS,$(BUILD_DIR)/droute.stamp)
 
+# Func decides the swaps; shift, whose test clock crosses the trees,
+# takes back those on its hold paths below the floor.
 $(BUILD_DIR)/7_3_eco.odb: $(BUILD_DIR)/eco.stamp | $(BUILD_DIR)/7_2_route.odb
 	$(call run_stage,eco_swap,$(OPENROAD) flow/eco_swap.tcl)
+	$(call run_stage,eco_swap_shift,$(OPENROAD) flow/eco_swap_shift.tcl)
 
 # The placement ECO (sizing, hold buffers, incremental routing) stays a
 # stage of its own beside the chain. Its detailed routing sweeps the

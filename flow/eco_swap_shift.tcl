@@ -1,0 +1,84 @@
+# ==============================================================
+# eco_swap_shift.tcl
+# Shift-mode hold guard of the threshold ECO
+# ==============================================================
+
+# eco_swap.tcl judges hold in func alone. In shift the test clock runs
+# through all three trees at once, so a faster cell or register can
+# shorten a scan path between trees that func does not time. This
+# session times shift as groute_shift.tcl repairs it (scan_en free, so
+# that the gated registers are timed), on the wires that eco_swap.tcl
+# extracted, and gives every swapped cell on a shift path below the
+# hold floor at the fast corner its old master back.
+
+set build_dir  $::env(BUILD_DIR)
+set report_dir $::env(REPORT_DIR)
+set start_db   $build_dir/7_3_eco.odb
+source flow/load.tcl
+
+set ::clock_tree_built 1
+read_sdc constraints/shift.sdc
+unset_case_analysis [get_ports scan_en]
+foreach corner [string tolower $::env(PLACE_CORNERS)] {
+  read_spef -corner $corner $build_dir/7_3_eco.spef
+}
+
+set slow [lindex $corners 0]
+set fast [lindex $corners end]
+set hold_floor $::env(ECO_SWAP_HOLD_FLOOR)
+
+# The swaps that eco_swap.tcl made, as instance name and old master
+set swapped [dict create]
+set stream [open $report_dir/eco_swap.list]
+foreach line [split [read $stream] \n] {
+  if {[llength $line] == 2} {
+    dict set swapped [lindex $line 0] [lindex $line 1]
+  } elseif {[string trim $line] ne ""} {
+    error "eco_swap.list: unreadable line '$line'"
+  }
+}
+close $stream
+
+proc worst {min_max corner} {
+  set ends [find_timing_paths -path_delay $min_max -corner $corner -sort_by_slack -group_path_count 1]
+  if {[llength $ends] == 0} { return "none" }
+  return [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]]
+}
+
+set log [open $report_dir/eco_swap_shift.rpt w]
+proc note {args} {
+  global log
+  set text [format {*}$args]
+  puts $log $text
+  puts "eco_swap_shift: $text"
+}
+
+note "start: %d swapped cells; shift setup %s ps at %s, hold %s ps at %s" \
+  [dict size $swapped] [worst max $slow] $slow [worst min $fast] $fast
+
+set block [ord::get_db_block]
+set reverted 0
+set ends [find_timing_paths -path_delay min -corner $fast -group_path_count 10000 \
+            -endpoint_path_count 1 -slack_max $hold_floor]
+foreach end $ends {
+  foreach pin [[$end path] pins] {
+    if {[$pin is_top_level_port]} continue
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $swapped $name]} {
+      if {[$block findInst $name] eq "NULL"} {
+        error "swapped cell $name is not in the database"
+      }
+      replace_cell $name [dict get $swapped $name]
+      dict unset swapped $name
+      incr reverted
+      puts $log "  reverted $name"
+    }
+  }
+}
+note "hold: %d shift endpoints below %s ps at %s, %d swaps reverted" \
+  [llength $ends] $hold_floor $fast $reverted
+note "end: %d cells stay SLVT; shift setup %s ps at %s, hold %s ps at %s" \
+  [dict size $swapped] [worst max $slow] $slow [worst min $fast] $fast
+close $log
+
+write_db $build_dir/7_3_eco.odb
