@@ -590,8 +590,12 @@ kit's rules and swaps cells to their SLVT twins: every cell on the worst path
 to each func endpoint below ``ECO_SETUP_MARGIN`` at SS, and the driver of each
 net over the slew limit. The kit's threshold twins share outline and pin
 shapes and differ only in the implant layer, so no wire changes and no routing
-is needed. A swapped cell on a path below ``ECO_SWAP_HOLD_FLOOR`` of hold at FF
-gets its old master back. It writes ``reports/eco_swap.rpt`` with each swap.
+is needed. A swapped cell on a func path below ``ECO_SWAP_HOLD_FLOOR`` of hold
+at FF gets its old master back. A second session (``flow/eco_swap_shift.tcl``)
+times shift on the same extracted wires, with ``scan_en`` free as in the shift
+repair, and takes back every swap on a shift hold path below the same floor,
+since the test clock crosses the three trees there. The stage writes
+``reports/eco_swap.rpt`` with each swap and ``reports/eco_swap_shift.rpt``.
 
 The placement ECO (``make eco-route``) is not part of the chain. Its detailed
 routing sweeps the whole die at about 35 GB whatever the size of the change.

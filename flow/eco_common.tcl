@@ -17,9 +17,24 @@ proc eco_parasitics {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
+  eco_read_spef $spef
+}
+
+# The extracted wires, read into every corner. A cell swap drops the
+# parasitics of the nets on its pins in the timer: on placement
+# estimates, four cells that took back their own masters moved shift
+# hold from +11.1 to -6.1 ps, and 71 SLVT swaps read 1.8 ps too good,
+# until the wires were estimated again. A session that swaps therefore
+# reads them again before it times the result.
+proc eco_read_spef {spef} {
+  set ::eco_spef $spef
   foreach corner [string tolower $::env(PLACE_CORNERS)] {
     read_spef -corner $corner $spef
   }
+}
+
+proc eco_reload_parasitics {} {
+  eco_read_spef $::eco_spef
 }
 
 # Only new and resized cells move in legalization. Every other placed
@@ -174,4 +189,18 @@ proc eco_detailed_route {args} {
     global_route -end_incremental -allow_congestion
   }
   error "eco: detailed routing stopped on pin access $attempt times"
+}
+
+# A cell takes another master of the same outline and pins. The database
+# swap keeps the instance, its name and its wires, and the timer follows
+# it by the database's callbacks. Names need no lookup, so those with
+# escaped brackets (most registers) are handled as any other.
+proc eco_set_master {inst master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name for [$inst getName]"
+  }
+  if {![$inst swapMaster $master]} {
+    error "[$inst getName] did not take the master $master_name"
+  }
 }

@@ -26,6 +26,15 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_floor   $::env(ECO_SWAP_HOLD_FLOOR)
 set max_rounds   $::env(ECO_SWAP_ROUNDS)
 
+# Endpoints fetched at most by one search, above the block's 46,284; a
+# search that fills it stops the session rather than drop endpoints.
+set path_cap 200000
+proc check_cap {ends} {
+  if {[llength $ends] >= $::path_cap} {
+    error "[llength $ends] endpoints reach the search's cap of $::path_cap"
+  }
+}
+
 eco_parasitics $build_dir/7_3_eco.spef
 
 set log [open $report_dir/eco_swap.rpt w]
@@ -72,7 +81,7 @@ proc swap_inst {inst {registers 0}} {
   if {$twin eq ""} { return 0 }
   set name [$inst getName]
   dict set swapped $name [[$inst getMaster] getName]
-  replace_cell $name $twin
+  eco_set_master $inst $twin
   return 1
 }
 
@@ -109,19 +118,21 @@ note "start: setup %s ps at %s, hold %s ps at %s, %d slew violators at %s" \
 # endpoint below the margin, then times again.
 set block [ord::get_db_block]
 for {set round 1} {$round <= $max_rounds} {incr round} {
-  set ends [find_timing_paths -path_delay max -corner $slow -group_path_count 10000 \
+  set ends [find_timing_paths -path_delay max -corner $slow -group_path_count $path_cap \
               -endpoint_path_count 1 -slack_max $setup_margin]
+  check_cap $ends
   if {[llength $ends] == 0} break
   set count 0
   foreach end $ends {
     foreach pin [[$end path] pins] {
       if {[$pin is_top_level_port]} continue
-      set inst [$block findInst [get_full_name [$pin instance]]]
+      set inst [sta::sta_to_db_inst [$pin instance]]
       if {$inst ne "NULL" && ![dict exists $swapped [$inst getName]]} {
         incr count [swap_inst $inst]
       }
     }
   }
+  if {$count > 0} { eco_reload_parasitics }
   note "setup round %d: %d endpoints below %s ps, %d cells swapped, setup now %s ps" \
     $round [llength $ends] $setup_margin $count [worst max $slow]
   if {$count == 0} break
@@ -138,16 +149,22 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   if {[llength $pins] == 0} break
   set count 0
   foreach name $pins {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    # The report prints names unescaped, and get_pins reads brackets
+    # as a pattern, so they are escaped. A name that is neither a pin
+    # nor a port stops the session rather than leave a miss unrepaired.
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set object [get_pins -quiet $pattern]
+    if {$object eq ""} { set object [get_ports -quiet $pattern] }
+    if {$object eq ""} { error "slew report names $name, found neither as pin nor as port" }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $object] -filter "direction==output"] {
       if {[$driver is_top_level_port]} continue
-      set inst [$block findInst [get_full_name [$driver instance]]]
+      set inst [sta::sta_to_db_inst [$driver instance]]
       if {$inst ne "NULL" && ![dict exists $swapped [$inst getName]]} {
         incr count [swap_inst $inst 1]
       }
     }
   }
+  if {$count > 0} { eco_reload_parasitics }
   note "slew round %d: %d pins over the limit, %d drivers swapped" $round [llength $pins] $count
   if {$count == 0} break
 }
@@ -160,19 +177,21 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 # cell on a path below the hold floor at the fast corner gets its old
 # master back.
 set reverted 0
-set ends [find_timing_paths -path_delay min -corner $fast -group_path_count 10000 \
+set ends [find_timing_paths -path_delay min -corner $fast -group_path_count $path_cap \
             -endpoint_path_count 1 -slack_max $hold_floor]
+check_cap $ends
 foreach end $ends {
   foreach pin [[$end path] pins] {
     if {[$pin is_top_level_port]} continue
-    set name [get_full_name [$pin instance]]
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
     if {[dict exists $swapped $name]} {
-      replace_cell $name [dict get $swapped $name]
+      eco_set_master [$block findInst $name] [dict get $swapped $name]
       dict unset swapped $name
       incr reverted
     }
   }
 }
+if {$reverted > 0} { eco_reload_parasitics }
 note "hold: %d endpoints below %s ps at %s, %d swaps reverted" \
   [llength $ends] $hold_floor $fast $reverted
 

@@ -15,24 +15,35 @@ set build_dir  $::env(BUILD_DIR)
 set report_dir $::env(REPORT_DIR)
 set start_db   $build_dir/7_3_eco.odb
 source flow/load.tcl
+source flow/eco_common.tcl
 
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]
-foreach corner [string tolower $::env(PLACE_CORNERS)] {
-  read_spef -corner $corner $build_dir/7_3_eco.spef
-}
+eco_read_spef $build_dir/7_3_eco.spef
 
 set slow [lindex $corners 0]
 set fast [lindex $corners end]
 set hold_floor $::env(ECO_SWAP_HOLD_FLOOR)
 
+# Endpoints fetched at most by one search, above the block's 46,284; a
+# search that fills it stops the session rather than drop endpoints.
+set path_cap 200000
+proc check_cap {ends} {
+  if {[llength $ends] >= $::path_cap} {
+    error "[llength $ends] endpoints reach the search's cap of $::path_cap"
+  }
+}
+
 # The swaps that eco_swap.tcl made, as instance name and old master
 set swapped [dict create]
 set stream [open $report_dir/eco_swap.list]
+# Database names keep their backslashes, so a line is split at its
+# space and never read as a Tcl list.
 foreach line [split [read $stream] \n] {
-  if {[llength $line] == 2} {
-    dict set swapped [lindex $line 0] [lindex $line 1]
+  set fields [split [string trim $line] " "]
+  if {[llength $fields] == 2} {
+    dict set swapped [lindex $fields 0] [lindex $fields 1]
   } elseif {[string trim $line] ne ""} {
     error "eco_swap.list: unreadable line '$line'"
   }
@@ -58,23 +69,25 @@ note "start: %d swapped cells; shift setup %s ps at %s, hold %s ps at %s" \
 
 set block [ord::get_db_block]
 set reverted 0
-set ends [find_timing_paths -path_delay min -corner $fast -group_path_count 10000 \
+set ends [find_timing_paths -path_delay min -corner $fast -group_path_count $path_cap \
             -endpoint_path_count 1 -slack_max $hold_floor]
+check_cap $ends
 foreach end $ends {
   foreach pin [[$end path] pins] {
     if {[$pin is_top_level_port]} continue
-    set name [get_full_name [$pin instance]]
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
     if {[dict exists $swapped $name]} {
       if {[$block findInst $name] eq "NULL"} {
         error "swapped cell $name is not in the database"
       }
-      replace_cell $name [dict get $swapped $name]
+      eco_set_master [$block findInst $name] [dict get $swapped $name]
       dict unset swapped $name
       incr reverted
       puts $log "  reverted $name"
     }
   }
 }
+if {$reverted > 0} { eco_reload_parasitics }
 note "hold: %d shift endpoints below %s ps at %s, %d swaps reverted" \
   [llength $ends] $hold_floor $fast $reverted
 note "end: %d cells stay SLVT; shift setup %s ps at %s, hold %s ps at %s" \
