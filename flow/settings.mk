@@ -213,8 +213,12 @@ ROUTE_CAP_MARGIN      = 20
 ROUTE_HOLD_MARGIN     = 10
 ROUTE_END_ITERATION   = 64
 
-# Detailed routing peaked at 40.8 GB on 10 threads in r06.
-ROUTE_THREADS         = 10
+# Detailed routing peaked at 42.4 GB resident on 10 threads (r08) and
+# at 45.3 GB on 14 (r10), without swap on the 48 GB machine; the first
+# pass gave the same markers on both. 14 threads took r10's routing to
+# 4.7 hours on a host on which 10 would have needed about 7 (the first
+# pass took 1.5 times as long on 10).
+ROUTE_THREADS         = 14
 ROUTE_FILL_CELLS      = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                           DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                           DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

@@ -174,3 +174,14 @@ does not give yet.
      - 15,452
      - 92,793
      - r09_release_attempt.rst
+   * - r10
+     - 3af905f to dc51ec0 (same clone as r09)
+     - routed, threshold ECO, GDS, sign-off run
+     - +23.7 (flow, extracted)
+     - 0
+     - +6.4 (flow, extracted)
+     - 0
+     - 0 router markers
+     - 15,452
+     - 92,793
+     - r10_release.rst

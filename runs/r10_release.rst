@@ -1,0 +1,143 @@
+.. =============================================================
+.. r10_release.rst
+.. The release run: routing, ECO, GDS, views and sign-off
+.. =============================================================
+
+=====================================
+r10: The Release Run of dubline_hao
+=====================================
+
+Run r10 completes the fresh clone of r09 (``runs/r09_release_attempt.rst``).
+Its stages up to global routing are those of r09: ``make signoff THREADS=8`` on
+a fresh clone of commit 3af905f, with ``build/`` a link to a new, empty folder
+under ``/var/cache``. That command was stopped in detailed routing. r10 then
+ran, in the same clone and build folder:
+
+1. Detailed routing, with the stage's own command (``flow/droute.tcl`` on
+   ``7_1_routes.odb``) on 14 threads, started by hand, since the committed
+   ``ROUTE_THREADS`` of 10 would not have ended within the session on this host.
+2. ``git pull`` of the later commits (b6c084e to dc51ec0: the shift guard and
+   fixes of the threshold ECO, ``SIGNOFF_FLAGS`` for make signoff, the GDS
+   check's note on short wire ends, and the empty pending list). With those
+   commits, the content stamps of every stage from synthesis to detailed
+   routing were computed again and found unchanged; only ``eco`` and
+   ``finish`` changed, so make reran nothing before them.
+3. ``make build/dubline_hao/final.odb`` (the ``eco`` and ``finish`` stages),
+   ``make gds``, ``make views report REPORT_STAGE=final``, the own checks
+   (``make check-layout scan-shift four-state``) and ``signoff run
+   signoff/dubline_hao.toml --record``: the parts of ``make signoff``, started
+   one by one so that the sign-off run and the views could run side by side.
+
+The run therefore is not one unbroken ``make signoff``: it came from one clone
+and one build folder, over two sessions and two thread counts of detailed
+routing, with every stage run by its own make rule or command. Figures below
+come from the logs and reports of that build.
+
+1 Detailed routing
+==================
+
+Filler went in first, as in r08. Pin access took 8.0 minutes, and the router
+converged in seven passes::
+
+    [INFO DRT-0199]   Number of violations = 28287.
+    [INFO DRT-0199]   Number of violations = 3604.
+    [INFO DRT-0199]   Number of violations = 2498.
+    [INFO DRT-0199]   Number of violations = 68.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 53:47:18, elapsed time = 04:39:56, memory = 37803.39 (MB), peak = 44271.64 (MB)
+
+The first pass gave the same 28,287 markers as the first pass of r09 on 10
+threads and of the 14-thread trial on a copy, so the router's result does not
+follow its thread count on this database. The passes took 63.0, 94.5, 62.0,
+36.4, 4.5, 2.2 and 17.3 minutes (r08 on 10 threads on a faster host: 35, 58,
+42, 25, 6 and under 1). The wires came to 745,625 um and 1,028,166 vias, against
+r08's 745,626 um and 1,027,748.
+
+Memory, with a 16 GB swap file added as a guard before the start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Router's own peak
+     - 44.3 GB
+     - ``DRT-0267``
+   * - Resident peak of the session
+     - 45.3 GB (45,334,164 kB)
+     - ``/usr/bin/time -v``, maximum resident set size
+   * - Machine's memory in use, largest sample
+     - 44.98 GB of 48.3 GB
+     - ``free -m`` every 60 s
+   * - Swap in use, largest sample
+     - 0
+     - ``free -m`` every 60 s
+
+On 14 threads the peak is 2.9 GB above r08's 42.4 GB on 10 threads, and it
+fitted the 48 GB machine without swap, with about 3 GB to spare.
+
+``ROUTE_THREADS`` is now 14 (commit after this run). It changes the content
+stamp of the global-routing stages, whose setting prefix it shares, so a
+rebuild from that commit reruns them with the same result.
+
+2 Threshold ECO
+===============
+
+The ``eco`` stage extracted 874,625 wires with the kit's rules and timed func
+with ``scan_en`` free, then shift (``reports/eco_swap.rpt`` and
+``eco_swap_shift.rpt``)::
+
+    start: setup 23.7 ps at ss, hold 6.4 ps at ff, 0 slew violators at ss
+    hold: 0 endpoints below 5 ps at ff, 0 swaps reverted
+    end: 0 cells swapped to SLVT; setup 23.7 ps at ss, hold 6.4 ps at ff, 0 slew violators at ss
+    start: 0 swapped cells; shift setup 71.9 ps at ss, hold 6.4 ps at ff
+    end: 0 cells stay SLVT; shift setup 71.9 ps at ss, hold 6.4 ps at ff
+
+No endpoint lay below the ECO's setup margin of 10 ps and no net over the
+slew limit, so the stage swapped nothing, and ``final.odb`` is the routed
+database with its nets renamed apart from instances (none needed it). Func
+setup lost 13.8 ps from the global-route estimate (+37.5 ps) to extraction,
+against r08's 37 ps, inside the 40 ps margin that global routing now keeps.
+The stage took 184 s and its shift session 119 s.
+
+The scripts of this stage changed between r09 and r10, from trials on r09's
+globally routed database with placement estimates (commits b6c084e and
+f35d14c): the shift session was added; cells are found through the timer's
+own mapping, since 23,009 of 98,790 database names (most registers) carry
+escaped brackets that ``get_full_name`` drops; cells are swapped by the
+database; the extracted wires are read again after each round that swaps,
+since a swap drops the timer's parasitics of the nets on the cell; and a path
+search that fills its cap of 200,000 endpoints stops the session. In those
+trials the shift session took back four planted swaps, two registers among
+them, and hold stayed at +11.1 ps.
+
+3 GDS
+=====
+
+The first ``make gds`` failed in the project's GDS check on 16 warnings of the
+merge, new in this run::
+
+    FAIL   Warning: Joining path (or parts of it) because of short-edged begin or end segments (layer M2 (20/0), first point 51012,609588) (line=826149, cell=, file=final.def)
+
+The DEF line is the wire ``NEW M2 ( 12753 152397 ) ( 13110 * ) ( 13113 * 0 )``
+of ``u_line_rx.port_data[21]``, whose last segment is 3 nm long, shorter than
+the wire's half width. KLayout draws such a path as one joined shape of the
+same outline and notes it. The check now allows that note (dc51ec0) and still
+fails on every other warning; the sign-off drc check compares the GDS with the
+database. The second ``make gds`` passed (484 s, of which 465 s the check).
+
+4 Sign-off run
+==============
+
+``signoff run signoff/dubline_hao.toml -j 12 --record`` on ``final.odb`` and
+``final.gds`` started at 21:00 UTC, with the views, the layout picture and the
+own checks running beside it. Its verdict is added to this record when it
+ends.
+
+A timing pre-check (``--only slack,electrical,clocks``) on the same database,
+run with r08's pending list before that list was emptied, failed slack and
+electrical only on those two rows, each with "nothing fails under the pending
+row": func setup at SS and signal slew at SS are met at sign-off.

@@ -21,6 +21,11 @@ Two items stay open, each in `signoff/pending` with its figure: func setup at
 SS (-12.7 ps on 3 endpoints) and signal slew at SS (0.379 ns against 0.32 ns on
 56 pins after routing). The RTL is frozen at commit 79024ff.
 
+Run r10 (`runs/r10_release.rst`) completed r09's clone: detailed routing on 14
+threads with no marker left, the threshold ECO (nothing to swap: func setup
++23.7 ps at SS, hold +6.4 ps at FF, no slew violator, on extracted wires), GDS,
+views and a whole sign-off run, whose verdict is still to be added here.
+
 Run r09 (`runs/r09_release_attempt.rst`) is `make signoff THREADS=8` on a fresh
 clone of commit 3af905f, with the fixes for both items and the threshold ECO in
 the chain. It reached detailed routing with func setup +37.5 ps at SS and no
