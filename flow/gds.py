@@ -24,14 +24,9 @@ def report(title, items, limit=10):
 
 # OpenROAD writes the DEF at 1000 units to the micron and the .lyt
 # reads at 4000, which KLayout notes on every run. The fake memories have no
-# layout and stay empty cells, as black boxes. Where a routed wire ends in a
-# segment shorter than its half width, such as the 3 nm M2 stub
-# "( 13110 * ) ( 13113 * 0 )" of u_line_rx.port_data[21] in r10, KLayout
-# draws the path as one joined shape of the same outline and notes it; the
-# sign-off drc check compares the GDS with the database in any case.
+# layout and stay empty cells, as black boxes.
 allowed = [
     re.compile(r"Warning: DEF UNITS does not match reader DBU \(DEF UNITS is 1000 "),
-    re.compile(r"Warning: Joining path \(or parts of it\) because of short-edged begin or end segments \(layer M\d "),
     re.compile(r"\[WARNING\] LEF Cell 'fake\w+' ignored\. Matches GDS_ALLOW_EMPTY\."),
 ]
 
