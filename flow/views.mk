@@ -29,9 +29,18 @@ $(BUILD_DIR)/klayout.lyt: FORCE
 	  --output $@.new --lef-files $(STREAM_LEFS) --reference-dir $(BUILD_DIR)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 
+# KLayout joins a routed wire whose segment next to an end is shorter than
+# its width into one path, and loses the extension at the joint, which the
+# database keeps (r10: 14 places on M2, found by the sign-off LVS check).
+# The merge therefore reads a copy of the DEF in which every such segment
+# is a statement of its own; the copy lies beside the .lyt, as the DEF does.
+$(BUILD_DIR)/final.stream.def: $(BUILD_DIR)/final.def flow/def_stream.py
+	python3 flow/def_stream.py $< $(TECH_LEF) $@.new
+	mv $@.new $@
+
 # The fake memories have no layout and stay empty cells, which the
 # sign-off decks take as black boxes.
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BUILD_DIR)/klayout.lyt flow/gds.py
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.stream.def $(BUILD_DIR)/klayout.lyt flow/gds.py
 	rm -f $@
 	$(call run_stage,merge,env GDS_ALLOW_EMPTY='fake.*' klayout -zz \
 	  -rd design_name=$(DESIGN) -rd in_def=$< -rd in_files="$(STREAM_GDS)" -rd seal_file= \

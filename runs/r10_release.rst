@@ -123,11 +123,22 @@ merge, new in this run::
     FAIL   Warning: Joining path (or parts of it) because of short-edged begin or end segments (layer M2 (20/0), first point 51012,609588) (line=826149, cell=, file=final.def)
 
 The DEF line is the wire ``NEW M2 ( 12753 152397 ) ( 13110 * ) ( 13113 * 0 )``
-of ``u_line_rx.port_data[21]``, whose last segment is 3 nm long, shorter than
-the wire's half width. KLayout draws such a path as one joined shape of the
-same outline and notes it. The check now allows that note (dc51ec0) and still
-fails on every other warning; the sign-off drc check compares the GDS with the
-database. The second ``make gds`` passed (484 s, of which 465 s the check).
+of ``u_line_rx.port_data[21]``, whose last segment is 3 nm long. The note was
+first taken as harmless and allowed in the check (dc51ec0), and the second
+``make gds`` passed. The sign-off run then failed LVS on the GDS so made::
+
+    FAIL  lvs          6 of 7 items passed, 703 s
+            fail gds/wires: 14 wires, vias or pins of the database are missing from the GDS: on M2 at 146.496 70.317 um, on M2 at 46.734 73.017 um, on M2 at 108.876 89.595 um, on M2 at 108.876 100.395 um, on M2 at 128.814 126.243 um and 9 more
+
+Each place lies at the end of one of the joined wires, for example
+``( 146151 70317 ) VIA12 ( 146490 * ) ( 146493 * 0 )``: the database gives the
+segment to x = 146490 its own extension of half the width, to 146499, while
+KLayout joins the wire into one path that ends at 146493 with no extension, so
+6 nm of M2 is missing from the GDS. The allowance was taken back (c1b168b), and
+the merge now reads a copy of the DEF (``flow/def_stream.py``) in which every
+segment shorter than its layer's width is a statement of its own, so that
+KLayout draws each segment as the database does. On r10's DEF the script split
+2,526 wires in 1,946 nets, and the merge then gave no joining note.
 
 4 Sign-off run
 ==============
