@@ -281,7 +281,7 @@ extracted wires, taking each sink's arrival midway between its early and late
 arrival. Insertion delay is the latest arrival at a register or memory clock
 pin, and the limit is 350 ps and 80 ps of skew in each domain. In shift the
 check takes every clk_scan pin of the three trees as one domain, and its skew is
-the window that all of them share. The delays of run r08 at SS and FF, from
+the window that all of them share. The delays of run r10 at SS and FF, from
 ``make check-layout`` on its ``final.odb``, are listed below.
 
 .. list-table::
@@ -294,29 +294,29 @@ the window that all of them share. The delays of run r08 at SS and FF, from
      - Mean arrival FF (ps)
      - Skew SS, FF (ps)
    * - clk_core
-     - 324.8
-     - 229.8
-     - 287.4
-     - 201.0
-     - 72.9, 60.6
+     - 320.7
+     - 228.6
+     - 286.7
+     - 200.6
+     - 70.3, 60.6
    * - clk_lrx
-     - 305.4
-     - 202.4
-     - 299.1
-     - 196.3
-     - 13.9, 11.8
+     - 312.8
+     - 209.2
+     - 306.3
+     - 203.2
+     - 13.9, 11.6
    * - clk_ltx
-     - 307.0
-     - 206.0
-     - 297.6
-     - 196.0
-     - 31.6, 24.5
+     - 312.9
+     - 212.0
+     - 302.5
+     - 200.9
+     - 32.3, 25.4
    * - clk_scan, shift
-     - 324.8
-     - 229.8
+     - 320.7
+     - 228.6
      - 288.6
-     - 200.5
-     - 72.9, 60.6
+     - 200.8
+     - 70.3, 60.6
 
 The memory clock pins are taken from an earlier point of the core tree than their
 input registers. Their arrivals rest on the memories' typical-only pin loads and
@@ -333,10 +333,10 @@ buffer (BUFx12f_ASAP7_75t_SL), one stage at a time, until the middle of its
 arrival range at SS meets the middle of the core tree's. The chain is made of
 the tree's buffers, so it follows the core tree from SS to FF, and every
 clk_scan arrival, memory clock pins included, must lie in one window of 80 ps at
-both corners. Run r08 took 11 stages on each line clock, and its window of
-72.9 ps at SS and 60.6 ps at FF is the core tree's own skew. The delay applies
+both corners. Run r10 took 11 stages on each line clock, and its window of
+70.3 ps at SS and 60.6 ps at FF is the core tree's own skew. The delay applies
 in func as well, where it raised the line trees' insertion at SS from 160.8 and
-170.1 ps in r06 to 305.4 and 307.0 ps. The port budgets count from the mean
+170.1 ps in r06 to 312.8 and 312.9 ps in r10. The port budgets count from the mean
 arrival at the port registers and the timing models carry the insertion, so the
 chip must time the line interfaces with the models of the same run. The chip's
 test clock must still reach the three clock pins in phase, as section 4.1
@@ -395,7 +395,7 @@ not on a chain. The build writes each flop's chain and position to
 ``position``, ``instance``), and the scan shift simulation flushes a pattern
 through every chain of the final netlist.
 
-The chains of run r08, from its ``reports/scan_chains.rpt``, are listed below.
+The chains of run r10, from its ``reports/scan_chains.rpt``, are listed below.
 
 .. list-table::
    :header-rows: 1
