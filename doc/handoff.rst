@@ -140,9 +140,10 @@ them side by side once the SPEF is written.
 6 Status
 ========
 
-The views were last written and checked from the routed and filled
-``final.odb`` of run r06, with ``make -j 2 views THREADS=1``, which took 8.6
-minutes. The results are given below.
+The views were last written and checked from ``final.odb`` of run r10, the
+release run (``runs/r10_release.rst``), with ``make -j4 views report
+REPORT_STAGE=final THREADS=2`` beside the sign-off run. The results are given
+below; run times are from ``logs/runtime.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -152,62 +153,66 @@ minutes. The results are given below.
      - Run time (s)
    * - DEF
      - Written
-     - 14
+     - 16
    * - Layout
-     - 217,523 instances and 1,091,407 vias, each layer's shape count equal to
-       the DEF's, and no warning in the merge beyond the three memories
-     - 18 to merge, 367 to check
+     - 219,492 instances and 1,104,717 vias, each layer's shape count equal to
+       the DEF's, and no warning in the merge beyond the three memories, from
+       the DEF copy of ``flow/def_stream.py`` (2,526 wires split in 1,946 nets)
+     - 22 to merge, about 500 to check
    * - Abstract
      - 1,273 pins, 162.000 x 241.920 um
-     - 21
+     - 30
    * - Netlist
-     - 89,609 instances of 120 masters
-     - 16
+     - 92,802 instances of 128 masters
+     - 20
    * - Parasitics
-     - 90,646 nets, with no signal net unrouted
-     - 80
+     - 93,839 nets, with no signal net unrouted
+     - 109
    * - Timing models
-     - 1,273 pins and 1,740 arcs at each corner. Setup arcs of 569 inputs, hold
-       arcs of 573 inputs and clock-to-output arcs of 573 outputs agree with STA.
-     - 132 (SS), 140 (TT), 145 (FF)
+     - 1,273 pins and 1,772 arcs at each corner. Setup arcs of 585 inputs, hold
+       arcs of 588 inputs (587 at FF) and clock-to-output arcs of 589 outputs
+       agree with STA.
+     - 226 (SS), 240 (TT), 226 (FF)
    * - Hold buffers
-     - 5,864 delay cells, 598.5 um2 or 3.98% of standard-cell area. 5,836 are
-       counted in func and 28 in shift, and 497 serve a path into a memory.
-     - 128
+     - 6,807 delay cells, 694.7 um2 or 4.50% of standard-cell area. 6,516 are
+       counted in func and 291 in shift only, and 421 serve a path into a
+       memory (``runs/r10_hold_buffers.rst``).
+     - 761
 
-The hold-buffer report was written later than the other views, by its own make
-rule, from a copy of the same ``final.odb`` (run r06).
+The first layout of r10 was streamed from ``final.def`` itself. Its merge
+noted 16 joined wires, on which the layout check failed; the sign-off run then
+found 14 places where the joined wires had lost M2 that the database holds.
+The DEF copy of ``flow/def_stream.py`` cures that, as section 3 of
+``runs/r10_release.rst`` describes.
 
-The views of run r08 have not been written yet. Its hold-buffer check ran in
-``make check-layout`` on its ``final.odb`` and passed. Its figures are compared
-with those of the r06 view in the table below.
+The figures of r06, the last views before r10, compare as below.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - r06
-     - r08
+     - r10
    * - Standard-cell area
      - 15,035.5 um2
-     - 15,398.1 um2
+     - 15,452.0 um2
    * - Delay cells
      - 5,864
-     - 6,794
+     - 6,807
    * - Delay-cell area
      - 598.5 um2, 3.98%
-     - 693.4 um2, 4.50%
+     - 694.7 um2, 4.50%
    * - Counted in func, in shift only
      - 5,836, 28
-     - 6,503, 291
+     - 6,516, 291
    * - Serving a path into a memory
      - 497
      - 421
 
-The cells counted in shift only serve paths between the trees. In r08, 270 of
+The cells counted in shift only serve paths between the trees. In r10, 270 of
 them lie on paths from the line receive tree into the core tree.
 
-The models differ by corner as they should. The clock-to-output of
+The models differ by corner as they should. In r06 the clock-to-output of
 ``fab_tx_valid`` into the smallest load is 371 ps at SS, 284 ps at TT and 237 ps
 at FF, and the latest insertion delay of ``clk_core`` is 302 ps, 246 ps and
 220 ps.

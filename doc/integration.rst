@@ -564,7 +564,7 @@ platform under ``$FLOW_HOME``. The commands are listed below.
    * - ``make signoff THREADS=8``
      - The whole flow to GDS and views, the sign-off run and the project's own
        checks, in about four and a half hours on the host of r08 and about
-       nine on the slower host of r09
+       seven and a half on the slower host of r09 and r10
    * - ``make synth floorplan pdn scan global-place place cts stitch cts-repair groute droute eco finish``
      - The stages one by one, each writing its database to
        ``build/dubline_hao/``. ``groute`` runs global routing and then the
@@ -582,8 +582,8 @@ platform under ``$FLOW_HOME``. The commands are listed below.
 
 Each stage reruns only when the content of its scripts, settings or inputs
 changes. ``THREADS`` sets the thread count of every stage except detailed
-routing, which runs on its own ``ROUTE_THREADS`` (10). Detailed routing needs
-about 42 GB, so it must run alone on a 48 GB machine.
+routing, which runs on its own ``ROUTE_THREADS`` (14). Detailed routing peaked
+at 45.3 GB resident in r10, so it must run alone on a 48 GB machine.
 
 The threshold ECO (``flow/eco_swap.tcl``) extracts the routed wires with the
 kit's rules and swaps cells to their SLVT twins: every cell on the worst path

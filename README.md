@@ -112,19 +112,24 @@ two halves, and the target fails if either fails.
 
 `make signoff THREADS=8` rebuilds the block from the checkout to GDS and views,
 runs the whole `signoff` run and then the own checks (`make check-layout
-scan-shift four-state`). It took about four and a half hours to the final
-database on the host of r08 and would take about nine on the host of r09,
-which ran each stage 1.3 to 2.2 times slower; most of it is detailed routing. The flow stages are `make synth floorplan pdn scan global-place place
-cts stitch cts-repair groute droute eco finish gds views`; each writes its
-database to `build/dubline_hao/` and reruns only when the content of its inputs
-changes. `THREADS` pins the thread count of every stage except detailed
-routing, which runs on its own pinned `ROUTE_THREADS` (10). Detailed routing
-needs about 42 GB whatever its thread count, so it must run alone on a 48 GB
-machine. The `eco` stage is the threshold ECO on the routed database: it swaps
-cells on the paths below the setup margin, and drivers of nets over the slew
-limit, to their SLVT twins, which have the same outline and pins, so no wire
-changes. `make eco-route` is the placement ECO with incremental routing,
-beside the chain (`runs/r07_eco_trial.rst`).
+scan-shift four-state`); `SIGNOFF_FLAGS=--record` makes its sign-off run renew
+`runs/signoff.csv`. It took about four and a half hours on the host of r08. On
+the slower host of r09 and r10 the stages to global routing took 1.9 hours,
+detailed routing 4.8 hours on 14 threads, and the ECO, GDS, views and own
+checks about an hour, beside the sign-off run. The flow stages are `make synth
+floorplan pdn scan global-place place cts stitch cts-repair groute droute eco
+finish gds views`; each writes its database to `build/dubline_hao/` and reruns
+only when the content of its inputs changes. `THREADS` pins the thread count
+of every stage except detailed routing, which runs on its own pinned
+`ROUTE_THREADS` (14; resident peak 45.3 GB in r10, without swap). Detailed
+routing must run alone on a 48 GB machine. The `eco` stage is the threshold
+ECO on the routed database: it swaps cells on the func paths below the setup
+margin, and drivers of nets over the slew limit, to their SLVT twins, which
+have the same outline and pins, so no wire changes; a second session takes
+back any swap on a shift hold path below the floor. `make gds` streams from a
+copy of the DEF in which short wire segments stand alone (`flow/def_stream.py`),
+since KLayout joins them and loses metal. `make eco-route` is the placement ECO
+with incremental routing, beside the chain (`runs/r07_eco_trial.rst`).
 
 Tools needed: `signoff` (the project's sign-off command; only its SIGNOFF PASS
 counts as signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus
