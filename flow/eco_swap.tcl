@@ -35,7 +35,9 @@ proc check_cap {ends} {
   }
 }
 
-eco_parasitics $build_dir/7_3_eco.spef
+# The wires as eco_extract.tcl extracted them in a session of its own,
+# so that this database keeps the router's patches.
+eco_read_spef $build_dir/7_3_eco.spef
 
 set log [open $report_dir/eco_swap.rpt w]
 proc note {args} {

@@ -186,11 +186,12 @@ $(BUILD_DIR)/7_2_route.odb: $(BUILD_DIR)/droute.stamp | $(BUILD_DIR)/7_1_routes.
 # the setup margin, and drivers of nets over the slew limit, take their
 # SLVT twins, which have the same outline and pins, so no wire changes.
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/droute.stamp FORCE
-	$(call stamp,flow/eco_swap.tcl flow/eco_swap_shift.tcl flow/eco_common.tcl $(TIMED_INPUTS) constraints/shift.sdc,ECO_% DONT_USE PLACE_CORNERS,$(BUILD_DIR)/droute.stamp)
+	$(call stamp,flow/eco_extract.tcl flow/eco_swap.tcl flow/eco_swap_shift.tcl flow/eco_common.tcl $(TIMED_INPUTS) constraints/shift.sdc,ECO_% DONT_USE PLACE_CORNERS,$(BUILD_DIR)/droute.stamp)
 
 # Func decides the swaps; shift, whose test clock crosses the trees,
 # takes back those on its hold paths below the floor.
 $(BUILD_DIR)/7_3_eco.odb: $(BUILD_DIR)/eco.stamp | $(BUILD_DIR)/7_2_route.odb
+	$(call run_stage,eco_extract,$(OPENROAD) flow/eco_extract.tcl)
 	$(call run_stage,eco_swap,$(OPENROAD) flow/eco_swap.tcl)
 	$(call run_stage,eco_swap_shift,$(OPENROAD) flow/eco_swap_shift.tcl)
 
