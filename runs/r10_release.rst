@@ -196,5 +196,46 @@ pad reaches past 5 nm, or M2 patches at such stacks, and the corner spacing in
 a run-time copy of the technology LEF. The five rules stand in
 ``signoff/pending`` with these causes.
 
-The second whole run, on the GDS of the DEF copy and with the five rows
-pending, is given in section 5.
+5 Second whole sign-off run, and the cause
+==========================================
+
+The second whole run (``signoff run signoff/dubline_hao.toml -j 14 --record``,
+``build/signoff/full2``) judged the GDS of the DEF copy, with the five rules in
+``signoff/pending``. LVS and the GDS's wires passed, drc was OPEN on the five
+rows alone, and every check of timing, function, logic, power and IR passed
+(slack 42 of 42 items, electrical 13 of 13, clocks 16 of 16, sdc 22 of 22,
+constrained 19 of 19, exceptions 3 of 3, gatesim 24 of 24, power 5 of 5, ir
+2 of 2, goals 10 of 10). Its routing check failed::
+
+    FAIL  routing      5 of 22 items passed, 2749 s
+            fail rules/Corner_Spacing/M2: 658 in .../routing/violations.txt: ...
+            fail rules/Corner_Spacing/M3: 5119 in .../routing/violations.txt: ...
+            fail rules/Corner_Spacing/M4: 2555 in .../routing/violations.txt: ...
+            fail rules/Corner_Spacing/M5: 153 ...
+            fail rules/Corner_Spacing/M6: 10 ...
+            fail rules/Corner_Spacing/M7: 1 ...
+            fail rules/Lef58EolKeepOut/M3: 18 ...
+            fail rules/Lef58EolKeepOut/M4: 6 ...
+            fail rules/Lef58SpacingEndOfLine/M3: 6 ...
+            fail rules/Lef58SpacingEndOfLine/M4: 2 ...
+            fail rules/Metal_Spacing/M3: 6 ...
+            fail rules/Metal_Spacing/M4: 1 ...
+            and 5 more in report.json
+            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The note gives the cause, and a count of the wires' RECT entries in each
+database (``odb::dbWireDecoder``) confirms it: ``7_2_route.odb`` holds 175,338
+patches in 65,147 nets, ``final.odb`` none. The ``eco`` stage, new in this
+flow, extracted the routed wires in its own session and then wrote
+``7_3_eco.odb``, so every patch the router had drawn (the M2 end caps at
+stacked vias among them) was gone from the final database, its DEF and its
+GDS. r08's ``finish`` read the routed database itself, which is why r08 showed
+none of these misses. The five DRC rules of section 4 are the same loss seen
+in the GDS; the reading there of the via pads was right about the shapes but
+not about their cause.
+
+The fix (e23761f): ``flow/eco_extract.tcl`` extracts in a session of its own
+that writes only the SPEF, and the ECO sessions read it, so ``7_3_eco.odb``
+keeps every patch. ``flow/eco.tcl`` of ``make eco-route`` still writes its
+database after an extraction and has the same fault; it is not part of the
+chain.

@@ -176,12 +176,12 @@ does not give yet.
      - r09_release_attempt.rst
    * - r10
      - 3af905f to dc51ec0 (same clone as r09)
-     - routed, threshold ECO, GDS, sign-off run
-     - +23.7 (flow, extracted)
+     - routed, threshold ECO, GDS, sign-off run (SIGNOFF FAIL: routing; drc open)
+     - +23.7
      - 0
-     - +6.4 (flow, extracted)
+     - +6.4
      - 0
-     - 0 router markers
+     - 0 router markers; 36,526 at sign-off, patches dropped by the ECO
      - 15,452
      - 92,793
      - r10_release.rst
