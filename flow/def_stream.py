@@ -16,8 +16,8 @@ This copy ends the statement at each joint next to a segment shorter
 than the layer's width and starts a NEW statement there, so that each
 short segment stands alone and KLayout draws every segment as the
 database does. Everything else is copied unchanged. A routing construct
-that the script does not know (RECT, MASK, VIRTUAL, a via that is not
-VIAnm) stops it.
+that the script does not know (MASK, VIRTUAL, a via that is not VIAnm)
+stops it; a patch (RECT after a point) is copied as it stands.
 
     python3 flow/def_stream.py final.def tech.lef final.stream.def
 """
@@ -50,7 +50,7 @@ if not widths:
     sys.exit("def_stream.py: no layer width in %s" % tech_lef)
 
 VIA = re.compile(r"^VIA(\d)(\d)$")
-UNKNOWN = {"RECT", "MASK", "VIRTUAL", "STYLE"}
+UNKNOWN = {"MASK", "VIRTUAL", "STYLE"}
 
 
 def other_layer(via, current):
@@ -96,6 +96,12 @@ def parse_statement(tokens):
             ext = fields[2] if len(fields) == 3 else None
             items.append(("pt", x, y, ext, " ".join(tokens[i:close + 1])))
             i = close + 1
+        elif token == "RECT":
+            # A patch, relative to the point before it, on the same layer
+            if tokens[i + 1] != "(" or tokens[i + 6] != ")":
+                raise SystemExit("def_stream.py: RECT %s" % " ".join(tokens[i:i + 7]))
+            items.append(("rect", " ".join(tokens[i:i + 7])))
+            i += 7
         elif token in UNKNOWN:
             raise SystemExit("def_stream.py: %s in a routed wire is not handled" % token)
         else:
@@ -111,6 +117,8 @@ def split_points(head, items):
     for index, item in enumerate(items):
         if item[0] == "pt":
             runs[-1][1].append(index)
+        elif item[0] == "rect":
+            continue
         else:
             layer = other_layer(item[1], layer)
             last = runs[-1][1][-1:] or []
@@ -142,6 +150,8 @@ def emit(head, items, cuts):
             current.append(item[4])
         else:
             current.append(item[1])
+        if index in cut_at and index + 1 < len(items) and items[index + 1][0] == "rect":
+            raise SystemExit("def_stream.py: a cut before a patch is not handled")
         if index in cut_at:
             lines.append(" ".join(current))
             _, x, y, ext, _ = item

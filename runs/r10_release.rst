@@ -239,3 +239,78 @@ that writes only the SPEF, and the ECO sessions read it, so ``7_3_eco.odb``
 keeps every patch. ``flow/eco.tcl`` of ``make eco-route`` still writes its
 database after an extraction and has the same fault; it is not part of the
 chain.
+
+6 Own checks, views and figures
+===============================
+
+``make check-layout``, ``make scan-shift`` and ``make four-state`` passed on
+``final.odb`` and ``final.v`` of r10 (before the fix of section 5, whose
+database differs only in the patches):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r10
+   * - Floorplan and chains
+     - pass; utilization 57.1%, 16 chains hold all 20,828 scan flops
+   * - Clock trees, func, at SS
+     - insertion 320.7, 312.8, 312.9 ps; skew 70.3, 13.9, 32.3 ps (clk_core,
+       clk_lrx, clk_ltx)
+   * - Clock trees, func, at FF
+     - insertion 228.6, 209.2, 212.0 ps; skew 60.6, 11.6, 25.4 ps
+   * - Test clock in shift
+     - window 70.3 ps at SS and 60.6 ps at FF
+   * - Hold buffers
+     - 6,807 delay cells, 694.7 um2, 4.50% of standard-cell area
+   * - Vt
+     - 3.9% SLVT cells (3,594 of 92,793), 5.1% of cell area
+   * - Scan shift
+     - 16 of 16 chains shift, 1,620 cycles, Verilator
+   * - Four-state
+     - no control output unknown after reset, Icarus
+
+The views (``make -j4 views report REPORT_STAGE=final THREADS=2``) each passed
+their check; ``doc/handoff.rst`` gives their figures. The layout picture is
+``r10_routed.png`` and the hold-buffer report excerpt ``r10_hold_buffers.rst``.
+
+The sign-off figures of the whole run ``full2``, recorded in ``signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r08
+     - r10
+   * - Func setup WNS at SS
+     - -12.7 ps
+     - +23.7 ps
+   * - Hold WNS at FF (func and shift)
+     - +6.5 ps
+     - +6.4 ps
+   * - Shift setup WNS at SS
+     - +97.4 ps
+     - +71.9 ps
+   * - Power on the workload (estimate)
+     - 93.5 mW
+     - 93.5 mW
+   * - Static IR drop, VDD (estimate)
+     - 1.66%
+     - 1.66% (11.6 mV)
+   * - Cell area
+     - 15,398.1 um2
+     - 15,452.0 um2
+   * - Wire length
+     - 745,627 um
+     - 745,625 um
+
+The flow's own timing of the ECO stage and the sign-off run agree on the same
+database: func setup +23.7 ps at SS and hold +6.4 ps at FF in both, shift
+setup +71.9 ps in both.
+
+Stage times of the whole build on this host (``logs/runtime.txt``, in s):
+synth 305, floorplan 33, pdn 135, scan 23, global_place 321, place 424, cts
+772, stitch 28, cts_repair 642, shift_repair 133, groute 1,839, groute_shift
+1,223, detailed routing 17,395 (its own command; 16,796 in the router), eco_swap 184,
+eco_swap_shift 119, finish 16, def 16, merge 16 to 22, gds_check 465 to 535,
+views about 780 side by side, whole sign-off runs 2,985 s (``full2``, -j 14).
