@@ -314,3 +314,21 @@ synth 305, floorplan 33, pdn 135, scan 23, global_place 321, place 424, cts
 1,223, detailed routing 17,395 (its own command; 16,796 in the router), eco_swap 184,
 eco_swap_shift 119, finish 16, def 16, merge 16 to 22, gds_check 465 to 535,
 views about 780 side by side, whole sign-off runs 2,985 s (``full2``, -j 14).
+
+7 The rebuilt final database
+============================
+
+With e23761f and 6a5c399 pulled into the same clone, ``make
+build/dubline_hao/final.odb`` and ``make gds`` (with ``ROUTE_THREADS=10`` on the
+command line, the value the stamps of this build were made with, so that
+nothing before the ECO ran again) rebuilt the ECO, finish and GDS stages from
+the same routed database. The ECO again read func setup +23.7 ps at SS, hold
++6.4 ps at FF and no slew miss, and swapped nothing; the extraction session
+took 71 s. The DEF now holds the router's 175,338 patches, ``flow/def_stream.py``
+split no wire in it, and the merge gave no joining note.
+
+Checks of the sign-off command on the rebuilt database, each with ``--only``
+(so the runs are no sign-off)::
+
+    PASS  routing      6 of 6 items passed, 1130 s
+    PASS  lvs          7 of 7 items passed, 258 s
