@@ -332,3 +332,31 @@ Checks of the sign-off command on the rebuilt database, each with ``--only``
 
     PASS  routing      6 of 6 items passed, 1130 s
     PASS  lvs          7 of 7 items passed, 258 s
+    FAIL  drc          3 of 8 items passed, 978 s
+            fail pending/rule/V1.M2.EN.2: nothing fails under the pending row dubline_hao:drc:rule/V1.M2.EN.2: remove the row
+            fail pending/rule/V1.S.3: nothing fails under the pending row ...
+            fail pending/rule/M2.S.6: nothing fails under the pending row ...
+            fail pending/rule/M3.S.6: nothing fails under the pending row ...
+            fail pending/rule/M4.S.2: nothing fails under the pending row ...
+            note: the deck ran on 85 of the die's 425 windows; --seed draws others
+            note: 55935 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The drc check failed only on the five pending rows, each with nothing left
+under it: the GDS of the rebuilt database breaks no rule beyond the stock
+ones in the windows drawn. The rows are removed from ``signoff/pending``,
+which is empty again.
+
+8 Open
+======
+
+- No whole sign-off run has judged the rebuilt database. The whole run of r10
+  (``full2``) is SIGNOFF FAIL on routing with drc open, on the database
+  without patches; on the rebuilt one, routing, lvs and drc were run with
+  ``--only`` and found nothing. The checks that ``full2`` passed read the
+  netlist, the SDC and wires extracted from the routes, which the rebuild did
+  not change, but they were not run again. A whole run with ``--record``, and
+  ``--release`` if it ends SIGNOFF PASS, are next.
+- The run is pieced together from make targets over two sessions and two
+  thread counts of detailed routing, not one unbroken ``make signoff``.
+- ``flow/eco.tcl`` of ``make eco-route`` still writes its database after an
+  extraction, which drops the router's patches.

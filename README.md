@@ -21,7 +21,9 @@ on five pending rules. Both come from one fault of the new ECO stage: it
 extracted the routed wires in the session that wrote its database, and
 `extract_parasitics` dropped all 175,338 of the router's patches, so the final
 database, DEF and GDS lack them. Commit e23761f extracts in a session of its
-own; the rebuilt database has not yet had a whole sign-off run.
+own. On the database rebuilt with it from the same routes, `signoff --only`
+passed routing and lvs and found no judged drc rule; a whole sign-off run of
+it has not been made yet.
 
 Func setup at SS and signal slew at SS, the two items that r08 left open, are
 met in r10: func setup +23.7 ps at SS, hold +6.4 ps at FF, shift setup +71.9
@@ -45,10 +47,10 @@ Sign-off figures come from extracted parasitics of the routed block.
 | Test clock in shift | every clk_scan arrival in one 80 ps window at SS and FF | 70.3 ps at SS, 60.6 ps at FF | r10, make check-layout |
 | Outline | rectangle, height 1.5 x width; die at most 39,200 um2 | core 157.68 x 237.60 um, 1.507; die 162.00 x 241.92 um, 39,191 um2 | r10 |
 | Utilization | 56% | 57.1% | r10, make check-layout |
-| Routing layers | signals M1 to M7, M8 and M9 power | no signal wire above M7, no open or short; 0 router markers at the end of detailed routing, but the sign-off routing check fails on the final database, whose patches were dropped: 36,526 markers (27,991 min-area, 8,496 corner-spacing, 39 end-of-line and spacing) | r10 sign-off run |
+| Routing layers | signals M1 to M7, M8 and M9 power | no signal wire above M7, no open or short; 0 router markers at the end of detailed routing, but the whole run's routing check failed on the final database, whose patches were dropped: 36,526 markers (27,991 min-area, 8,496 corner-spacing, 39 end-of-line and spacing); on the rebuilt database `--only routing` passes | r10 sign-off run |
 | SLVT share | at most 35% of cells | 3.9% of cells, 5.1% of cell area | r10, make check-layout |
 | Static IR drop | within 3% per rail | 1.66% VDD (11.6 mV) (estimate: typical-only macro power) | r10 sign-off run |
-| DRC, LVS | no marker beyond a stock block's | LVS passes; DRC open: 27,964 markers in five judged rules (V1.M2.EN.2, M3.S.6, M2.S.6, V1.S.3, M4.S.2), from the dropped patches; 55,614 markers in rules that stock blocks break too, not judged | r10 sign-off run |
+| DRC, LVS | no marker beyond a stock block's | LVS passes; DRC open in the whole run: 27,964 markers in five judged rules (V1.M2.EN.2, M3.S.6, M2.S.6, V1.S.3, M4.S.2), from the dropped patches; on the rebuilt database (`--only drc,lvs`) none in a judged rule, 55,935 in rules that stock blocks break too, LVS passes | r10 sign-off run; rebuilt database |
 | Placed cells | about 50,000 | 92,793 at RAMP_ENGINES = 4, the low end of its range | r10 |
 | Synthesized cells | at most 150,000 (1.5 x 100,000) | 80,972 | r10 sign-off run |
 | Power | (no limit) | 93.5 mW on the workload, 65.9 mW of it in the macros (estimate) | r10 sign-off run |
@@ -74,7 +76,7 @@ Closed:
 
 Open:
 
-- The final database of r10 lacks the router's 175,338 patches, which the ECO stage's extraction dropped, so sign-off's routing check fails (36,526 markers) and its drc check is open on five rules (27,964 markers, rows in `signoff/pending`). Commit e23761f extracts in a session of its own, so that the ECO's database keeps them; a whole sign-off run of the rebuilt database is still to come (`runs/r10_release.rst`, sections 4 and 5).
+- The whole sign-off run of r10 judged a final database that lacked the router's 175,338 patches, which the ECO stage's extraction dropped, so its routing check failed (36,526 markers) and its drc check was open on five rules (27,964 markers). Commit e23761f extracts in a session of its own; on the database rebuilt with it, `signoff --only routing`, `--only lvs` and `--only drc` find nothing (the drc rows are removed from `signoff/pending`). A whole sign-off run of the rebuilt database, and `--release` after it, are still to come (`runs/r10_release.rst`, sections 4, 5 and 7).
 - The release run is not one unbroken `make signoff`: r10 ran it on one clone and build folder over two sessions, detailed routing on 14 threads by its own command, and the later stages one by one. `--release` has not been run, since the verdict is not SIGNOFF PASS.
 - The placement ECO with incremental routing (`make eco-route`) removes the old guides of untouched nets and reroutes only the touched ones, but its detailed routing still sweeps the whole die at about 35 GB and has not been run to the end (`runs/r07_eco_trial.rst`). It is not part of the chain, and its `flow/eco.tcl` writes its database after an extraction, which drops the router's patches, as the chain's ECO did in r10.
 - The placed-cell figure is about 85% above the specification's estimate of 50,000.
