@@ -185,3 +185,14 @@ does not give yet.
      - 15,452
      - 92,793
      - r10_release.rst
+   * - r10
+     - e23761f, 6a5c399 (same clone; ECO, finish, GDS rebuilt)
+     - rebuilt final database, sign-off routing, drc, lvs with --only
+     - +23.7 (ECO stage)
+     - 0
+     - +6.4 (ECO stage)
+     - 0
+     - routing passes; no judged DRC rule; LVS passes
+     - 15,452
+     - 92,793
+     - r10_release.rst
