@@ -15,12 +15,13 @@ pins on the south edge. Its behaviour at the ports is defined in the Dubline-HAO
 Interface Specification, and its structure and budgets in the Dubline-HAO Block
 Specification.
 
-The block is not signed off. The figures below come from run r08, the second
-full run (``runs/r08_route.rst``). Its whole sign-off run has not reported yet,
-so port slack, power and IR drop are those of the sign-off run of r06
-(``runs/r06_route.rst``), whose main figures are recorded in
-``runs/signoff.csv``. Each table names the run that gave its figures. Figures
-that rest on the typical-only views of the memories are marked as estimates.
+The block is not signed off. The clock, scan-chain and view figures below come
+from run r10, the release run (``runs/r10_release.rst``), whose main sign-off
+figures are recorded in ``runs/signoff.csv`` (func setup +23.7 ps at SS, hold
++6.4 ps at FF, power 93.5 mW, IR drop 1.66%). The port slack and power tables
+still give the sign-off run of r06 (``runs/r06_route.rst``). Each table names
+the run that gave its figures. Figures that rest on the typical-only views of
+the memories are marked as estimates.
 
 1 Views
 =======
