@@ -26,7 +26,7 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 # The functional session's wires serve here too. Its own changes have
 # no wires yet and are timed on the wire load model.
 foreach corner [string tolower $::env(PLACE_CORNERS)] {
-  read_spef -corner $corner $build_dir/eco.spef
+  read_spef -corner $corner $build_dir/7_3_eco.spef
 }
 report_worst_slack -min -digits 1
 
@@ -72,6 +72,8 @@ write_db $build_dir/7_3_eco_route.odb
 # Timing on the new wires
 # ==============================================================
 
+# The database is written above, ahead of extraction, which drops the
+# router's patches from the database in memory.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/eco_final.spef

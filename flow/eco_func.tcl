@@ -16,7 +16,10 @@ unset_case_analysis [get_ports scan_en]
 remove_fillers
 eco_snapshot
 
-eco_parasitics $build_dir/eco.spef
+# The routed wires as flow/eco_extract.tcl extracted them in a session of
+# its own: extract_parasitics here would drop the router's patches from
+# the database that this session writes.
+eco_read_spef $build_dir/7_3_eco.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -200,9 +200,10 @@ $(BUILD_DIR)/7_3_eco.odb: $(BUILD_DIR)/eco.stamp | $(BUILD_DIR)/7_2_route.odb
 # whole die and needs about 35 GB, whatever the size of the change
 # (runs/r07_eco_trial.rst).
 $(BUILD_DIR)/eco_route.stamp: $(BUILD_DIR)/droute.stamp FORCE
-	$(call stamp,flow/eco_func.tcl flow/eco.tcl flow/eco_common.tcl $(TIMED_INPUTS) constraints/shift.sdc,ECO_% ROUTE_% REPAIR_HOLD_CELLS PLACE_CORNERS,$(BUILD_DIR)/droute.stamp)
+	$(call stamp,flow/eco_extract.tcl flow/eco_func.tcl flow/eco.tcl flow/eco_common.tcl $(TIMED_INPUTS) constraints/shift.sdc,ECO_% ROUTE_% REPAIR_HOLD_CELLS PLACE_CORNERS,$(BUILD_DIR)/droute.stamp)
 
 $(BUILD_DIR)/7_3_eco_route.odb: $(BUILD_DIR)/eco_route.stamp | $(BUILD_DIR)/7_2_route.odb
+	$(call run_stage,eco_extract,$(OPENROAD) flow/eco_extract.tcl)
 	$(call run_stage,eco_func,$(OPENROAD) flow/eco_func.tcl)
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
