@@ -140,10 +140,11 @@ them side by side once the SPEF is written.
 6 Status
 ========
 
-The views were last written and checked from ``final.odb`` of run r10, the
-release run (``runs/r10_release.rst``), with ``make -j4 views report
-REPORT_STAGE=final THREADS=2`` beside the sign-off run. The results are given
-below; run times are from ``logs/runtime.txt``.
+The views were last written and checked from the rebuilt ``final.odb`` of run
+r10, the release run (``runs/r10_release.rst``, sections 7 and 8), with ``make
+gds`` and then ``make views THREADS=4``, one view after another, ahead of the
+sign-off runs that ended SIGNOFF PASS. The results are given below; run times
+are from ``logs/runtime.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -157,29 +158,33 @@ below; run times are from ``logs/runtime.txt``.
    * - Layout
      - 219,492 instances and 1,104,717 vias, each layer's shape count equal to
        the DEF's, and no warning in the merge beyond the three memories, from
-       the DEF copy of ``flow/def_stream.py`` (2,526 wires split in 1,946 nets)
-     - 22 to merge, about 500 to check
+       the DEF copy of ``flow/def_stream.py``, which split no wire
+     - 22 to merge, 533 to check
    * - Abstract
      - 1,273 pins, 162.000 x 241.920 um
-     - 30
+     - 22
    * - Netlist
      - 92,802 instances of 128 masters
-     - 20
+     - 15
    * - Parasitics
      - 93,839 nets, with no signal net unrouted
-     - 109
+     - 77
    * - Timing models
      - 1,273 pins and 1,772 arcs at each corner. Setup arcs of 585 inputs, hold
        arcs of 588 inputs (587 at FF) and clock-to-output arcs of 589 outputs
        agree with STA.
-     - 226 (SS), 240 (TT), 226 (FF)
+     - 105 (SS), 103 (TT), 107 (FF)
    * - Hold buffers
      - 6,807 delay cells, 694.7 um2 or 4.50% of standard-cell area. 6,516 are
        counted in func and 291 in shift only, and 421 serve a path into a
        memory (``runs/r10_hold_buffers.rst``).
-     - 761
+     - 193
 
-The first layout of r10 was streamed from ``final.def`` itself. Its merge
+The views of the first ``final.odb`` of r10, whose router patches the ECO
+stage had dropped, gave the same figures, with the merge taking 2,526 wires
+apart in 1,946 nets and longer run times beside a sign-off run (timing models
+226 to 240 s, hold buffers 761 s). The first layout of r10 was streamed from
+``final.def`` itself. Its merge
 noted 16 joined wires, on which the layout check failed; the sign-off run then
 found 14 places where the joined wires had lost M2 that the database holds.
 The DEF copy of ``flow/def_stream.py`` cures that, as section 3 of

@@ -15,11 +15,11 @@ pins on the south edge. Its behaviour at the ports is defined in the Dubline-HAO
 Interface Specification, and its structure and budgets in the Dubline-HAO Block
 Specification.
 
-The block is not signed off. The clock, scan-chain and view figures below come
-from run r10, the release run (``runs/r10_release.rst``), whose main sign-off
-figures are recorded in ``runs/signoff.csv`` (func setup +23.7 ps at SS, hold
-+6.4 ps at FF, power 93.5 mW, IR drop 1.66%). The port slack and power tables
-still give the sign-off run of r06 (``runs/r06_route.rst``). Each table names
+The block is signed off: the whole sign-off run and the release run of run
+r10's final database both end SIGNOFF PASS. The clock, scan-chain and view
+figures below come from r10, the release run (``runs/r10_release.rst``), whose
+main sign-off figures are recorded in ``runs/signoff.csv`` (func setup +23.7 ps at SS, hold
++6.4 ps at FF, power 93.5 mW, IR drop 1.66%). Each table names
 the run that gave its figures. Figures that rest on the typical-only views of
 the memories are marked as estimates.
 
@@ -76,8 +76,8 @@ read for each copy with ``read_spef -path`` and the copy's instance name.
 
 Every signal pin lies on the die edge of its interface. Pins on the east and west
 edges are on M4, those on the south edge on M5, and the supply pins are M9
-straps. The signal pins are listed below by edge, as read from the ``final.odb``
-of run r06. Run r08 places them with the same script on the same frozen outline.
+straps. The signal pins are listed below by edge, as read from the abstract
+``dubline_hao.lef`` that ``make views`` wrote from the final database of run r10.
 Positions are the pin centres along the edge, in um from the die's south-west
 corner.
 
@@ -93,7 +93,7 @@ corner.
      - ``fab_tx_cell[319:0]``, ``fab_tx_valid``
      - 321
      - M4
-     - y 120.97 to 212.46
+     - y 120.97 to 215.34
    * - East, south half
      - ``fab_rx_cell[319:0]``, ``fab_rx_valid``
      - 321
@@ -104,31 +104,32 @@ corner.
        ``lrx_tvalid``, ``clk_lrx``, ``rst_lrx_n``
      - 296
      - M4
-     - y 120.97 to 187.40
+     - y 148.81 to 213.32
    * - West, south half
      - ``ltx_tdata[255:0]``, ``ltx_tkeep[31:0]``, ``ltx_tdest[4:0]``,
        ``ltx_tvalid``, ``ltx_tready``, ``clk_ltx``, ``rst_ltx_n``
      - 297
      - M4
-     - y 2.22 to 89.77
+     - y 2.22 to 88.52
    * - South
      - ``clk_core``, ``rst_core_n``
      - 2
      - M5
-     - x 66.73 and 79.60
+     - x 66.73 (``rst_core_n``) and 66.83 (``clk_core``)
    * - South
      - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - 34
      - M5
-     - x 112.43 to 115.60
+     - x 112.43 to 114.06 (``test_mode``, ``scan_en``, ``scan_in``), 143.34 to
+       144.78 (``scan_out``)
    * - Top
      - ``VDD``, ``VSS``
      - 15 straps each
      - M9
      - see section 7
 
-The line clocks sit in their own halves, ``clk_lrx`` at y 182.12 and ``clk_ltx``
-at y 81.52. The 1,271 signal pins are checked against these edges and halves by
+The line clocks sit in their own halves, ``clk_lrx`` at y 213.23 and ``clk_ltx``
+at y 82.38. The 1,271 signal pins are checked against these edges and halves by
 the project's floorplan check.
 
 3 Port Timing
@@ -211,10 +212,10 @@ inside the block, so the mapper must meet its 1000 ps input delay.
 3.2 Measured slack
 ------------------
 
-The worst slack at the ports in the sign-off run of r06, with extracted
-parasitics and 5% OCV, is given below. The sign-off run of r08 has not reported
-yet, so these figures are those of the r06 trees. Slack into the memories does
-not bear on the ports, so none of these figures is an estimate.
+The worst slack at the ports in the whole sign-off run of r10 (``full3``, on
+the final database, with extracted parasitics and the sign-off command's
+derating) is given below. Slack into the memories does not bear on the ports,
+so none of these figures is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -223,20 +224,27 @@ not bear on the ports, so none of these figures is an estimate.
      - Mode func
      - Mode shift
    * - Output setup
-     - +127.7 ps at SS (``scan_out[13]``)
-     - +3,566.7 ps at SS (``scan_out[13]``)
+     - +121.7 ps at SS (``scan_out[13]``)
+     - +3,577.5 ps at SS (``scan_out[13]``)
    * - Output hold
-     - +10.1 ps at FF (``fab_tx_cell[301]``)
-     - -60.4 ps at FF on 261 of 589 outputs (``ltx_tdata[79]``)
+     - +22.7 ps at FF, +92.0 ps at SS (``fab_tx_cell[39]``)
+     - +22.5 ps at FF, +90.1 ps at SS (``fab_tx_cell[39]``)
+   * - Input hold
+     - at least +6.4 ps at FF, the worst hold of the mode, which lies on an
+       internal path; the run reports no figure for the inputs alone
+     - at least +6.4 ps at FF, as in func; at SS the worst hold of the mode,
+       +22.3 ps, is at an input (``lrx_tdata[225]``)
    * - Port registers from their domain's mean arrival, at SS
-     - 25.7 ps clk_core (47.1 allowed), 12.5 ps clk_lrx, 23.3 ps clk_ltx
+     - 23.4 ps clk_core (47.1 allowed), 7.4 ps clk_lrx, 21.8 ps clk_ltx
        (111.1 allowed)
-     - 129.9 ps (250 allowed)
+     - 25.4 ps (250 allowed)
 
-In r06 the shift output hold missed because the ltx outputs count from the test
-clock's mean arrival (258.4 ps at SS), which the core tree sets, while their
-registers were clocked by the line transmit tree more than 100 ps earlier. Run
-r08 delays the line trees to the core tree's insertion, as section 4.2 describes.
+r06 missed shift output hold by 60.4 ps on 261 outputs, because the ltx outputs
+count from the test clock's mean arrival, which the core tree sets, while their
+registers were clocked by the line transmit tree more than 100 ps earlier. Since
+r08 the line trees are delayed to the core tree's insertion, as section 4.2
+describes, and in r10 every port register of the three trees lies within
+25.4 ps of the test clock's mean at SS.
 
 4 Clocks
 ========
@@ -467,7 +475,7 @@ the core grid's M8 straps. The cell store takes M5 straps of its own up to the
 core grid's M6.
 
 The supply pins ``VDD`` and ``VSS`` are the M9 straps, 15 of each, which run the
-full height of the core (y 2.15 to 239.77). In the ``final.def`` of r08 the VSS
+full height of the core (y 2.15 to 239.77). In the abstract of r10 the VSS
 straps are centred at x 5.16 um and every 10.8 um after it, and each VDD strap
 3.2 um east of a VSS strap, the last at x 159.56. The chip grid must connect to
 every strap, because the block's drop is figured with the supply fed along all
@@ -478,9 +486,9 @@ of 3% per rail (21 mV) is shared out. The block keeps 2% (14 mV) from its M9
 pins to any cell, and the chip grid must deliver the supply to the block's M9
 pins within the remaining 1% (7 mV).
 
-The figures of the r06 sign-off run are given below, because the sign-off run
-of r08 has not reported yet. The memories' power comes from their typical-only
-Liberty with the specification's figures added, so every figure is an estimate.
+The figures of the whole sign-off run of r10 (``full3``) are given below. The
+memories' power comes from their typical-only Liberty with the specification's
+figures added, so every figure is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -488,22 +496,22 @@ Liberty with the specification's figures added, so every figure is an estimate.
    * - Figure
      - Value
    * - Power on the workload, TT, func
-     - 92.9 mW, of which 65.9 mW in the memories and 1.5 mW leakage
+     - 93.5 mW, of which 65.9 mW in the memories, 10.2 mW in the clock
+       network and 1.5 mW leakage
    * - Current per rail
-     - 133 mA
+     - 134 mA
    * - 24 copies
      - 2.2 W, 3.2 A per rail
    * - Static drop, VDD
-     - 9.45% (66.1 mV) at egress FIFO lane 3
+     - 1.66% (11.6 mV), at a delay cell near the east edge (159.2, 41.9 um)
    * - Static drop, VSS
-     - 7.45% (52.2 mV) at egress FIFO lane 3
+     - 1.32% (9.2 mV), at a memory clock buffer (91.0, 152.8 um)
 
-In r06 the drop missed the limit at the register files, which drew their
-current through the macro grid's M5 straps alone. The grids of their own that
-r08 gives the memories replace that path. Built on the routed r06 placement at
-the same 92.9 mW, this grid dropped 1.61% (11.3 mV) on VDD and 1.30% (9.1 mV)
-on VSS (``runs/r07_power_grid.rst``), which is also an estimate. The chip's 1%
-does not change.
+In r06 the drop missed the limit at the register files (9.45% on VDD), which
+drew their current through the macro grid's M5 straps alone. Since r08 each
+memory has a grid of its own, sized from its own current (Dubline-HAO Block
+Specification, section 7.7). The block's drop stays inside its 2% share,
+and the chip's 1% does not change.
 
 8 Fabric Obligations
 ====================

@@ -9,11 +9,13 @@ r10: Hold-Buffer Report (Excerpt)
 
 The lines below are copied from ``build/dubline_hao/views/dubline_hao.hold_buffers.rpt``
 of run r10, which ``make views`` writes with ``scripts/check_hold_buffers.tcl``
-from ``final.odb``. The list of excluded masters is left out.
+from ``final.odb``, here the rebuilt database of ``r10_release.rst``,
+section 8 (the report of the first ``final.odb`` had the same lines). The
+list of excluded masters is left out.
 
 ::
 
-    database  build/dubline_hao/final.odb (written 2026-12-21 20:40)
+    database  build/dubline_hao/final.odb (written 2026-12-21 22:40)
     corners   ss ff, mode func, wires estimated from placement
     
     Standard cells: 92793 cells, 15452.0 um2. Excluded masters (macros, taps, fillers, decaps):

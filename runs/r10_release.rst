@@ -29,8 +29,8 @@ ran, in the same clone and build folder:
    one by one so that the sign-off run and the views could run side by side.
 
 The run therefore is not one unbroken ``make signoff``: it came from one clone
-and one build folder, over two sessions and two thread counts of detailed
-routing, with every stage run by its own make rule or command. Figures below
+and one build folder, over three sessions (section 8 is the third) and
+two thread counts of detailed routing, with every stage run by its own make rule or command. Figures below
 come from the logs and reports of that build.
 
 1 Detailed routing
@@ -346,17 +346,119 @@ under it: the GDS of the rebuilt database breaks no rule beyond the stock
 ones in the windows drawn. The rows are removed from ``signoff/pending``,
 which is empty again.
 
-8 Open
+8 Whole sign-off runs of the rebuilt database
+=============================================
+
+With the later commits to 9ebbc9e pulled into the same clone (documents, run
+records and the emptied pending list; no stage's content stamp changed),
+``make views`` (``ROUTE_THREADS=10 THREADS=4``) wrote the hand-off views again
+from the rebuilt ``final.odb``, each passing its check (hold-buffer report
+193 s). Then, on the same host and build folder:
+
+1. ``signoff run signoff/dubline_hao.toml -j 14 --record`` (``build/signoff/full3``,
+   2,139 s from start to verdict)::
+
+       PASS  routing      6 of 6 items passed, 1338 s
+       PASS  drc          3 of 3 items passed, 1064 s
+               note: the deck ran on 85 of the die's 425 windows; --seed draws others
+               note: 55935 markers lie in 16 rules that stock blocks break too, and are not judged
+       PASS  lvs          7 of 7 items passed, 464 s
+       PASS  slack        42 of 42 items passed, 373 s
+       PASS  electrical   13 of 13 items passed, 364 s
+       PASS  clocks       16 of 16 items passed, 2024 s
+       PASS  faults       3 of 3 items passed, 96 s
+               note: 4 faults are planted only at a release
+       N/A   record       17 figures were written to runs/signoff.csv, not compared
+       SIGNOFF PASS dubline_hao: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+   Every check that ``full2`` ran passed again, and routing and drc, which
+   failed there on the database without patches, passed. The 17 recorded
+   figures equal those of ``full2`` (``runs/signoff.csv`` unchanged).
+
+2. The own checks (``make check-layout scan-shift four-state ROUTE_THREADS=10
+   THREADS=3``) on the rebuilt ``final.odb`` and ``final.v``, beside the run
+   below: all pass, with the figures of section 6 unchanged (insertion 320.7,
+   312.8, 312.9 ps and skew 70.3, 13.9, 32.3 ps at SS; test clock window 70.3 ps
+   at SS and 60.6 ps at FF; hold buffers 4.50%; SLVT 3.9% of cells; 16 of 16
+   chains shift; no control output unknown after reset).
+
+3. ``signoff run signoff/dubline_hao.toml -j 12 --release``
+   (``build/signoff/release``, 3,049 s from start to verdict), with every
+   check of ``full3`` again and the four faults planted only at a release::
+
+       PASS  routing      6 of 6 items passed, 1819 s
+       PASS  drc          3 of 3 items passed, 1466 s
+       PASS  lvs          7 of 7 items passed, 627 s
+       PASS  faults       7 of 7 items passed, 677 s
+       PASS  record       19 of 19 items passed, 0 s
+       SIGNOFF PASS dubline_hao: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   Each of the seven own checks failed on its planted fault (floorplan,
+   SLVT share, four-state, scan chain, clock tree, hold-buffer area, and the
+   hold-buffer report's unloaded cells), and every recorded figure equalled
+   the record of ``full3``. A first call with ``--release --record`` together
+   stopped at once (``SIGNOFF ERROR: CI and releases compare figures with the
+   record; write it in a run of your own``) and was started again without
+   ``--record``.
+
+``make report REPORT_STAGE=final`` then drew the layout picture again from the
+rebuilt database (``r10_routed.png``, which replaces the picture of the first
+``final.odb``), and the hold-buffer excerpt (``r10_hold_buffers.rst``) is from
+the report of the rebuilt database, whose lines equal the first one's.
+
+The figures of ``full3`` (``report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full3
+   * - Func setup WNS, SS / TT / FF
+     - +23.7 / +182.5 / +230.9 ps
+   * - Func hold WNS, SS / TT / FF
+     - +30.6 / +21.7 / +6.4 ps
+   * - Shift setup WNS, SS / TT / FF
+     - +71.9 / +295.8 / +403.9 ps
+   * - Shift hold WNS, SS / TT / FF
+     - +22.3 / +21.7 / +6.4 ps
+   * - Clock slew at TT
+     - 45.9 ps (limit 60)
+   * - Timed endpoints
+     - 87,065
+   * - Power on the workload, TT (estimate)
+     - 93.5 mW, 65.9 mW of it in the macros
+   * - Static IR drop (estimate)
+     - VDD 1.66% (11.6 mV), VSS 1.32% (9.2 mV)
+   * - Register-level proof
+     - 20,924 registers, 615 outputs, 1,407 macro inputs
+   * - Mutants, all / control
+     - 96.7% / 95.0%
+   * - Coverage, lines / branches
+     - 99.7% / 99.3%
+   * - Synthesized cells, placed cells
+     - 80,972; 92,793
+   * - Cell area, utilization
+     - 15,452.0 um2; 57.1%
+   * - Wire length, vias
+     - 745,625 um; 1,028,166
+
+9 Open
 ======
 
-- No whole sign-off run has judged the rebuilt database. The whole run of r10
-  (``full2``) is SIGNOFF FAIL on routing with drc open, on the database
-  without patches; on the rebuilt one, routing, lvs and drc were run with
-  ``--only`` and found nothing. The checks that ``full2`` passed read the
-  netlist, the SDC and wires extracted from the routes, which the rebuild did
-  not change, but they were not run again. A whole run with ``--record``, and
-  ``--release`` if it ends SIGNOFF PASS, are next.
-- The run is pieced together from make targets over two sessions and two
-  thread counts of detailed routing, not one unbroken ``make signoff``.
-- ``flow/eco.tcl`` of ``make eco-route`` still writes its database after an
-  extraction, which drops the router's patches.
+- The release run is pieced together from make targets over three sessions
+  and two thread counts of detailed routing, in one clone and build folder,
+  not one unbroken ``make signoff``: stages to global routing from 3af905f,
+  detailed routing by its own command, the ECO, finish and GDS from e23761f
+  and 6a5c399, the views and the sign-off runs from 9ebbc9e. Between those
+  commits no stage's content stamp before the ECO changed.
+- ``make eco-route`` had the fault of section 5 in its functional session,
+  ``flow/eco_func.tcl``, which extracted the wires and then wrote
+  ``7_3_eco_func.odb``, the database its routing session ``flow/eco.tcl``
+  starts from. Since b5d6039 the target runs ``flow/eco_extract.tcl`` first
+  and both sessions read its SPEF. A trial of the first two sessions on a copy
+  of r10's ``7_2_route.odb`` (THREADS=2) found func setup +23.7 ps and hold
+  +6.4 ps, added 11 hold buffers for its margin (hold +10.1 ps), and wrote a
+  database with 175,314 router patches in 65,136 nets, against 175,338 in
+  65,147 in the routed database: only the 11 nets split by the new buffers lost
+  theirs, and the routing session routes those nets again. That session was
+  not run.

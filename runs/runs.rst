@@ -196,3 +196,14 @@ does not give yet.
      - 15,452
      - 92,793
      - r10_release.rst
+   * - r10
+     - 9ebbc9e (same clone; views again)
+     - whole sign-off run full3 (SIGNOFF PASS) and release run (SIGNOFF PASS)
+     - +23.7
+     - 0
+     - +6.4
+     - 0
+     - no judged DRC rule; routing and LVS pass
+     - 15,452
+     - 92,793
+     - r10_release.rst

@@ -10,57 +10,58 @@ clk_core at 1.0625 GHz, two 450 MHz line clocks and nine SRAM macros.
 
 ![Routed dubline_hao, run r10](runs/r10_routed.png)
 
-The block is **not signed off**. Run r10 (`runs/r10_release.rst`), the release
-run, built it from a fresh clone of commit 3af905f up to global routing (as
-r09), routed it on 14 threads with no router marker, and ran the later stages
-with the fixes of b6c084e to dc51ec0. Its whole `signoff` run
-(`build/signoff/full2`, figures in `runs/signoff.csv`) ends **SIGNOFF FAIL**:
-27 checks pass, among them slack, electrical, clocks, sdc, lvs, power, ir,
-gatesim, mutants, coverage and faults, while `routing` fails and `drc` is open
-on five pending rules. Both come from one fault of the new ECO stage: it
-extracted the routed wires in the session that wrote its database, and
-`extract_parasitics` dropped all 175,338 of the router's patches, so the final
-database, DEF and GDS lack them. Commit e23761f extracts in a session of its
-own. On the database rebuilt with it from the same routes, `signoff --only`
-passed routing and lvs and found no judged drc rule; a whole sign-off run of
-it has not been made yet.
+The block is **signed off**: the whole `signoff` run of the final database
+(`signoff run signoff/dubline_hao.toml --record`, `build/signoff/full3`) ends
+**SIGNOFF PASS**, with 29 checks passed and frozen, antenna, rebuilt, levels
+and record not applicable, and the release run of the same database
+(`signoff run signoff/dubline_hao.toml --release`, `build/signoff/release`)
+ends **SIGNOFF PASS** with every release fault seen to fail. The own checks
+pass on the same database. The pending list is empty.
 
-Func setup at SS and signal slew at SS, the two items that r08 left open, are
-met in r10: func setup +23.7 ps at SS, hold +6.4 ps at FF, shift setup +71.9
-ps, and no electrical miss.
+Both come from run r10 (`runs/r10_release.rst`), the release run: a fresh clone
+of commit 3af905f built to global routing (as r09), routed on 14 threads with
+no router marker, and finished with the ECO, finish and GDS stages of e23761f
+and 6a5c399; the views and sign-off runs are of commit 9ebbc9e, whose changes
+since 6a5c399 are documents and the pending list only. The run is pieced from
+make targets over three sessions in one clone and build folder, not one
+unbroken `make signoff` (section 9 of the record).
+
+Func setup +23.7 ps at SS, func and shift hold +6.4 ps at FF and shift setup
++71.9 ps at SS, with no electrical miss.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of run r10
-(stages of 3af905f to global routing, later stages of dc51ec0; whole sign-off
-run `full2`, own checks on the same `final.odb`), unless another run is named.
+(stages of 3af905f to global routing, ECO and later stages of 6a5c399; whole
+sign-off run `full3` and release run `release` of 9ebbc9e, own checks on the same
+`final.odb`), unless another run is named.
 Sign-off figures come from extracted parasitics of the routed block.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, clk_core | 941.176 ps (1.0625 GHz) | setup WNS +23.7 ps at SS in func (r08: -12.7 ps) | r10 sign-off run |
-| Line clocks | 2222.222 ps | met in func and shift | r10 sign-off run |
-| Setup and hold at SS and FF, both modes | slack >= 0 | func: setup +23.7 ps at SS, hold +6.4 ps at FF; shift: setup +71.9 ps at SS, hold +6.4 ps at FF | r10 sign-off run |
+| Clock, clk_core | 941.176 ps (1.0625 GHz) | setup WNS +23.7 ps at SS in func (r08: -12.7 ps) | r10 full3 |
+| Line clocks | 2222.222 ps | met in func and shift | r10 full3 |
+| Setup and hold at SS and FF, both modes | slack >= 0 | func: setup +23.7 ps at SS, hold +6.4 ps at FF; shift: setup +71.9 ps at SS, hold +6.4 ps at FF | r10 full3 |
 | Hold buffers | under 10% of standard-cell area | 4.50% (694.7 um2 in 6,807 delay cells) | r10, make check-layout |
 | Insertion delay per domain | at most 350 ps | 320.7 ps clk_core, 312.8 ps clk_lrx, 312.9 ps clk_ltx at SS | r10, make check-layout |
 | Skew per domain, macro pins included | at most 80 ps | 70.3 ps clk_core, 13.9 ps clk_lrx, 32.3 ps clk_ltx at SS | r10, make check-layout |
 | Test clock in shift | every clk_scan arrival in one 80 ps window at SS and FF | 70.3 ps at SS, 60.6 ps at FF | r10, make check-layout |
 | Outline | rectangle, height 1.5 x width; die at most 39,200 um2 | core 157.68 x 237.60 um, 1.507; die 162.00 x 241.92 um, 39,191 um2 | r10 |
 | Utilization | 56% | 57.1% | r10, make check-layout |
-| Routing layers | signals M1 to M7, M8 and M9 power | no signal wire above M7, no open or short; 0 router markers at the end of detailed routing, but the whole run's routing check failed on the final database, whose patches were dropped: 36,526 markers (27,991 min-area, 8,496 corner-spacing, 39 end-of-line and spacing); on the rebuilt database `--only routing` passes | r10 sign-off run |
+| Routing layers | signals M1 to M7, M8 and M9 power | no signal wire above M7, no open or short, no routing rule broken; 0 router markers at the end of detailed routing | r10 full3 |
 | SLVT share | at most 35% of cells | 3.9% of cells, 5.1% of cell area | r10, make check-layout |
-| Static IR drop | within 3% per rail | 1.66% VDD (11.6 mV) (estimate: typical-only macro power) | r10 sign-off run |
-| DRC, LVS | no marker beyond a stock block's | LVS passes; DRC open in the whole run: 27,964 markers in five judged rules (V1.M2.EN.2, M3.S.6, M2.S.6, V1.S.3, M4.S.2), from the dropped patches; on the rebuilt database (`--only drc,lvs`) none in a judged rule, 55,935 in rules that stock blocks break too, LVS passes | r10 sign-off run; rebuilt database |
+| Static IR drop | within 3% per rail | 1.66% VDD (11.6 mV), 1.32% VSS (9.2 mV) (estimate: typical-only macro power) | r10 full3 |
+| DRC, LVS | no marker beyond a stock block's | no marker in a judged rule (55,935 in 16 rules that stock blocks break too, in 85 of 425 windows); LVS passes | r10 full3 |
 | Placed cells | about 50,000 | 92,793 at RAMP_ENGINES = 4, the low end of its range | r10 |
-| Synthesized cells | at most 150,000 (1.5 x 100,000) | 80,972 | r10 sign-off run |
-| Power | (no limit) | 93.5 mW on the workload, 65.9 mW of it in the macros (estimate) | r10 sign-off run |
+| Synthesized cells | at most 150,000 (1.5 x 100,000) | 80,972 | r10 full3 |
+| Power | (no limit) | 93.5 mW on the workload, 65.9 mW of it in the macros (estimate) | r10 full3 |
 | Scan chains | 16, each in one domain, flushed by simulation | 16 chains of 842 to 1,364 flops hold all 20,828 scan flops; every chain shifts in the final netlist | r10, make scan-shift |
 | Four-state simulation | no control output unknown after reset | passes on the final netlist (Icarus) | r10, make four-state |
-| Register-level proof against the RTL | every register and output | 20,924 registers, 615 outputs and 1,407 macro inputs proved | r10 sign-off run |
-| Throughput figures | >= 1000 each | line_rx 1000, line_tx 1000, fabric_rx 1000 words or cells per kcycle | r10 sign-off run |
-| Testbench and netlists | every run passes | bench 17 of 17 items; gatesim on the synthesized and final netlists, 24 of 24 | r10 sign-off run |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0%, 2 survivors, argued equivalent by reading | r10 sign-off run |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | r10 sign-off run |
+| Register-level proof against the RTL | every register and output | 20,924 registers, 615 outputs and 1,407 macro inputs proved | r10 full3 |
+| Throughput figures | >= 1000 each | line_rx 1000, line_tx 1000, fabric_rx 1000 words or cells per kcycle | r10 full3 |
+| Testbench and netlists | every run passes | bench 17 of 17 items; gatesim on the synthesized and final netlists, 24 of 24 | r10 full3 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0%, 2 survivors, argued equivalent by reading | r10 full3 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | r10 full3 |
 
 ## Status
 
@@ -71,14 +72,14 @@ Closed:
 - Reference model and self-checking testbench of twelve runs; mutants and coverage run in CI beside the flow to global placement.
 - Flow from RTL to GDS: synthesis that keeps every register's RTL name and ties each load on its own, a frozen outline, a power grid of crossing straps with macro grids sized per macro, scan flop swap, placement, clock trees with the SRAM clock offset and line trees delayed to the core tree's insertion, scan stitching, repair in both modes with the clock gates' enable free, shift-mode repair at global route, routing, fill, GDS and hand-off views (`make views`).
 - Own checks, each seen to fail once and each with a planted fault in the sign-off configuration: floorplan and chains, insertion delay and skew in func and the test clock's window in shift, hold-buffer area with the hand-off report by mode, domain pair and macro, SLVT share, scan shift simulation and four-state simulation. All pass on r10.
-- Closed since r06: shift hold and shift output hold, tie-net slew, the grid's DRC rules at its via stacks, static IR drop and the register-level proof; closed in r10: func setup at SS (+23.7 ps) and signal slew at SS (no miss).
+- Closed since r06: shift hold and shift output hold, tie-net slew, the grid's DRC rules at its via stacks, static IR drop and the register-level proof; closed in r10: func setup at SS (+23.7 ps), signal slew at SS (no miss), and the routing and DRC misses of the ECO stage's dropped router patches (extraction in a session of its own, e23761f).
+- Sign-off: SIGNOFF PASS in the whole run `full3` and in the release run `release`, both of r10's rebuilt final database.
 - Hand-off views of r10 (`make views`), each passing its check, and the hold-buffer report (`runs/r10_hold_buffers.rst`).
 
 Open:
 
-- The whole sign-off run of r10 judged a final database that lacked the router's 175,338 patches, which the ECO stage's extraction dropped, so its routing check failed (36,526 markers) and its drc check was open on five rules (27,964 markers). Commit e23761f extracts in a session of its own; on the database rebuilt with it, `signoff --only routing`, `--only lvs` and `--only drc` find nothing (the drc rows are removed from `signoff/pending`). A whole sign-off run of the rebuilt database, and `--release` after it, are still to come (`runs/r10_release.rst`, sections 4, 5 and 7).
-- The release run is not one unbroken `make signoff`: r10 ran it on one clone and build folder over two sessions, detailed routing on 14 threads by its own command, and the later stages one by one. `--release` has not been run, since the verdict is not SIGNOFF PASS.
-- The placement ECO with incremental routing (`make eco-route`) removes the old guides of untouched nets and reroutes only the touched ones, but its detailed routing still sweeps the whole die at about 35 GB and has not been run to the end (`runs/r07_eco_trial.rst`). It is not part of the chain, and its `flow/eco.tcl` writes its database after an extraction, which drops the router's patches, as the chain's ECO did in r10.
+- The release run is not one unbroken `make signoff`: r10 ran it on one clone and build folder over three sessions, detailed routing on 14 threads by its own command, and the later stages one by one (`runs/r10_release.rst`, section 9). `make signoff` from an empty build folder takes about 7.5 hours on this host and has not been run end to end at the released commit.
+- The placement ECO with incremental routing (`make eco-route`) removes the old guides of untouched nets and reroutes only the touched ones, but its detailed routing still sweeps the whole die at about 35 GB and has not been run to the end (`runs/r07_eco_trial.rst`). It is not part of the chain. Its functional session now reads the SPEF of `flow/eco_extract.tcl` (b5d6039), and on a copy of r10's routed database kept 175,314 of 175,338 router patches, losing only those of the 11 nets where it added hold buffers, which its routing session reroutes; that session was not run.
 - The placed-cell figure is about 85% above the specification's estimate of 50,000.
 
 ## Layout of the repository
