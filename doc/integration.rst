@@ -594,8 +594,10 @@ changes. ``THREADS`` sets the thread count of every stage except detailed
 routing, which runs on its own ``ROUTE_THREADS`` (14). Detailed routing peaked
 at 45.3 GB resident in r10, so it must run alone on a 48 GB machine.
 
-The threshold ECO (``flow/eco_swap.tcl``) extracts the routed wires with the
-kit's rules and swaps cells to their SLVT twins: every cell on the worst path
+The threshold ECO extracts the routed wires with the kit's rules in a session
+of its own (``flow/eco_extract.tcl``), since extraction drops the router's
+patches from the database in memory, and then (``flow/eco_swap.tcl``) swaps
+cells to their SLVT twins: every cell on the worst path
 to each func endpoint below ``ECO_SETUP_MARGIN`` at SS, and the driver of each
 net over the slew limit. The kit's threshold twins share outline and pin
 shapes and differ only in the implant layer, so no wire changes and no routing
@@ -606,8 +608,11 @@ repair, and takes back every swap on a shift hold path below the same floor,
 since the test clock crosses the three trees there. The stage writes
 ``reports/eco_swap.rpt`` with each swap and ``reports/eco_swap_shift.rpt``.
 
-The placement ECO (``make eco-route``) is not part of the chain. Its detailed
-routing sweeps the whole die at about 35 GB whatever the size of the change.
+The placement ECO (``make eco-route``) is not part of the chain, and does not
+finish on this block on a 48 GB machine: its detailed routing sweeps the whole
+die whatever the size of the change. On r10's routed database, with 24 nets to
+route, it reached a resident peak of 46.8 GB and left 1,041 markers after two
+passes, and was stopped (``runs/r10_release.rst``, section 9).
 
 A change asked for after release is made as an ECO on the released database.
 The released RTL and scripts stay as they are, so that make still rebuilds that

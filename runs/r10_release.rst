@@ -455,10 +455,24 @@ The figures of ``full3`` (``report.json``):
   ``flow/eco_func.tcl``, which extracted the wires and then wrote
   ``7_3_eco_func.odb``, the database its routing session ``flow/eco.tcl``
   starts from. Since b5d6039 the target runs ``flow/eco_extract.tcl`` first
-  and both sessions read its SPEF. A trial of the first two sessions on a copy
-  of r10's ``7_2_route.odb`` (THREADS=2) found func setup +23.7 ps and hold
-  +6.4 ps, added 11 hold buffers for its margin (hold +10.1 ps), and wrote a
-  database with 175,314 router patches in 65,136 nets, against 175,338 in
-  65,147 in the routed database: only the 11 nets split by the new buffers lost
-  theirs, and the routing session routes those nets again. That session was
-  not run.
+  and both sessions read its SPEF. A trial of the target's sessions on a copy
+  of r10's ``7_2_route.odb``, each started by hand with the flow's settings:
+
+  - ``eco_extract`` and ``eco_func`` (THREADS=2): func setup +23.7 ps and
+    hold +6.4 ps at the start; 11 hold buffers added for the ECO's margin (hold
+    +10.1 ps); the written database holds 175,314 router patches in 65,136
+    nets, against 175,338 in 65,147 in the routed database, so only the 11
+    nets split by the new buffers lost theirs, and those are routed again.
+  - ``eco`` (THREADS=14): shift hold -9.0 ps on the new, unrouted nets, one
+    more hold buffer (+10.1 ps), 24 nets to route. Pin access took 5.8
+    minutes. The router, with guides only for those nets, swept the whole die:
+    its first pass ended with 1,050 markers (870 metal spacing on M2, 167 on
+    M1, 10 shorts) and its second with 1,041, after 44.7 and 48.9 minutes, at a
+    router peak of 45.7 GB and a resident peak of 46.8 GB with 2 GB of the
+    machine left. It was stopped there, since it was not converging and
+    memory was nearly spent; the markers were not read one by one, and no
+    database was written.
+
+  ``make eco-route`` therefore still does not finish on this block on a 48 GB
+  machine, as in r07 (``r07_eco_trial.rst``); the chain's threshold ECO needs
+  no routing and is not affected.

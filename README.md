@@ -79,7 +79,7 @@ Closed:
 Open:
 
 - The release run is not one unbroken `make signoff`: r10 ran it on one clone and build folder over three sessions, detailed routing on 14 threads by its own command, and the later stages one by one (`runs/r10_release.rst`, section 9). `make signoff` from an empty build folder takes about 7.5 hours on this host and has not been run end to end at the released commit.
-- The placement ECO with incremental routing (`make eco-route`) removes the old guides of untouched nets and reroutes only the touched ones, but its detailed routing still sweeps the whole die at about 35 GB and has not been run to the end (`runs/r07_eco_trial.rst`). It is not part of the chain. Its functional session now reads the SPEF of `flow/eco_extract.tcl` (b5d6039), and on a copy of r10's routed database kept 175,314 of 175,338 router patches, losing only those of the 11 nets where it added hold buffers, which its routing session reroutes; that session was not run.
+- The placement ECO with incremental routing (`make eco-route`) does not finish on this block on a 48 GB machine. Its functional session now reads the SPEF of `flow/eco_extract.tcl` (b5d6039) and keeps the router's patches (175,314 of 175,338 on a copy of r10's routed database; only the 11 nets split by new hold buffers lost theirs). Its routing session, with guides for 24 nets only, swept the whole die and stopped by hand after two passes with 1,050 and 1,041 markers (M1 and M2 spacing) at a resident peak of 46.8 GB (`runs/r10_release.rst`, section 9; `runs/r07_eco_trial.rst`). It is not part of the chain, whose threshold ECO needs no routing.
 - The placed-cell figure is about 85% above the specification's estimate of 50,000.
 
 ## Layout of the repository
