@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/sim.mk
 include flow/views.mk
+include eco/eco1.mk
 
 SIGNOFF_CONFIG = signoff/dubline_hao.toml
 SIGNOFF_OUT    = build/signoff

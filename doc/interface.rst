@@ -13,7 +13,8 @@ cells, paced to the fabric at each flow's ingress rate, reassembled from the
 fabric into per-flow regions, and played out to the line at each flow's egress
 rate. Ramp engines change a flow's ingress and egress rates together in steps, so
 that a resize takes no hit. This document defines what is seen at the ports and
-in the registers. It is the reference for the testbench and its reference model.
+in the registers of release 1.1, and section 10 gives where release 1.0 differs.
+It is the reference for the testbench and its reference model.
 
 1 Ports
 =======
@@ -393,10 +394,10 @@ next slot. Ticks come every ``RAMP_TICK`` core cycles. On each tick, a busy
 engine moves each rate toward its target by its step, stopping at the target,
 writes both shadow words and makes both active at the next round boundary. It
 also moves ``low`` one cell toward its target, and ``high`` one cell toward its
-target as given in 6.3. The engine is done, and ``busy`` falls, when both rates,
-``low`` and ``high`` have reached their targets. The engine tests this on its
-ticks, so a lowering of ``high`` that waits for a played cell (6.3) ends
-``busy`` at the first tick after ``high`` reaches its target, up to
+target as given in 6.3. The ramp ends, ``busy`` falls and ``done`` is set, when
+both rates, ``low`` and ``high`` have reached their targets. The engine tests
+this on its ticks, so a lowering of ``high`` that waits for a played cell (6.3)
+ends ``busy`` at the first tick after ``high`` reaches its target, up to
 ``RAMP_TICK`` core cycles later.
 
 6.2 Conflicts
@@ -414,6 +415,13 @@ The outcome of requests that meet on one flow is fixed as follows.
        register, which stays idle.
    * - Start of a busy engine
      - Rejected, with ``rejected`` set; the engine goes on with its ramp.
+   * - Start of an engine in the cycle in which its ``busy`` falls
+     - The engine is still busy in that cycle, so the start is rejected and
+       ``rejected`` is set. ``done`` is set. An accepted start never meets the
+       fall of ``busy``.
+   * - Write to ``ENGINE_CONTROL`` with bit 2 set in the cycle in which the
+       engine's ``busy`` falls
+     - The set wins and ``done`` reads 1 afterwards, so no completion is lost.
    * - Start on a flow whose egress is not enabled
      - Rejected, with ``rejected`` set.
    * - Two engines started in the same cycle on one flow
@@ -501,7 +509,7 @@ on a core reset.
      - ``RAMP_TICK``
      - RW
      - 1024
-     - 15:0 core cycles between ticks; values below 64 act as 64
+     - 15:0 core cycles between ticks; values below 256 act as 256
    * - 0x0002
      - ``DRAIN_CYCLES``
      - RW
@@ -599,7 +607,8 @@ Each engine e has the registers below at 0x0400 + 16e.
    * - 0
      - ``ENGINE_CONTROL``
      - RW
-     - Write: 0 start, 12:8 flow. Read: 0 busy, 1 rejected, 12:8 flow
+     - Write: 0 start, 2 clear ``done``, 12:8 flow. Read: 0 busy, 1 rejected,
+       2 done, 12:8 flow
    * - 1
      - ``IN_TARGET``
      - RW
@@ -629,12 +638,21 @@ Each engine e has the registers below at 0x0400 + 16e.
      - RO
      - Egress rate of the engine's last step
 
-A write to ``ENGINE_CONTROL`` with bit 0 clear only clears ``rejected``. A
-rejected start is answered without ``error``, and an accepted start clears
-``rejected``. ``busy`` falls at the round boundary after the last step's bank bits
-have flipped and its threshold move is done, or at the first tick after a
-waiting lowering of ``high`` completes (6.1). The other
-engine registers reset to 0.
+A write to ``ENGINE_CONTROL`` with bit 0 clear starts nothing and clears
+``rejected``. A rejected start is answered without ``error``, and an accepted
+start clears ``rejected``. ``busy`` falls at the round boundary after the last
+step's bank bits have flipped and its threshold move is done, or at the first
+tick after a waiting lowering of ``high`` completes (6.1).
+
+``done`` is set in the cycle in which ``busy`` falls at the end of a ramp, so no
+read returns ``busy`` at 0 after a ramp before ``done`` is set. It stays set
+until an accepted start, a write to ``ENGINE_CONTROL`` with bit 2 set or a core
+reset clears it. Bit 2 acts on every write to ``ENGINE_CONTROL``, including one
+that starts the engine, whatever the outcome of the start. A write with bit 2
+clear leaves ``done``, so the write that clears ``rejected`` keeps a completion,
+and a rejected start with bit 2 clear leaves it too. The first read of
+``ENGINE_CONTROL`` after a core reset returns 0 in bit 2. The other engine
+registers reset to 0.
 
 8 Resets
 ========
@@ -692,3 +710,22 @@ In functional mode ``test_mode`` and ``scan_en`` are 0. In scan shift both are 1
 one test clock drives ``clk_core``, ``clk_lrx`` and ``clk_ltx`` in phase, the
 reset synchronizers are bypassed, and 16 scan chains shift from ``scan_in`` to
 ``scan_out``. Each chain lies in one clock domain.
+
+10 Releases
+===========
+
+This document specifies release 1.1. Release 1.0 differs from it only in the
+two points given below, and behaves as described here in every other respect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``RAMP_TICK`` floor
+     - Values below 64 act as 64
+     - Values below 256 act as 256
+   * - ``ENGINE_CONTROL`` bit 2
+     - Reads 0 and is ignored on write
+     - ``done``, as given in 7.2
