@@ -12,6 +12,9 @@ cases through it step by step and recomputing its budgets, and only faults shown
 by a failing case were kept. Findings R1 to R11 came from that review, and C1 to
 C6 from working the plan's own cases further. R12 and R13 came from working the
 closure plan, written after the first routed run, against the same budgets.
+E1 to E3 came from the same review of the plan of release 1.1 (ECO 1), which
+changes the tick floor and adds a ``done`` flag per engine on the routed
+database of release 1.0.
 
 1 Findings
 ==========
@@ -204,6 +207,48 @@ reason for none, and what covers it. Testbench runs are named by their
        M9.
      - ``signoff run --only ir`` before routing, and ir in the whole sign-off
        run
+   * - E1
+     - The routing of a placement ECO on the routed block, with guides for 24
+       nets only, took 5.8 minutes of pin access and two passes of 44.7 and
+       48.9 minutes on 14 threads, ended them with 1,050 and 1,041 markers
+       (spacing on M1 and M2) and peaked at 46.8 GB, because each pass visits
+       every tile of the die and loads its wires. ECO 1 changes several
+       hundred nets, so its routing would not fit the 48 GB machine.
+     - serious
+     - The changed nets are routed in a window: a scratch design of the
+       changed cells' box with a margin, in which every other wire is held as
+       fixed special wiring, and the new wires are copied back by net name
+       (``eco/window_route.tcl``). The method is proved on the 24 nets first.
+       Limits: no router marker, 2 hours, 40 GB resident, 14 threads.
+     - the window-route trial on the 24 nets and the ECO's run record (time,
+       resident peak, markers, nets outside the ECO whose wiring changed), and
+       routing, drc and lvs in the ECO's whole sign-off run
+   * - E2
+     - Engine 0 ramps, a second start is rejected, and the controller clears
+       ``rejected`` with a write of bit 0 clear, as release 1.0 specifies. If
+       the ramp ends before that write and the write also clears ``done``,
+       the next read gives ``busy``, ``rejected`` and ``done`` at 0, as before
+       any ramp, and the completion is lost.
+     - serious
+     - ``done`` is cleared only by an accepted start, by a write with bit 2 set
+       and by a core reset. A write with bit 2 clear leaves it, and a write
+       with bit 2 set in the cycle of the fall of ``busy`` leaves it at 1.
+     - config (a write of 0 after the fall that follows a rejected start, a
+       write of 4 after the fall, and writes of bit 2 one cycle before, in and
+       one cycle after the cycle of the fall)
+   * - E3
+     - The ramp run writes ``RAMP_TICK`` 64 and allows at most
+       (16 + 2) x 64 + 600 = 1,752 cycles for a 16-step ramp, which needs at
+       least 15 x 256 = 3,840 under the new floor. The conflict item's ten
+       ticks of 200 cycles and the ``RAMP_TICK`` 1 item, bounded with the
+       model's floor of 64, fail the same way.
+     - serious
+     - The patch of the testbench and model moves the model's floor to 256 and
+       every tick value below 256 that the testbench writes or waits on to
+       256, with each timing check recomputed and kept. The runs stay within
+       their time budget (config 6.5 s, ramp 7.0 s).
+     - bench, gatesim, mutants and coverage in the ECO's whole sign-off run
+       (``signoff/dubline_hao_eco1.toml``)
 
 2 Results of the layout runs
 ============================
