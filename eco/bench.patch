@@ -9,7 +9,7 @@
    localparam int RESET_EDGES       = 3;
  
    typedef logic [255:0] payload_t;
-@@ -425,6 +425,93 @@
+@@ -425,6 +425,94 @@
    endclass
  
    // =============================================================
@@ -64,7 +64,8 @@
 +      end
 +      if (data[0] && !ramping) begin
 +        start_open = 1'b1;
-+        known = known && !data[2];
++        if (data[2])
++          done = done_next(done, 1'b0, 1'b0, 1'b1, 1'b0);
 +      end else if (data[2] && ramping) begin
 +        known = 1'b0;
 +      end else if (data[2]) begin
@@ -103,7 +104,7 @@
    // Ramp step arithmetic
    // =============================================================
  
-@@ -512,6 +599,7 @@
+@@ -512,6 +600,7 @@
      bit flow_busy[FLOWS];
      bit flow_owner_known[FLOWS];
      bit thresholds_moving[FLOWS];
@@ -111,7 +112,7 @@
  
      function new(int engines = 8);
        this.engines = engines;
-@@ -526,6 +614,11 @@
+@@ -526,6 +615,11 @@
          flow_owner_known[f] = 1'b1;
          thresholds_moving[f] = 1'b0;
        end
@@ -123,7 +124,7 @@
      endfunction
  
      function bit is_flow(logic [15:0] address, output int flow, output int offset);
-@@ -588,7 +681,7 @@
+@@ -588,7 +682,7 @@
        end
        if (is_engine(address, index, offset)) begin
          case (offset)
@@ -132,7 +133,7 @@
            THRESHOLD_TARGET: return 32'h00FF_00FF;
            default:          return 32'hFFFF_FFFF;
          endcase
-@@ -688,6 +781,26 @@
+@@ -688,6 +782,26 @@
        endcase
        return expected;
      endfunction
@@ -336,7 +337,7 @@
                    "engine 2 started on a disabled flow");
  
      // Writes to the flow under the ramp are refused
-@@ -1863,24 +1929,33 @@
+@@ -1863,24 +1929,38 @@
  
      // Clearing rejected leaves the ramp running
      config_write(engine_address(1, ENGINE_CONTROL), 32'h0);
@@ -373,10 +374,15 @@
 +    expect_control(0, 0, 1, done, "engine 0 started on a disabled flow after its ramp");
 +    config_write(engine_address(0, ENGINE_CONTROL), 32'h0);
 +    expect_control(0, 0, 0, done, "engine 0 after rejected was cleared");
++
++    // Bit 2 of a rejected start still clears done
++    done = done_next(done, 1'b0, 1'b0, 1'b1, 1'b0);
++    config_write(engine_address(0, ENGINE_CONTROL), 32'h0000_0F05);
++    expect_control(0, 0, 1, done, "engine 0 started with bit 2 set on a disabled flow");
      config_expect(engine_address(0, OUT_RATE_NOW), 32'hFFFF_FFFF, rate_word(74.0), "OUT_RATE_NOW");
      config_expect(flow_address(14, THRESHOLDS), 32'h00FF_FFFF, 32'h007E_6E64, "THRESHOLDS after ramp");
      env::registers.flow_busy[14] = 0;
-@@ -1889,7 +1964,8 @@
+@@ -1889,7 +1969,8 @@
      flow_table[14].low = 100;
      flow_table[14].high = 126;
  
@@ -386,7 +392,7 @@
      config_write(REG_RAMP_TICK, 32'd1);
      config_expect(REG_RAMP_TICK, 32'hFFFF, 32'd1, "RAMP_TICK");
      post_write(engine_address(0, OUT_TARGET), rate_word(64.0));
-@@ -1897,16 +1973,27 @@
+@@ -1897,16 +1978,27 @@
      env::registers.flow_busy[14] = 1;
      config_write(engine_address(0, ENGINE_CONTROL), 32'h0000_0E01);
      started = env::core_cycle;
@@ -416,7 +422,7 @@
      env::registers.flow_busy[14] = 0;
      config_write(flow_address(14, OUT_RATE), rate_word(64.0));
      config_write(REG_RAMP_TICK, 32'd1024);
-@@ -2008,18 +2095,24 @@
+@@ -2008,18 +2100,24 @@
  
    // Lowering high waits for a cell played out without owing credit, and
    // THRESHOLDS shows the old high until then. Flow 9 plays a cell every 16
@@ -443,7 +449,7 @@
      post_write(engine_address(0, IN_TARGET), 32'h0);
      post_write(engine_address(0, IN_STEP), 32'h0);
      post_write(engine_address(0, OUT_TARGET), rate_word(2.0));
-@@ -2027,18 +2120,35 @@
+@@ -2027,18 +2125,35 @@
      post_write(engine_address(0, THRESHOLD_TARGET), {8'h0, 8'd7, 8'h0, 8'd0});
      start_engine(0);
      config_sync();
@@ -482,7 +488,7 @@
      report::note($sformatf("lowering of high waited %0d rounds", waits));
      env::registers.flow_busy[9] = 0;
      env::registers.thresholds_moving[9] = 0;
-@@ -2165,7 +2275,7 @@
+@@ -2165,7 +2280,7 @@
      logic [31:0] data;
      engine = env::engines - 1;
      ramp_flow[engine] = 8;
@@ -491,7 +497,7 @@
      post_write(engine_address(engine, IN_TARGET), 32'h0);
      post_write(engine_address(engine, IN_STEP), 32'h0);
      post_write(engine_address(engine, OUT_TARGET), 32'h0);
-@@ -2173,7 +2283,7 @@
+@@ -2173,7 +2288,7 @@
      post_write(engine_address(engine, THRESHOLD_TARGET), {8'h0, 8'd7, 8'h0, 8'd0});
      start_engine(engine);
      config_sync();
@@ -500,7 +506,7 @@
      read_thresholds(8, low, start_level, high);
      config_read(engine_address(engine, ENGINE_CONTROL), data);
      if (high != 4 || !data[0])
-@@ -2277,7 +2387,7 @@
+@@ -2277,7 +2392,7 @@
      int engines;
      int owner;
      engines = env::engines;
@@ -509,7 +515,7 @@
      set_drain(992);
      for (int pass = 0; pass < 2; pass++) begin
        setups.delete();
-@@ -2330,7 +2440,7 @@
+@@ -2330,7 +2445,7 @@
            config_write(engine_address(e, ENGINE_CONTROL), 32'h0);
          end
        end
@@ -518,7 +524,7 @@
        for (int e = 0; e < engines; e++) begin
          post_write(flow_address(sweep_flow(pass, e), FLOW_CONTROL), 32'h0);
          flow_used[sweep_flow(pass, e)] = 0;
-@@ -2341,7 +2451,7 @@
+@@ -2341,7 +2456,7 @@
      set_drain(480);
    endtask
  
@@ -527,7 +533,7 @@
    // own (see the test selection at the end)
    task automatic test_config_registers();
      check_reset_values();
-@@ -2479,6 +2589,312 @@
+@@ -2479,6 +2594,312 @@
    endtask
  
    // -------------------------------------------------------------
@@ -840,7 +846,7 @@
    // Fill correction against a far end off by 200 ppm
    // -------------------------------------------------------------
  
-@@ -2830,7 +3246,7 @@
+@@ -2830,7 +3251,7 @@
    // =============================================================
  
    // Each test runs in a process of its own, and the configuration test in
@@ -849,7 +855,7 @@
    // calls it, and one process holding every test takes minutes to compile.
    bit bench_ready = 0;
    int config_part = 0;
-@@ -2893,6 +3309,12 @@
+@@ -2893,6 +3314,12 @@
    initial begin
      wait (config_part == 2);
      test_config_limits();
