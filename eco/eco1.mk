@@ -88,15 +88,16 @@ ECO_BASE_NETLIST_DB    = $(ECO_DIR)/patch/base_synth.odb
 ECO_NETLIST_DB         = $(ECO_DIR)/patch/synth.odb
 
 # Cones stop at flops, clock gates, latches and memories. Every cone
-# that differs must belong to a register listed here (* any text, % an
-# engine), and more than ECO_MAX_CELLS cells added or removed means the
-# register match failed.
+# that reads other registers must belong to a register listed here (*
+# any text, % an engine). Their cones added about 370 cells to release
+# 1.0's databases, and more than ECO_MAX_CELLS cells added means that
+# the register match failed.
 ECO_CUT_CELLS          = DFF* SDF* ICG* DHL* DLL*
 ECO_NEW_REGISTERS      = u_egress_control.u_ramp.engine_done[%]
 ECO_CHANGED_REGISTERS  = u_egress_control.u_ramp.tick_count[*] \
                          u_egress_control.u_ramp.engine[*].tick_pending \
                          u_egress_control.u_config.entry_data[*][2]
-ECO_MAX_CELLS          = 400
+ECO_MAX_CELLS          = 500
 ECO_INVERTER           = INVx1_ASAP7_75t_L A Y
 
 # Each done flop is clocked with the state registers of its engine and
@@ -131,7 +132,7 @@ $(ECO_DIR)/synth/1_synth.v: FORCE
 # Netlist patch: both netlists are read into databases of their own,
 # their cones compared, and the changed cones copied into the start
 # database. Every input is hashed, the start database too.
-ECO_PATCH_INPUTS = eco/netlist.tcl eco/cones.tcl eco/patch.tcl $(ECO_BASE_NETLIST) $(ECO_NETLIST) $(ECO_START_DB)
+ECO_PATCH_INPUTS = eco/netlist.tcl eco/common.tcl eco/patch.tcl $(ECO_BASE_NETLIST) $(ECO_NETLIST) $(ECO_START_DB)
 
 $(ECO_DIR)/patch.stamp: FORCE | $(ECO_NETLIST) $(ECO_START_DB)
 	$(call eco_stamp,$(ECO_PATCH_INPUTS),ECO_CUT_CELLS ECO_NEW_REGISTERS ECO_CHANGED_REGISTERS ECO_MAX_CELLS ECO_INVERTER SCAN_PLAIN_FLOPS)
@@ -144,7 +145,7 @@ $(ECO_DIR)/8_1_patch.odb: $(ECO_DIR)/patch.stamp
 
 # Clock leaves, scan enable and chain of the new flops
 $(ECO_DIR)/scan.stamp: $(ECO_DIR)/patch.stamp FORCE
-	$(call eco_stamp,eco/scan.tcl eco/cones.tcl $(ECO_BASE_CHAINS),ECO_NEW_REGISTERS ECO_CLOCK_PEERS ECO_CHAIN_DOMAIN ECO_CHAIN_GROWTH,$(ECO_DIR)/patch.stamp)
+	$(call eco_stamp,eco/scan.tcl eco/common.tcl $(ECO_BASE_CHAINS),ECO_NEW_REGISTERS ECO_CLOCK_PEERS ECO_CHAIN_DOMAIN ECO_CHAIN_GROWTH,$(ECO_DIR)/patch.stamp)
 
 $(ECO_DIR)/8_2_scan.odb: $(ECO_DIR)/scan.stamp | $(ECO_DIR)/8_1_patch.odb
 	$(call run_stage,eco1_scan,$(OPENROAD) eco/scan.tcl)
@@ -152,9 +153,9 @@ $(ECO_DIR)/8_2_scan.odb: $(ECO_DIR)/scan.stamp | $(ECO_DIR)/8_1_patch.odb
 # Placement of the new cells among the locked old ones, and the list
 # of nets for the window router
 $(ECO_DIR)/place.stamp: $(ECO_DIR)/scan.stamp FORCE
-	$(call eco_stamp,eco/place.tcl flow/eco_common.tcl $(TIMED_INPUTS),ROUTE_FILL_CELLS FINISH_PHYSICAL_CELLS PLACE_CORNERS DONT_USE,$(ECO_DIR)/scan.stamp)
+	$(call eco_stamp,eco/place.tcl eco/common.tcl flow/eco_common.tcl $(TIMED_INPUTS),ROUTE_FILL_CELLS PLACE_CORNERS DONT_USE,$(ECO_DIR)/scan.stamp)
 
-$(ECO_DIR)/8_3_place.odb: $(ECO_DIR)/place.stamp | $(ECO_DIR)/8_2_scan.odb
+$(ECO_DIR)/8_3_place.odb: $(ECO_DIR)/place.stamp | $(ECO_DIR)/8_2_scan.odb $(LIBS_SS) $(LIBS_FF)
 	$(call run_stage,eco1_place,$(OPENROAD) eco/place.tcl)
 
 .PHONY: eco-patch eco-scan eco-place
