@@ -49,3 +49,26 @@ check-layout: | $(LIBS_SS) $(LIBS_FF)
 	$(VT_CHECK) || failed="$$failed vt"; \
 	if [ -n "$$failed" ]; then echo "LAYOUT CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "LAYOUT CHECKS PASS"
+
+# ==============================================================
+# Worst paths
+# ==============================================================
+
+# The worst setup paths at SS and hold paths at FF in both modes, for
+# the run records. Each corner and mode is a session of its own.
+PATHS_DB    ?= $(BUILD_DIR)/final.odb
+PATHS_COUNT ?= 5
+
+.PHONY: paths
+
+paths: | $(LIBS_SS) $(LIBS_FF)
+	@mkdir -p $(REPORT_DIR)
+	@for mode in func shift; do \
+	  for corner in SS FF; do \
+	    env PATHS_DB=$(PATHS_DB) PATHS_MODE=$$mode PATHS_COUNT=$(PATHS_COUNT) PLACE_CORNERS=$$corner \
+	      PATHS_OUT=$(REPORT_DIR)/paths_$${mode}_$$corner \
+	      $(OPENROAD) flow/paths.tcl > $(LOG_DIR)/paths_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(LOG_DIR)/paths_$${mode}_$$corner.log; exit 1; }; \
+	    echo "paths: $(REPORT_DIR)/paths_$${mode}_$$corner.rpt"; \
+	  done; \
+	done
