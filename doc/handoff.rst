@@ -49,9 +49,11 @@ listed below.
      - ``write_timing_model``, one session a corner
      - Every signal port is a pin, and every port that STA times has its arc
    * - Constraints
-     - ``dubline_hao_func.sdc``, ``dubline_hao_shift.sdc``
-     - Copies of ``constraints/func.sdc`` and ``constraints/shift.sdc``
-     - None
+     - ``dubline_hao_MODE_CORNER.sdc``, for modes func and shift at SS, TT
+       and FF
+     - ``flow/views_sdc.tcl``, one OpenROAD session a mode and corner
+     - Plain ``sta`` with the views alone: no warning, and every port's slack
+       as with the flow's constraints (section 5)
    * - Hold buffers
      - ``dubline_hao.hold_buffers.rpt``
      - ``scripts/check_hold_buffers.tcl``
@@ -131,13 +133,63 @@ The same script is ``make check-hold-buffers``, which writes its report to the
 build's ``reports/`` folder on every run. The view is written only when the
 check passes.
 
-5 Running
+5 Constraints
+=============
+
+The flow's constraints source the sign-off tool's ``sdc.tcl`` and take each
+clock's mean arrival at its registers from ``at_mean_arrival`` while they are
+read, so the chip cannot read them. ``flow/views_sdc.tcl`` writes a copy of each
+mode for every corner, in an OpenROAD session on the final database with only
+that corner's libraries and the SPEF view. The session reads the constraints
+as sign-off does, with the tree built, and records the worst and total negative
+slack of setup and hold and the setup and hold slack of every signal port. It
+then evaluates ``at_mean_arrival`` for each clock and takes the late and early
+arrival at the register clock pin that it names, which OpenSTA uses for
+``-max`` and ``-min`` delays. The copy carries these two numbers in place of
+the call, adds them to the input delays and subtracts them from the output
+delays, and propagates the clocks after the last ``create_clock``. The rest of
+the text is the constraints'. The header names the database, the commit and
+the SPEF.
+
+The commit is the last one that changed a file whose content the stamps of the
+flow's stages hash (``DB_SOURCES`` in ``flow/views.mk``). The rule fails when
+the checkout differs from that commit in any of those files, because the
+database would then not be the commit's.
+
+``scripts/check_handoff_sdc.tcl`` reads the copy in plain ``sta`` with the
+Liberty of its corner, the netlist view and the SPEF view, and fails on any of
+the following:
+
+- ``source``, ``at_mean_arrival``, ``mean_clock_arrival``, ``-reference_pin`` or
+  ``clock_tree_built`` outside a comment, or no database or commit named;
+- a warning or error while the Liberty, the netlist, the SPEF or the
+  constraints are read, which includes every name that matches nothing;
+- a worst or total negative slack, or a port's setup or hold slack, more than
+  0.01 ps from the OpenROAD session's.
+
+The arrivals are written to 0.001 ps, so the slacks agree to 0.001 ps. The
+kit's Liberty reports a timing group on an output port in every read
+(STA-1212), which the check suppresses as the platform's flow does. The copy
+takes its name only when the check passes, and ``make check-handoff-sdc`` runs
+the same check on the six files as they stand.
+
+6 Running
 =========
 
 The per-corner sessions are independent, so ``make -j 3 views THREADS=1`` runs
 them side by side once the SPEF is written.
 
-6 Status
+The views of another build folder are written with ``BUILD_DIR``, for example
+``make -o build/eco1/final.odb views BUILD_DIR=build/eco1``, where ``-o`` keeps
+make from building that folder's database with the release 1.0 stages. The
+constraint rules also follow ``FINAL_DB`` and ``VIEWS_DIR``, but
+``flow/views.tcl`` always reads ``final.odb`` of the build folder and writes
+into its ``views/`` folder, so the netlist and SPEF that the constraints are
+checked with come from there. A ``FINAL_DB`` that names a stage's database of
+the build folder, such as ``6_3_cts_repair.odb``, must be given to ``-o`` as
+well. A database of another flow also needs its own ``DB_SOURCES``.
+
+7 Status
 ========
 
 The views were last written and checked from the rebuilt ``final.odb`` of run
@@ -279,6 +331,37 @@ placement estimates in place of the SPEF.
        (``tests/cases/hold_buffers_unloaded.tcl``)
      - Fails with ``3 cells without a clocked start or end, such as hold6701
        hold6702 hold6703``
+
+The constraint rules of section 5 were developed on a copy of the repaired tree
+of the release 1.0 rebuild (``6_3_cts_repair.odb``), whose parasitics were
+estimated from placement and written as the SPEF that both sessions read. All
+six files passed their check. Each OpenROAD session took 70 to 155 s and each
+``sta`` session 47 to 88 s, at two threads, with peaks of 1.3 GB and 0.9 GB. The
+largest slack difference was 0.0005 ps in func and 0.0010 ps in shift. The check
+was seen to fail on the bad inputs below, each in place of
+``dubline_hao_func_SS.sdc`` of that database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - The first clock back to ``at_mean_arrival`` behind ``sdc.tcl``
+       (``tests/cases/handoff_sdc_helper.tcl``)
+     - Fails with ``uses at_mean_arrival, source``, and on every slack, because
+       the reference pin's arrival then adds to the written one (worst setup
+       -318.345 ps against 7.898 ps)
+   * - ``constraints/func.sdc`` itself
+     - Reads without a warning, since ``sdc.tcl`` is installed on this host,
+       but the clocks stay ideal. Fails with ``uses at_mean_arrival, source``,
+       ``no database or no commit named``, worst setup 26.095 ps against
+       7.898 ps, and 2,446 port slacks.
+   * - ``core_late`` 2 ps later (``tests/cases/handoff_sdc_arrival.tcl``)
+     - Fails on worst setup (5.898 ps against 7.898 ps) and on 630 port
+       setup slacks
+   * - ``lrx_*`` written as ``lrx_data*`` in the two input delays
+     - Fails with ``Warning 366: dubline_hao_func_SS.sdc line 79, port
+       'lrx_data*' not found`` and on 588 port slacks, which read INF
 
 The views have not been read by a chip-level flow, and the sign-off decks have
 not yet run on this GDS.

@@ -54,8 +54,10 @@ the memories are marked as estimates.
      - ``dubline_hao.spef``
      - One file, because the kit has one set of extraction rules
    * - Constraints
-     - ``dubline_hao_func.sdc``, ``dubline_hao_shift.sdc``
-     - The block's constraints for modes func and shift
+     - ``dubline_hao_func_SS.sdc``, ``dubline_hao_func_TT.sdc``,
+       ``dubline_hao_func_FF.sdc``, and the same three of mode shift
+     - The block's constraints for modes func and shift, one file a corner,
+       with the clock arrivals of the final database written in as numbers
    * - Hold buffers
      - ``dubline_hao.hold_buffers.rpt``
      - Delay-cell area by mode, domain pair and macro against the budget of 10%
@@ -63,10 +65,25 @@ the memories are marked as estimates.
 
 A timing model written with several corners loaded takes the slow
 clock-to-output at every corner, which hides hold at the chip, so each corner
-gets its own session. The constraints source the sign-off tool's ``sdc.tcl`` for
-``at_mean_arrival``, so their port delays count from the mean clock arrival at
-the port registers. Every timing figure of the models that passes through a
+gets its own session. Every timing figure of the models that passes through a
 memory is an estimate.
+
+The port delays of section 3.1 count from each clock's mean arrival at the
+block's registers. The block's own constraints take that arrival from the layout
+while they are read, through ``at_mean_arrival`` of the sign-off tool's
+``sdc.tcl``, which names the register clock pin nearest the mean as reference
+pin. The delivered constraints need neither the tool nor the layout. For each
+mode and corner, an OpenROAD session on the final database with the extracted
+parasitics evaluates ``at_mean_arrival`` and writes the arrival at that pin
+into the file as a number: the late arrival for every ``-max`` delay and the
+early one for every ``-min`` delay, both with the 5% derates, as OpenSTA counts
+them from a reference pin. Each file names the database and the commit that it
+was built from, sets the clocks propagated, and reads in plain OpenSTA
+(``sta``) with the Liberty of the cells and memories, the netlist and the SPEF
+alone. A file is delivered only when such a session reads it without a warning
+and gives every port the setup and hold slack that the block's own constraints
+give on the database, within 0.01 ps. The arrivals differ by corner, so each
+file must be used with the Liberty of its own corner.
 
 For flat timing at the chip, the netlist is read once and the parasitics are
 read for each copy with ``read_spef -path`` and the copy's instance name.

@@ -84,9 +84,65 @@ $(BUILD_DIR)/func_model.sdc: constraints/func.sdc
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).spef $(BUILD_DIR)/func_model.sdc $(VIEW_INPUTS) | $(ALL_LIBS)
 	$(call run_stage,lib_$*,env VIEW=lib PLACE_CORNERS=$* $(OPENROAD) flow/views.tcl)
 
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# ==============================================================
+# Constraints for chip integration
+# ==============================================================
+
+# The flow's constraints count the port delays from each clock's mean
+# arrival through at_mean_arrival of the sign-off tool's sdc.tcl, which
+# the chip does not have. The hand-off copies, one a mode and corner,
+# carry that corner's arrivals from the database as numbers. A copy
+# takes its name only after plain sta has read it with the views alone,
+# without a warning and with every port's slack within SDC_TOLERANCE
+# (ps) of the original constraints', which leaves room for the rounding
+# of the arrivals to 0.001 ps.
+SDC_MODES     = func shift
+SDC_FILES     = $(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
+SDC_TOLERANCE = 0.01
+SDC_INPUTS    = $(FINAL_DB) $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef \
+                flow/views_sdc.tcl flow/load.tcl scripts/check_handoff_sdc.tcl
+
+# The copies name the commit that the database was built from: the last
+# one that changed a file whose content the stages' stamps hash, which
+# must match the checkout. For a database of another flow, give
+# DB_SOURCES, or DB_COMMIT itself.
+DB_SOURCES ?= $(DESIGN_JSON) $(DESIGN_FILES) $(SETTINGS) $(SYNTH_ABC_SCRIPT) constraints/func.sdc \
+              constraints/shift.sdc $(foreach stage,synth floorplan pins load pdn scan global_place \
+              place cts stitch cts_repair shift_repair groute groute_shift droute eco_extract \
+              eco_swap eco_swap_shift eco_common finish,flow/$(stage).tcl)
+DB_COMMIT  ?= $(shell git log -1 --format=%H -- $(DB_SOURCES))
+
+# $(1): file, $(2): mode, $(3): corner
+sdc_check = env SDC_FILE=$(1) SDC_CORNER=$(3) SDC_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+              SDC_SPEF=$(VIEWS_DIR)/$(DESIGN).spef SDC_SLACKS=$(REPORT_DIR)/$(DESIGN)_$(2)_$(3).slacks \
+              SDC_TOLERANCE=$(SDC_TOLERANCE) sta -no_init -no_splash -threads $(THREADS) -exit \
+              scripts/check_handoff_sdc.tcl
+
+# $(1): mode, $(2): corner
+define handoff_sdc
+$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).sdc: constraints/$(1).sdc $(SDC_INPUTS) | $(LIBS_$(2))
+	@git diff --quiet $(DB_COMMIT) -- $(DB_SOURCES) || \
+	  { echo "$$(@F): the flow's inputs differ from commit $(DB_COMMIT)"; exit 1; }
+	$$(call run_stage,sdc_$(1)_$(2),env SDC_MODE=$(1) PLACE_CORNERS=$(2) SDC_SOURCE=$$< \
+	  SDC_TARGET=$$@ SDC_UNCHECKED=$$(basename $$@).unchecked.sdc SDC_DB=$(FINAL_DB) \
+	  SDC_SPEF=$(VIEWS_DIR)/$(DESIGN).spef SDC_SLACKS=$(REPORT_DIR)/$(DESIGN)_$(1)_$(2).slacks \
+	  SDC_COMMIT=$(DB_COMMIT) $(OPENROAD) flow/views_sdc.tcl)
+	$$(call run_stage,sdc_$(1)_$(2)_check,$$(call sdc_check,$$(basename $$@).unchecked.sdc,$(1),$(2)))
+	mv $$(basename $$@).unchecked.sdc $$@
+endef
+
+$(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+# The same check on the files as they stand, every one in its session
+.PHONY: check-handoff-sdc
+
+check-handoff-sdc: | $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
+	@failed=""; \
+	$(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	  $(call sdc_check,$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc,$(mode),$(corner)) \
+	    || failed="$$failed $(mode)_$(corner)";)) \
+	if [ -n "$$failed" ]; then echo "HANDOFF SDC CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "HANDOFF SDC CHECKS PASS"
 
 # ==============================================================
 # Hold-buffer report
@@ -113,6 +169,5 @@ views: $(VIEWS_DIR)/$(DESIGN).gds \
        $(VIEWS_DIR)/$(DESIGN).v \
        $(VIEWS_DIR)/$(DESIGN).spef \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
-       $(VIEWS_DIR)/$(DESIGN)_func.sdc \
-       $(VIEWS_DIR)/$(DESIGN)_shift.sdc \
+       $(SDC_FILES) \
        $(VIEWS_DIR)/$(DESIGN).hold_buffers.rpt
