@@ -3,9 +3,8 @@
 # Shift-mode hold repair and routing of the ECO
 # ==============================================================
 
-set build_dir  $::env(BUILD_DIR)
-set report_dir $::env(REPORT_DIR)
-set start_db   $build_dir/7_3_eco_func.odb
+set build_dir $::env(BUILD_DIR)
+set start_db  $build_dir/7_3_eco_func.odb
 source flow/load.tcl
 source flow/eco_common.tcl
 
@@ -54,13 +53,18 @@ eco_mark
 # ==============================================================
 
 # Nets of new, resized and moved cells lose their wires and are routed
-# again from new guides.
+# again in windows around their pins (eco/window_route.tcl). On the whole
+# die the detailed router sweeps every tile in every pass, whatever its
+# guides (runs/r07_eco_trial.rst, r10: 47 minutes a pass for 24 nets).
 set nets [eco_nets]
 puts "eco: wires of [eco_unroute $nets] of [llength $nets] nets removed"
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
-eco_clear_guides
+write_db $build_dir/7_3_eco_unrouted.odb
+set stream [open $build_dir/7_3_eco_nets.txt w]
+puts $stream [join [lmap net $nets {$net getName}] \n]
+close $stream
 
-eco_detailed_route
+source eco/window_route.tcl
+window_route $nets $build_dir/eco_window
 
 filler_placement $::env(ROUTE_FILL_CELLS)
 global_connect

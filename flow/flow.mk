@@ -196,11 +196,14 @@ $(BUILD_DIR)/7_3_eco.odb: $(BUILD_DIR)/eco.stamp | $(BUILD_DIR)/7_2_route.odb
 	$(call run_stage,eco_swap_shift,$(OPENROAD) flow/eco_swap_shift.tcl)
 
 # The placement ECO (sizing, hold buffers, incremental routing) stays a
-# stage of its own beside the chain. Its detailed routing sweeps the
-# whole die and needs about 35 GB, whatever the size of the change
-# (runs/r07_eco_trial.rst).
+# stage of its own beside the chain. The changed nets are routed in
+# windows of their own (eco/window_route.tcl), since detailed routing on
+# the whole die sweeps every tile and needs about 35 GB, whatever the size
+# of the change (runs/r07_eco_trial.rst).
+WINDOW_INPUTS = eco/window_route.tcl eco/window_scratch.tcl
+
 $(BUILD_DIR)/eco_route.stamp: $(BUILD_DIR)/droute.stamp FORCE
-	$(call stamp,flow/eco_extract.tcl flow/eco_func.tcl flow/eco.tcl flow/eco_common.tcl $(TIMED_INPUTS) constraints/shift.sdc,ECO_% ROUTE_% REPAIR_HOLD_CELLS PLACE_CORNERS,$(BUILD_DIR)/droute.stamp)
+	$(call stamp,flow/eco_extract.tcl flow/eco_func.tcl flow/eco.tcl flow/eco_common.tcl $(WINDOW_INPUTS) $(TIMED_INPUTS) constraints/shift.sdc,ECO_% ROUTE_% REPAIR_HOLD_CELLS PLACE_CORNERS,$(BUILD_DIR)/droute.stamp)
 
 $(BUILD_DIR)/7_3_eco_route.odb: $(BUILD_DIR)/eco_route.stamp | $(BUILD_DIR)/7_2_route.odb
 	$(call run_stage,eco_extract,$(OPENROAD) flow/eco_extract.tcl)
