@@ -129,3 +129,10 @@ window on every layer, so the held wiring is the block's wiring::
 
 The kit's KLayout DRC deck found the same 172 markers on the result as on the
 stock flow's own database, marker for marker, and no other.
+
+3 Proof on the 24 Nets
+======================
+
+The proof on the 24 nets of r10's trial needs the routed database of release
+1.0, which the rebuild of 2026-12-22 wrote at 20:14. It had not run when this
+record was written.
