@@ -207,3 +207,14 @@ does not give yet.
      - 15,452
      - 92,793
      - r10_release.rst
+   * - r12
+     - 97ae5ee (fresh clone, new host)
+     - 1.0 rebuilt to the final database, the start of ECO 1
+     - +23.7
+     - 0
+     - +6.4
+     - 0
+     - 0 router markers, 1,028,166 vias
+     - 15,452
+     - 92,793
+     - r12_rebuild.rst

@@ -29,6 +29,31 @@ unbroken `make signoff` (section 9 of the record).
 Func setup +23.7 ps at SS, func and shift hold +6.4 ps at FF and shift setup
 +71.9 ps at SS, with no electrical miss.
 
+## Releases
+
+The releases are listed in the table below.
+
+| Release | Content | Commit | Database | Verdict |
+|---|---|---|---|---|
+| 1.0 | The block as specified, tick floor 64 | RTL 79024ff, flow of 97ae5ee (records) | r10; rebuilt unchanged in r12 | Signed off: SIGNOFF PASS in r10's whole and release runs |
+| 1.1 | ECO 1 on the routed database of 1.0: tick floor 256, a `done` flag per engine (`ENGINE_CONTROL` bit 2) | in progress | not yet routed | Not signed off: the ECO is not routed and its sign-off run has not run |
+
+Release 1.1 is made as an ECO. The RTL, scripts and database of 1.0 stay
+frozen, and `eco/` holds the patch of the RTL (`eco/rtl.patch`), the patch of
+the testbench and model (`eco/bench.patch`), which make applies to a copy in
+`build/eco1/src`, and the ECO's scripts. Its sign-off configuration is
+`signoff/dubline_hao_eco1.toml`, with the same locked limits. The state of
+release 1.1 is given below.
+
+| Step | State |
+|---|---|
+| Interface specification (`doc/interface.rst`, section 10) and review rows E1 to E3 | done |
+| Patched bench, mutants and coverage (`make eco-function`) | bench 17 of 17 items, 96.7% and 95.0% of mutants, 99.66% of lines and 99.31% of branches |
+| Netlist patch, new flops and placement (`make eco-place`) | on a copy of 1.0's final database: 376 cells added, 195 removed, 24 changed, no old cell moved, 739 nets to route; equiv passes and the scan chains shift |
+| Window routing (`eco/window_route.tcl`, E1) | tested on designs outside the repository; the proof on the 24 nets of r10's trial has not run |
+| Timing repair, `[frozen]` table, sign-off run, views of 1.1 | not done |
+| Hand-off SDCs that read in plain OpenSTA (`make views`) | written for 1.0's rebuilt database |
+
 ## Targets and results
 
 The table gives each target of the specification against the figure of run r10
@@ -79,8 +104,12 @@ Closed:
 Open:
 
 - The release run is not one unbroken `make signoff`: r10 ran it on one clone and build folder over three sessions, detailed routing on 14 threads by its own command, and the later stages one by one (`runs/r10_release.rst`, section 9). `make signoff` from an empty build folder takes about 7.5 hours on this host and has not been run end to end at the released commit.
-- The placement ECO with incremental routing (`make eco-route`) does not finish on this block on a 48 GB machine. Its functional session now reads the SPEF of `flow/eco_extract.tcl` (b5d6039) and keeps the router's patches (175,314 of 175,338 on a copy of r10's routed database; only the 11 nets split by new hold buffers lost theirs). Its routing session, with guides for 24 nets only, swept the whole die and stopped by hand after two passes with 1,050 and 1,041 markers (M1 and M2 spacing) at a resident peak of 46.8 GB (`runs/r10_release.rst`, section 9; `runs/r07_eco_trial.rst`). It is not part of the chain, whose threshold ECO needs no routing.
+- The placement ECO with incremental routing (`make eco-route`) did not finish on this block on a 48 GB machine with the router on the whole die (`runs/r10_release.rst`, section 9; `runs/r07_eco_trial.rst`). Its routing now runs in windows (`eco/window_route.tcl`, `runs/r11_window_route.rst`), which has not yet been run on this block.
 - The placed-cell figure is about 85% above the specification's estimate of 50,000.
+- Release 1.1 (ECO 1) is not routed, timed or signed off (see Releases).
+- Each session of this work has started on a new machine with an empty build
+  folder, so `make signoff` for both releases has not run in one clone and
+  build folder. Rebuilding 1.0 took about five hours (r12).
 
 ## Layout of the repository
 
@@ -127,7 +156,7 @@ have the same outline and pins, so no wire changes; a second session takes
 back any swap on a shift hold path below the floor. `make gds` streams from a
 copy of the DEF in which short wire segments stand alone (`flow/def_stream.py`),
 since KLayout joins them and loses metal. `make eco-route` is the placement ECO
-with incremental routing, beside the chain (`runs/r07_eco_trial.rst`).
+with routing in windows, beside the chain (`runs/r11_window_route.rst`).
 
 Tools needed: `signoff` (the project's sign-off command; only its SIGNOFF PASS
 counts as signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus
