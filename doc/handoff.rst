@@ -363,5 +363,41 @@ was seen to fail on the bad inputs below, each in place of
      - Fails with ``Warning 366: dubline_hao_func_SS.sdc line 79, port
        'lrx_data*' not found`` and on 588 port slacks, which read INF
 
+On the final database of run r12, the rebuild of release 1.0 (commit e23761f),
+with the netlist and SPEF views written from it into a build folder of their
+own, all six files passed their check. ``make views`` in ``build/dubline_hao``
+wrote the same six files, apart from the SPEF's path. The OpenROAD sessions took
+127 to 192 s and the ``sta`` sessions 91 to 112 s, with a peak of 1.8 GB. The
+slacks of the original constraints, which the files reproduce within 0.001 ps,
+are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Worst setup (ps)
+     - Worst hold (ps)
+   * - ``dubline_hao_func_SS.sdc``
+     - 23.728
+     - 30.599
+   * - ``dubline_hao_func_TT.sdc``
+     - 182.530
+     - 21.737
+   * - ``dubline_hao_func_FF.sdc``
+     - 230.945
+     - 6.423
+   * - ``dubline_hao_shift_SS.sdc``
+     - 71.862
+     - 18.090
+   * - ``dubline_hao_shift_TT.sdc``
+     - 295.810
+     - 21.900
+   * - ``dubline_hao_shift_FF.sdc``
+     - 403.863
+     - 6.423
+
+On that database the first bad input of the table above failed in the same
+way, with worst setup -221.503 ps against 23.728 ps and 1,259 port slacks.
+
 The views have not been read by a chip-level flow, and the sign-off decks have
 not yet run on this GDS.

@@ -85,6 +85,37 @@ and gives every port the setup and hold slack that the block's own constraints
 give on the database, within 0.01 ps. The arrivals differ by corner, so each
 file must be used with the Liberty of its own corner.
 
+The arrivals written into the files from the final database of run r12, the
+rebuild of release 1.0 (commit e23761f), are listed below, early and late, in
+ps. In func their middle lies within 0.1 ps of the mean arrival of section 4.2
+at SS and FF. In shift it is 281.8 ps at SS against 288.6 ps there, because
+OpenSTA passes no clock edge through a clock gate whose test enable is held at
+1, so ``at_mean_arrival`` averages only the registers outside the gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - clk_core
+     - 262.716, 310.615
+     - 213.019, 246.252
+     - 186.582, 214.631
+   * - clk_lrx
+     - 283.024, 329.516
+     - 221.062, 255.691
+     - 188.909, 217.467
+   * - clk_ltx
+     - 279.614, 325.335
+     - 218.489, 252.497
+     - 186.928, 214.928
+   * - clk_scan, shift
+     - 260.498, 303.062
+     - 205.687, 239.121
+     - 177.508, 205.384
+
 For flat timing at the chip, the netlist is read once and the parasitics are
 read for each copy with ``read_spef -path`` and the copy's instance name.
 

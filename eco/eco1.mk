@@ -121,7 +121,8 @@ endef
 
 # Logs and reports stay in the ECO's folder. The variables are private,
 # so that release 1.0's stages keep their own.
-ECO_DATABASES = $(ECO_DIR)/8_1_patch.odb $(ECO_DIR)/8_2_scan.odb $(ECO_DIR)/8_3_place.odb
+ECO_DATABASES = $(ECO_DIR)/8_1_patch.odb $(ECO_DIR)/8_2_scan.odb $(ECO_DIR)/8_3_place.odb \
+                $(ECO_DIR)/8_4_route.odb
 
 $(ECO_DATABASES): private LOG_DIR = $(ECO_DIR)/logs
 $(ECO_DATABASES): private REPORT_DIR = $(ECO_DIR)/reports
@@ -158,8 +159,18 @@ $(ECO_DIR)/place.stamp: $(ECO_DIR)/scan.stamp FORCE
 $(ECO_DIR)/8_3_place.odb: $(ECO_DIR)/place.stamp | $(ECO_DIR)/8_2_scan.odb $(LIBS_SS) $(LIBS_FF)
 	$(call run_stage,eco1_place,$(OPENROAD) eco/place.tcl)
 
-.PHONY: eco-patch eco-scan eco-place
+# Routing of the changed nets in windows, every other wire held
+$(ECO_DIR)/route.stamp: $(ECO_DIR)/place.stamp FORCE
+	$(call eco_stamp,eco/window_run.tcl eco/window_route.tcl eco/window_scratch.tcl,ROUTE_THREADS ROUTE_MIN_LAYER ROUTE_MAX_LAYER ROUTE_CLOCK_MIN_LAYER ROUTE_ADJUSTMENTS ROUTE_END_ITERATION ECO_WINDOW_MARGIN ECO_WINDOW_GUARD,$(ECO_DIR)/place.stamp)
+
+$(ECO_DIR)/8_4_route.odb: $(ECO_DIR)/route.stamp | $(ECO_DIR)/8_3_place.odb
+	$(call run_stage,eco1_route,env WINDOW_DB=$(ECO_DIR)/8_3_place.odb WINDOW_NETS=$(ECO_DIR)/eco_nets.txt \
+	  WINDOW_FOLDER=$(ECO_DIR)/windows WINDOW_OUT=$@ \
+	  $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) eco/window_run.tcl)
+
+.PHONY: eco-patch eco-scan eco-place eco-route-window
 
 eco-patch: $(ECO_DIR)/8_1_patch.odb
 eco-scan:  $(ECO_DIR)/8_2_scan.odb
 eco-place: $(ECO_DIR)/8_3_place.odb
+eco-route-window: $(ECO_DIR)/8_4_route.odb
