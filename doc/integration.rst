@@ -634,8 +634,9 @@ platform under ``$FLOW_HOME``. The commands are listed below.
      - The project's own checks of the floorplan, clock trees, hold buffers, Vt
        mix, scan chains and reset states
    * - ``make eco-route``
-     - The placement ECO on the routed database (sizing and delay cells with
-       incremental routing), written to ``7_3_eco_route.odb`` beside the chain
+     - The placement ECO on the routed database (sizing and delay cells, the
+       changed nets routed in windows), written to ``7_3_eco_route.odb`` beside
+       the chain
 
 Each stage reruns only when the content of its scripts, settings or inputs
 changes. ``THREADS`` sets the thread count of every stage except detailed
@@ -656,11 +657,19 @@ repair, and takes back every swap on a shift hold path below the same floor,
 since the test clock crosses the three trees there. The stage writes
 ``reports/eco_swap.rpt`` with each swap and ``reports/eco_swap_shift.rpt``.
 
-The placement ECO (``make eco-route``) is not part of the chain, and does not
-finish on this block on a 48 GB machine: its detailed routing sweeps the whole
-die whatever the size of the change. On r10's routed database, with 24 nets to
-route, it reached a resident peak of 46.8 GB and left 1,041 markers after two
-passes, and was stopped (``runs/r10_release.rst``, section 9).
+The placement ECO (``make eco-route``) is not part of the chain. On the whole
+die its detailed routing sweeps every tile whatever the size of the change: on
+r10's routed database, with 24 nets to route, it reached a resident peak of
+46.8 GB and left 1,041 markers after two passes (``runs/r10_release.rst``,
+section 9). The changed nets are therefore routed in windows
+(``eco/window_route.tcl``). Each window is the box of its nets' pins grown by
+``ECO_WINDOW_MARGIN`` (10 um), routed in a scratch session read from a DEF in
+which every other wire of the window is fixed special wiring, and its wires
+are copied back by net name. The script fails on a router marker, a pin that a
+new wire does not reach, a net without wires, or any other net whose wiring
+changed. The same 24 nets routed so in 5.4 minutes, in five windows, with no
+marker, at 7.83 GB in the ECO session and 2.75 GB in a window session
+(``runs/r11_window_route.rst``).
 
 A change asked for after release is made as an ECO on the released database.
 The released RTL and scripts stay as they are, so that make still rebuilds that

@@ -207,6 +207,17 @@ does not give yet.
      - 15,452
      - 92,793
      - r10_release.rst
+   * - r11
+     - working tree (trial on a copy of r12's routed database)
+     - placement ECO of r10's trial, 24 nets routed in 5 windows
+     - +23.7 (func session)
+     - 0
+     - +10.1 (shift, extracted)
+     - 
+     - 0 router markers; 0 of 93,935 other nets changed
+     - 
+     - 
+     - r11_window_route.rst
    * - r12
      - 97ae5ee (fresh clone, new host)
      - 1.0 rebuilt to the final database, the start of ECO 1

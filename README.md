@@ -50,7 +50,7 @@ release 1.1 is given below.
 | Interface specification (`doc/interface.rst`, section 10) and review rows E1 to E3 | done |
 | Patched bench, mutants and coverage (`make eco-function`) | bench 17 of 17 items, 96.7% and 95.0% of mutants, 99.66% of lines and 99.31% of branches |
 | Netlist patch, new flops and placement (`make eco-place`) | on a copy of 1.0's final database: 376 cells added, 195 removed, 24 changed, no old cell moved, 739 nets to route; equiv passes and the scan chains shift |
-| Window routing (`eco/window_route.tcl`, E1) | tested on designs outside the repository; the proof on the 24 nets of r10's trial has not run |
+| Window routing (`eco/window_route.tcl`, E1) | proved on the 24 nets of r10's trial on r12's routed database: 5 windows, 0 router markers, 5.4 minutes, resident peak 7.83 GB plus 2.75 GB, 0 of 93,935 other nets changed (`runs/r11_window_route.rst`); not yet run on ECO 1 |
 | Timing repair, `[frozen]` table, sign-off run, views of 1.1 | not done |
 | Hand-off SDCs that read in plain OpenSTA (`make views`) | written for 1.0's rebuilt database |
 
@@ -104,7 +104,7 @@ Closed:
 Open:
 
 - The release run is not one unbroken `make signoff`: r10 ran it on one clone and build folder over three sessions, detailed routing on 14 threads by its own command, and the later stages one by one (`runs/r10_release.rst`, section 9). `make signoff` from an empty build folder takes about 7.5 hours on this host and has not been run end to end at the released commit.
-- The placement ECO with incremental routing (`make eco-route`) did not finish on this block on a 48 GB machine with the router on the whole die (`runs/r10_release.rst`, section 9; `runs/r07_eco_trial.rst`). Its routing now runs in windows (`eco/window_route.tcl`, `runs/r11_window_route.rst`), which has not yet been run on this block.
+- The placement ECO with incremental routing (`make eco-route`) did not finish on this block on a 48 GB machine with the router on the whole die (`runs/r10_release.rst`, section 9; `runs/r07_eco_trial.rst`). Its routing now runs in windows (`eco/window_route.tcl`): on r12's routed database the 24 nets of that trial routed in 5.4 minutes with no router marker and no other net changed (`runs/r11_window_route.rst`). The kit's DRC deck has not run on that result.
 - The placed-cell figure is about 85% above the specification's estimate of 50,000.
 - Release 1.1 (ECO 1) is not routed, timed or signed off (see Releases).
 - Each session of this work has started on a new machine with an empty build
