@@ -154,7 +154,7 @@ $(ECO_DIR)/8_2_scan.odb: $(ECO_DIR)/scan.stamp | $(ECO_DIR)/8_1_patch.odb
 # Placement of the new cells among the locked old ones, and the list
 # of nets for the window router
 $(ECO_DIR)/place.stamp: $(ECO_DIR)/scan.stamp FORCE
-	$(call eco_stamp,eco/place.tcl eco/common.tcl flow/eco_common.tcl $(TIMED_INPUTS),ROUTE_FILL_CELLS PLACE_CORNERS DONT_USE,$(ECO_DIR)/scan.stamp)
+	$(call eco_stamp,eco/place.tcl eco/common.tcl eco/window_route.tcl flow/eco_common.tcl $(TIMED_INPUTS),ROUTE_FILL_CELLS PLACE_CORNERS DONT_USE,$(ECO_DIR)/scan.stamp)
 
 $(ECO_DIR)/8_3_place.odb: $(ECO_DIR)/place.stamp | $(ECO_DIR)/8_2_scan.odb $(LIBS_SS) $(LIBS_FF)
 	$(call run_stage,eco1_place,$(OPENROAD) eco/place.tcl)

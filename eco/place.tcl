@@ -237,6 +237,54 @@ foreach inst $new_cells {
     }
   }
 }
+
+# Old wires on M2 over a new cell were routed across filler, and can
+# cover every access point of its pins. The window router holds them
+# fixed and cannot route round them (14 shorts on M2 that no pass
+# removed), so such nets are routed again with the change.
+source eco/window_route.tcl
+set tech [ord::get_db_tech]
+set pin_layers {M1 M2}
+set cell_boxes [lmap inst $new_cells {
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+set crossing {}
+foreach net [$block getNets] {
+  if {![is_signal $net] || [dict exists $nets [$net getName]] || [$net getWire] eq "NULL"} continue
+  set hit 0
+  foreach shape [window_wire_shapes [$net getWire]] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind name x y
+      set via [$tech findVia $name]
+      if {$via eq "NULL"} {
+        set via [$block findVia $name]
+      }
+      if {[[$via getBottomLayer] getName] ni $pin_layers} continue
+      set box [list $x $y $x $y]
+    } else {
+      if {[lindex $shape 1] ni $pin_layers} continue
+      set box [lrange $shape 2 5]
+    }
+    foreach cell $cell_boxes {
+      if {[lindex $box 0] < [lindex $cell 2] && [lindex $box 2] > [lindex $cell 0] &&
+          [lindex $box 1] < [lindex $cell 3] && [lindex $box 3] > [lindex $cell 1]} {
+        set hit 1
+        break
+      }
+    }
+    if {$hit} break
+  }
+  if {$hit} {
+    dict set nets [$net getName] $net
+    lappend crossing [$net getName]
+  }
+}
+puts "place: [llength $crossing] old nets with wires on [join $pin_layers {, }] over new cells are routed again"
+set stream [open $report_dir/eco_crossing_nets.txt w]
+puts $stream [join [lsort $crossing] \n]
+close $stream
+
 set unrouted [eco_unroute [dict values $nets]]
 
 set stream [open $eco_dir/eco_nets.txt w]

@@ -133,11 +133,59 @@ free as in the shift repair, so the hold paths at FF are those of func.
 The answer registers of the configuration agent (``entry_data``) carry the
 worst setup paths, and ECO 1 changes the cone of their bit 2.
 
-4 Not Done
+4 Sign-off Run
+==============
+
+The whole sign-off run of the rebuilt database, ``signoff run
+signoff/dubline_hao.toml -j 8 --out build/signoff/full`` (without
+``--record``), started at 20:33 beside ``make views`` and ended with
+SIGNOFF PASS after 3,655 s::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 83 s
+    PASS  placement    4 of 4 items passed, 96 s
+    PASS  structure    7 of 7 items passed, 106 s
+    PASS  design       14 of 14 items passed, 117 s
+    PASS  grid         7 of 7 items passed, 168 s
+    PASS  crossings    9 of 9 items passed, 329 s
+    PASS  equiv        6 of 6 items passed, 361 s
+    PASS  lvs          7 of 7 items passed, 728 s
+    PASS  rtl          6 of 6 items passed, 810 s
+    PASS  parasitics   3 of 3 items passed, 901 s
+    PASS  electrical   13 of 13 items passed, 901 s
+    PASS  corners      11 of 11 items passed, 908 s
+    PASS  slack        42 of 42 items passed, 911 s
+    PASS  bench        17 of 17 items passed, 1082 s
+    PASS  coverage     3 of 3 items passed, 1487 s
+    PASS  macros       15 of 15 items passed, 1547 s
+    PASS  power        5 of 5 items passed, 2002 s
+    PASS  ir           2 of 2 items passed, 2543 s
+    PASS  routing      6 of 6 items passed, 2655 s
+    PASS  gatesim      24 of 24 items passed, 2830 s
+    PASS  drc          3 of 3 items passed, 3125 s
+    PASS  mutants      2 of 2 items passed, 3317 s
+    PASS  exceptions   3 of 3 items passed, 3652 s
+    PASS  clocks       16 of 16 items passed, 3653 s
+    PASS  constrained  19 of 19 items passed, 3654 s
+    PASS  sdc          22 of 22 items passed, 3655 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 118 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dubline_hao: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``make views`` wrote every view of the rebuilt database, the six hand-off
+SDCs with their check among them. The own checks (``make check-layout
+scan-shift four-state``) were not run on it in this session; r10's ran on a
+database with the same router result and the same slacks.
+
+5 Not Done
 ==========
 
 - This host is replaced between sessions, so the rebuilt database serves this
   session only. The release run of 1.1 therefore cannot be one ``make
   signoff`` resumed over several sessions in one build folder.
-- The whole sign-off run of the rebuilt database and the views are recorded
-  in section 5 once they end.
+- The own checks did not run on r12's database.

@@ -35,7 +35,7 @@ The releases are listed in the table below.
 
 | Release | Content | Commit | Database | Verdict |
 |---|---|---|---|---|
-| 1.0 | The block as specified, tick floor 64 | RTL 79024ff, flow of 97ae5ee (records) | r10; rebuilt unchanged in r12 | Signed off: SIGNOFF PASS in r10's whole and release runs |
+| 1.0 | The block as specified, tick floor 64 | RTL 79024ff, flow of 97ae5ee (records) | r10; rebuilt unchanged in r12 | Signed off: SIGNOFF PASS in r10's whole and release runs, and in r12's whole run of the rebuilt database |
 | 1.1 | ECO 1 on the routed database of 1.0: tick floor 256, a `done` flag per engine (`ENGINE_CONTROL` bit 2) | in progress | not yet routed | Not signed off: the ECO is not routed and its sign-off run has not run |
 
 Release 1.1 is made as an ECO. The RTL, scripts and database of 1.0 stay
