@@ -229,3 +229,14 @@ does not give yet.
      - 15,452
      - 92,793
      - r12_rebuild.rst
+   * - r13
+     - 6388f0f to 40e8e59 (clone of r12)
+     - ECO 1 patched and placed on r12's final database; window routing (first try stuck at 14 M2 shorts)
+     - --
+     - --
+     - --
+     - --
+     - 14 router markers (first try, stopped)
+     - --
+     - --
+     - r13_eco1.rst

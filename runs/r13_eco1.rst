@@ -1,0 +1,95 @@
+.. =============================================================
+.. r13_eco1.rst
+.. ECO 1 on the rebuilt final database of release 1.0
+.. =============================================================
+
+===================================
+r13: ECO 1 on Release 1.0
+===================================
+
+Run r13 applies ECO 1 (tick floor 256, a ``done`` flag per engine) to the
+final database of r12, the rebuilt release 1.0, in ``build/eco1`` of the same
+clone and session. The commands were ``make eco-place THREADS=2`` and ``make
+eco-route-window THREADS=2`` (routing on ``ROUTE_THREADS``, 14), from commit
+6388f0f onwards. It reached window routing; timing repair, the ``[frozen]``
+table and the ECO's sign-off run did not run.
+
+1 Netlist Patch
+===============
+
+The patched RTL was synthesized with 1.0's synthesis script (81,175 cells
+against 80,981, 20,880 flops against 20,876). Every 1.0 register name is
+kept, and the four new flops are ``u_egress_control.u_ramp.engine_done[0]`` to
+``[3]``. ABC maps most of the design differently once anything changes, so
+cones are matched by the registers that they read: 11,113 cone inputs came
+out with another structure but the same registers feeding them, and only the
+expected registers read other registers than before. The patch, from
+``reports/eco_patch.rpt``, is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Registers patched
+     - 24: ``tick_count[0..15]``, ``engine[0..3].tick_pending``,
+       ``entry_data[0..3][2]``, and the four new ``engine_done`` flops
+   * - Cells added, removed, changed
+     - 376, 195, 24
+   * - Nets of 1.0 read by the copied cones
+     - 202
+   * - Cone per register, whole and copied
+     - 116 to 266 cells, 73 to 99 copied
+
+The patch is larger than the 50 to 150 cells of the plan, because ABC rebuilt
+the whole tick counter and its comparator. The sign-off ``equiv`` check, run
+with ``--only equiv`` on the placed ECO database of a trial copy, proved every
+register against the patched synthesis (6 of 6 items).
+
+2 New Flops and Placement
+=========================
+
+Each ``done`` flop takes the ungated clk_core leaf that clocks two of its
+engine's three state registers (``clknet_leaf_180``, ``174``, ``175`` and
+``181`` of ``clk_core_regs``, 12 buffers from the root, 20 sinks each before),
+and the scan enable of those registers. The four join chain 3 (clk_core),
+which grows from 1,330 to 1,334 flops, against the longest chain's 1,364.
+
+Every old cell was locked. Filler was taken out around the new cells and
+put back where no new cell went, and the rest of the gaps was filled again.
+From ``reports/eco_place.rpt``::
+
+    new cells placed                              376
+    old cells moved                                 0
+    filler removed under new cells                408
+    filler added in gaps                          703
+    nets for the router                          1060
+    box of the new cells (um)                76.90 100.17 125.44 141.21
+
+3 Window Routing
+================
+
+The first try routed the 739 nets whose pins the patch changed, in one
+window of 105.5 x 91.6 um (71,388 cells, 50,771 held nets, 1.10 million
+held shapes). The router came down to 14 markers in its fifth pass and then
+stayed there::
+
+    [INFO DRT-0199]   Number of violations = 1944.
+    [INFO DRT-0199]   Number of violations = 591.
+    [INFO DRT-0199]   Number of violations = 395.
+    [INFO DRT-0199]   Number of violations = 74.
+    [INFO DRT-0199]   Number of violations = 18.
+    [INFO DRT-0199]   Number of violations = 14.
+    Viol/Layer          M2
+    Short               14
+
+It was stopped after 17 passes. The new cells stand where filler stood, under
+M2 wires that 1.0 routed across the filler, and those wires, held as fixed
+special wiring, can cover every access point of a new cell's pin, which the
+router then reaches only through a short. The markers were not read one by
+one, because the router writes its report only at the end.
+
+The fix lists for routing every old net with a wire or via on M1 or M2 over
+a new cell (321 nets, ``reports/eco_crossing_nets.txt``), so that those
+wires are routed again with the change. The second try routes 1,060 nets in
+one window of 108.2 x 94.7 um.
