@@ -11,8 +11,8 @@ Run r13 applies ECO 1 (tick floor 256, a ``done`` flag per engine) to the
 final database of r12, the rebuilt release 1.0, in ``build/eco1`` of the same
 clone and session. The commands were ``make eco-place THREADS=2`` and ``make
 eco-route-window THREADS=2`` (routing on ``ROUTE_THREADS``, 14), from commit
-6388f0f onwards. It reached window routing; timing repair, the ``[frozen]``
-table and the ECO's sign-off run did not run.
+6388f0f onwards. It reached a routed ECO database with no router marker; timing repair,
+the ``[frozen]`` table and the ECO's whole sign-off run did not run.
 
 1 Netlist Patch
 ===============
@@ -91,5 +91,46 @@ one, because the router writes its report only at the end.
 
 The fix lists for routing every old net with a wire or via on M1 or M2 over
 a new cell (321 nets, ``reports/eco_crossing_nets.txt``), so that those
-wires are routed again with the change. The second try routes 1,060 nets in
-one window of 108.2 x 94.7 um.
+wires are routed again with the change. The second try routed 1,060 nets in
+one window of 108.2 x 94.7 um (75,468 cells, 51,687 held nets, 1.11 million
+held shapes) and converged::
+
+    [INFO DRT-0199]   Number of violations = 2398.
+    [INFO DRT-0199]   Number of violations = 615.
+    [INFO DRT-0199]   Number of violations = 519.
+    [INFO DRT-0199]   Number of violations = 28.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+
+From ``logs/eco1_route.log``::
+
+    window 1: markers 0, nets routed 1060 of 1060, 367 s, scratch peak 5.97 GB
+    window_route: 1060 nets in 1 windows, markers 0, pins not reached 0, nets without wires 0
+    window_route: nets outside the change with other wiring: 0 of 93068
+    window_route: 587 s, peak 5.16 GB in this session, 5.97 GB in a window session
+
+The routing stage took 596 s on 14 threads, with a resident peak of 6.3 GB
+(``/usr/bin/time``), against the limits of 2 hours and 40 GB. Of the 1,060
+nets, 321 are old nets whose wires were routed again only because they lay
+over new cells; no other net's wiring changed. The kit's DRC deck and LVS
+have not run on the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Nets
+     - Markers
+     - Time
+     - Other nets changed
+   * - 1
+     - 739
+     - 14 (M2 shorts), stopped after 17 passes
+     - about 40 minutes
+     - not counted
+   * - 2
+     - 1,060 (321 old nets over new cells)
+     - 0
+     - 587 s
+     - 0 of 93,068

@@ -231,12 +231,12 @@ does not give yet.
      - r12_rebuild.rst
    * - r13
      - 6388f0f to 40e8e59 (clone of r12)
-     - ECO 1 patched and placed on r12's final database; window routing (first try stuck at 14 M2 shorts)
+     - ECO 1 patched and placed on r12's final database; routed in one window
      - --
      - --
      - --
      - --
-     - 14 router markers (first try, stopped)
+     - 14 router markers (first try, stopped); 0 in the second try, 0 other nets changed
      - --
      - --
      - r13_eco1.rst
