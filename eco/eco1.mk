@@ -122,7 +122,7 @@ endef
 # Logs and reports stay in the ECO's folder. The variables are private,
 # so that release 1.0's stages keep their own.
 ECO_DATABASES = $(ECO_DIR)/8_1_patch.odb $(ECO_DIR)/8_2_scan.odb $(ECO_DIR)/8_3_place.odb \
-                $(ECO_DIR)/8_4_route.odb
+                $(ECO_DIR)/8_4_route.odb $(ECO_DIR)/8_5_repair.odb
 
 $(ECO_DATABASES): private LOG_DIR = $(ECO_DIR)/logs
 $(ECO_DATABASES): private REPORT_DIR = $(ECO_DIR)/reports
@@ -168,9 +168,19 @@ $(ECO_DIR)/8_4_route.odb: $(ECO_DIR)/route.stamp | $(ECO_DIR)/8_3_place.odb
 	  WINDOW_FOLDER=$(ECO_DIR)/windows WINDOW_OUT=$@ \
 	  $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) eco/window_run.tcl)
 
-.PHONY: eco-patch eco-scan eco-place eco-route-window
+# Hold repair of the ECO's own paths, on delay cells in place of filler
+$(ECO_DIR)/repair.stamp: $(ECO_DIR)/route.stamp FORCE
+	$(call eco_stamp,eco/repair.tcl eco/window_route.tcl $(TIMED_INPUTS),ECO_HOLD_MARGIN ROUTE_FILL_CELLS PLACE_CORNERS,$(ECO_DIR)/route.stamp)
+
+$(ECO_DIR)/8_5_repair.odb: $(ECO_DIR)/repair.stamp | $(ECO_DIR)/8_4_route.odb $(LIBS_SS) $(LIBS_FF)
+	$(call run_stage,eco1_extract,env REPAIR_STEP=extract $(OPENROAD) eco/repair.tcl)
+	$(call run_stage,eco1_repair,env REPAIR_STEP=fix \
+	  $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) eco/repair.tcl)
+
+.PHONY: eco-patch eco-scan eco-place eco-route-window eco-repair
 
 eco-patch: $(ECO_DIR)/8_1_patch.odb
 eco-scan:  $(ECO_DIR)/8_2_scan.odb
 eco-place: $(ECO_DIR)/8_3_place.odb
 eco-route-window: $(ECO_DIR)/8_4_route.odb
+eco-repair:       $(ECO_DIR)/8_5_repair.odb
