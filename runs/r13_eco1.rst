@@ -134,3 +134,80 @@ have not run on the result.
      - 0
      - 587 s
      - 0 of 93,068
+
+4 Checks of the Routed ECO Database
+===================================
+
+A partial sign-off run on the routed ECO database, ``signoff run
+signoff/dubline_hao_eco1.toml -j 8 --only equiv,slack,electrical,routing,placement
+-D stage=8_4_route``, gave::
+
+    PASS  placement    4 of 4 items passed, 73 s
+    PASS  equiv        6 of 6 items passed, 142 s
+    PASS  electrical   13 of 13 items passed, 458 s
+    FAIL  slack        40 of 42 items passed, 464 s
+            fail hold/func/FF: -0.001454 ns (at least 0), u_egress_control.u_ramp.engine_done[1]$_SDFFE_PP0P_/QN to u_egress_control.u_ramp.engine[1].thresholds_final$_DFFE_PP_/SI; 1 of 42921 endpoints miss
+            fail hold/shift/FF: -0.001454 ns (at least 0), same path; 1 of 42935 endpoints miss
+    PASS  routing      6 of 6 items passed, 1442 s
+
+The own layout checks (``make check-layout BUILD_DIR=build/eco1
+CHECK_DB=build/eco1/8_4_route.odb``) passed: utilization 57.2% (54.5% to
+57.5%), 16 chains holding 20,832 scan flops, clk_core insertion 321.7 ps and
+skew 70.3 ps at SS, and the test clock's window 70.3 ps at SS and 61.7 ps at
+FF. The worst paths from ``make paths`` on the same database are given below
+in ps, against r12's 1.0 database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, check
+     - 1.0 (r12)
+     - ECO 1 routed
+     - Worst endpoint of ECO 1
+   * - func, setup at SS
+     - +23.73
+     - +13.67
+     - ``u_pacer.fabric_credit[2][0]`` D, then ``entry_data[0][23]`` at +17.11
+   * - func, hold at FF
+     - +6.42
+     - -1.45
+     - ``u_egress_control.u_ramp.engine[1].thresholds_final`` SI
+   * - shift, setup at SS
+     - +71.86
+     - +54.55
+     - ``u_pacer.fabric_credit[2][0]`` D
+   * - shift, hold at FF
+     - +6.42
+     - -1.45
+     - same as func
+
+Setup fell by up to 10 ps on paths that the patch did not change. Those
+paths were not read one by one; the 321 old nets routed again over new cells
+and the new cells' coupling are the likely cause.
+
+5 Hold Repair
+=============
+
+``make eco-repair`` extracts the routed ECO database in a session of its
+own, then puts a delay cell (HB1xp67) on each ECO endpoint below the hold
+margin of 10 ps, in place of the nearest filler cell wide enough, and routes
+the changed nets in a window. It found two endpoints::
+
+    u_egress_control.u_ramp.engine[1].thresholds_final$_DFFE_PP_/SI    -1.5
+    u_egress_control.u_ramp.engine_done[2]$_SDFFE_PP0P_/D                9.6
+
+and 11 other endpoints below the margin outside the ECO, which it left. The
+window of 10 nets (the two split nets, two new nets and six old nets over
+the delay cells) did not converge: its router stayed at 2 to 3 markers on M1
+(metal spacing and a short) over more than 40 passes, so the stage fails and
+writes no database. The markers were not read, and the ECO database is not
+repaired.
+
+6 Not Done
+==========
+
+- The hold repair of section 5 fails on M1 markers at the delay cells.
+- The ``[frozen]`` table of ``signoff/dubline_hao_eco1.toml``, the ECO's
+  goals, its whole sign-off run, the GDS and views of 1.1, gatesim on the
+  ECO netlist, the scan shift simulation of the routed ECO netlist and the
+  kit's DRC and LVS decks on it did not run.
