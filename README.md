@@ -36,7 +36,7 @@ The releases are listed in the table below.
 | Release | Content | Commit | Database | Verdict |
 |---|---|---|---|---|
 | 1.0 | The block as specified, tick floor 64 | RTL 79024ff, flow of 97ae5ee (records) | r10; rebuilt unchanged in r12 | Signed off: SIGNOFF PASS in r10's whole and release runs, and in r12's whole run of the rebuilt database |
-| 1.1 | ECO 1 on the routed database of 1.0: tick floor 256, a `done` flag per engine (`ENGINE_CONTROL` bit 2) | in progress | not yet routed | Not signed off: the ECO is not routed and its sign-off run has not run |
+| 1.1 | ECO 1 on the routed database of 1.0: tick floor 256, a `done` flag per engine (`ENGINE_CONTROL` bit 2) | in progress (eco/ from c8cdaef) | r13, routed, hold not repaired | Not signed off: a partial sign-off run of the routed ECO database fails slack on one hold path (-1.5 ps at FF); the whole run has not run |
 
 Release 1.1 is made as an ECO. The RTL, scripts and database of 1.0 stay
 frozen, and `eco/` holds the patch of the RTL (`eco/rtl.patch`), the patch of
@@ -49,9 +49,11 @@ release 1.1 is given below.
 |---|---|
 | Interface specification (`doc/interface.rst`, section 10) and review rows E1 to E3 | done |
 | Patched bench, mutants and coverage (`make eco-function`) | bench 17 of 17 items, 96.7% and 95.0% of mutants, 99.66% of lines and 99.31% of branches |
-| Netlist patch, new flops and placement (`make eco-place`) | on a copy of 1.0's final database: 376 cells added, 195 removed, 24 changed, no old cell moved, 739 nets to route; equiv passes and the scan chains shift |
-| Window routing (`eco/window_route.tcl`, E1) | proved on the 24 nets of r10's trial on r12's routed database: 5 windows, 0 router markers, 5.4 minutes, resident peak 7.83 GB plus 2.75 GB, 0 of 93,935 other nets changed (`runs/r11_window_route.rst`); not yet run on ECO 1 |
-| Timing repair, `[frozen]` table, sign-off run, views of 1.1 | not done |
+| Netlist patch, new flops and placement (`make eco-place`) | r13 on r12's final database: 376 cells added, 195 removed, 24 changed, no old cell moved; the four flops in chain 3 on ungated leaves of their engines |
+| Window routing (`eco/window_route.tcl`, E1) | proved on the 24 nets of r10's trial (r11: 0 markers, 5.4 minutes, 0 other nets changed); ECO 1 (r13): 1,060 nets in one window, 0 router markers, 587 s on 14 threads, 6.3 GB, 0 of 93,068 other nets changed |
+| Checks of the routed ECO database (r13) | equiv, routing, electrical and placement pass; slack fails on one hold path, -1.5 ps at FF in both modes (new scan link); func setup +13.7 ps at SS; own layout checks pass |
+| Hold repair (`make eco-repair`) | fails: its window route keeps 2 to 3 M1 markers at the delay cells |
+| `[frozen]` table, whole sign-off run, views of 1.1, `make signoff` for both releases | not done |
 | Hand-off SDCs that read in plain OpenSTA (`make views`) | written for 1.0's rebuilt database |
 
 ## Targets and results
@@ -106,7 +108,7 @@ Open:
 - The release run is not one unbroken `make signoff`: r10 ran it on one clone and build folder over three sessions, detailed routing on 14 threads by its own command, and the later stages one by one (`runs/r10_release.rst`, section 9). `make signoff` from an empty build folder takes about 7.5 hours on this host and has not been run end to end at the released commit.
 - The placement ECO with incremental routing (`make eco-route`) did not finish on this block on a 48 GB machine with the router on the whole die (`runs/r10_release.rst`, section 9; `runs/r07_eco_trial.rst`). Its routing now runs in windows (`eco/window_route.tcl`): on r12's routed database the 24 nets of that trial routed in 5.4 minutes with no router marker and no other net changed (`runs/r11_window_route.rst`). The kit's DRC deck has not run on that result.
 - The placed-cell figure is about 85% above the specification's estimate of 50,000.
-- Release 1.1 (ECO 1) is not routed, timed or signed off (see Releases).
+- Release 1.1 (ECO 1) is routed but not repaired or signed off (see Releases and `runs/r13_eco1.rst`).
 - Each session of this work has started on a new machine with an empty build
   folder, so `make signoff` for both releases has not run in one clone and
   build folder. Rebuilding 1.0 took about five hours (r12).
