@@ -284,3 +284,14 @@ as follows.
    * - C4
      - The crossings check passes on the final netlist with the reset, Gray
        pointer and FIFO entry schemes listed in the sign-off configuration.
+   * - E1
+     - r11: the 24 nets of the trial routed in 5 windows with no router marker
+       in 5.4 minutes at 7.8 GB, and no other net's wiring changed. r13: the
+       1,060 nets of ECO 1 routed in one window with no marker in 587 s at
+       6.3 GB, and sign-off's routing check passes on the result. drc and lvs
+       have not run on it.
+   * - E2, E3
+     - The patched bench passes 17 of 17 items, with mutants at 96.7% and
+       95.0% and coverage at 99.66% of lines and 99.31% of branches
+       (``make eco-function`` checks). Gatesim on the ECO netlist has not
+       run.
