@@ -97,16 +97,20 @@ foreach load $loads {
     -buffer_name $name -net_name ${name}_net
   # insert_buffer appends a number to the names it is given.
   set inst [[driver_of [$iterm getNet]] getInst]
-  $inst setLocation {*}$location
+  # The orientation first: setOrient keeps the origin, not the box, and
+  # a flipped cell set after its location lands one row lower.
   $inst setOrient $orient
+  $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
   odb::dbIntProperty_create $inst eco1 1
   lappend delay_insts $inst
   lappend changed $net [$iterm getNet]
   puts $report [format "%-70s %10.1f %s %s" $pin_name $slack [$inst getName] [[$iterm getNet] getName]]
 }
-filler_placement $fill_masters
+filler_placement -prefix ECO1_HOLD_FILLER_ $fill_masters
 global_connect
+# A delay cell off its row or over another cell stops here, before routing.
+check_placement -verbose
 
 # Old M1 and M2 wires over a delay cell can cover its pins' access
 # points, so their nets are routed again too, as in the placement step.
