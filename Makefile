@@ -73,19 +73,52 @@ ci:
 
 .PHONY: signoff
 
-# The whole block from the checkout to GDS and views, the sign-off
-# command on it, then the project's own checks. Every part runs, and
-# the target fails if any part failed. Only SIGNOFF PASS signs off.
-# A release run records its figures in runs/signoff.csv:
+# Both releases from the checkout: release 1.0 to GDS and views, ECO 1
+# on its final database to release 1.1's GDS and views, then three jobs
+# side by side: the sign-off command on each release (SIGNOFF_JOBS
+# checks each), and the project's own checks on both databases, one
+# after the other (layout, scan shift, four-state and the hand-off SDCs).
+# Every part runs, and the target fails if any part failed. Only
+# SIGNOFF PASS signs off. A release run records its figures in
+# runs/signoff.csv:
 #   make signoff THREADS=8 SIGNOFF_FLAGS=--record
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 6
 
-signoff: $(BUILD_DIR)/final.odb
-	$(MAKE) gds views THREADS=$(THREADS)
+.PHONY: own-checks
+
+# The own checks of release 1.0; eco-own-checks are those of release 1.1.
+own-checks:
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || failed="$$failed signoff"; \
 	$(MAKE) check-layout THREADS=$(THREADS) || failed="$$failed layout"; \
 	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) four-state || failed="$$failed four-state"; \
+	$(MAKE) check-handoff-sdc THREADS=$(THREADS) || failed="$$failed handoff-sdc"; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"
+
+signoff: $(BUILD_DIR)/final.odb
+	$(MAKE) gds views THREADS=$(THREADS)
+	$(MAKE) eco-views THREADS=$(THREADS)
+	@mkdir -p $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT)
+	@failed=""; \
+	$(MAKE) eco-frozen-check || failed="$$failed frozen-table"; \
+	echo "sign-off of release 1.0: log in $(SIGNOFF_OUT)/full.log"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full \
+	  > $(SIGNOFF_OUT)/full.log 2>&1 & release_10=$$!; \
+	echo "sign-off of release 1.1: log in $(ECO_SIGNOFF_OUT)/full.log"; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)/full \
+	  > $(ECO_SIGNOFF_OUT)/full.log 2>&1 & release_11=$$!; \
+	echo "own checks: log in $(SIGNOFF_OUT)/own_checks.log"; \
+	( own=""; \
+	  $(MAKE) own-checks THREADS=$(THREADS) || own="$$own own-checks-1.0"; \
+	  $(MAKE) eco-own-checks THREADS=$(THREADS) || own="$$own own-checks-1.1"; \
+	  echo "own checks failed:$$own" ) > $(SIGNOFF_OUT)/own_checks.log 2>&1; \
+	failed="$$failed$$(sed -n 's/^own checks failed://p' $(SIGNOFF_OUT)/own_checks.log)"; \
+	wait $$release_10 || failed="$$failed signoff-1.0"; \
+	wait $$release_11 || failed="$$failed signoff-1.1"; \
+	grep -E '^(OWN CHECKS|ECO OWN CHECKS|LAYOUT CHECKS|HANDOFF SDC CHECKS)' $(SIGNOFF_OUT)/own_checks.log; \
+	echo "release 1.0: $$(tail -1 $(SIGNOFF_OUT)/full.log)"; \
+	echo "release 1.1: $$(tail -1 $(ECO_SIGNOFF_OUT)/full.log)"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
-	echo "SIGNOFF TARGET DONE: see the verdict of $(SIGNOFF_OUT)/full"
+	echo "SIGNOFF TARGET DONE: see the verdicts above"

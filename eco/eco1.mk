@@ -122,7 +122,7 @@ endef
 # Logs and reports stay in the ECO's folder. The variables are private,
 # so that release 1.0's stages keep their own.
 ECO_DATABASES = $(ECO_DIR)/8_1_patch.odb $(ECO_DIR)/8_2_scan.odb $(ECO_DIR)/8_3_place.odb \
-                $(ECO_DIR)/8_4_route.odb $(ECO_DIR)/8_5_repair.odb
+                $(ECO_DIR)/8_4_route.odb $(ECO_DIR)/8_5_repair.odb $(ECO_DIR)/final.odb
 
 $(ECO_DATABASES): private LOG_DIR = $(ECO_DIR)/logs
 $(ECO_DATABASES): private REPORT_DIR = $(ECO_DIR)/reports
@@ -159,7 +159,10 @@ $(ECO_DIR)/place.stamp: $(ECO_DIR)/scan.stamp FORCE
 $(ECO_DIR)/8_3_place.odb: $(ECO_DIR)/place.stamp | $(ECO_DIR)/8_2_scan.odb $(LIBS_SS) $(LIBS_FF)
 	$(call run_stage,eco1_place,$(OPENROAD) eco/place.tcl)
 
-# Routing of the changed nets in windows, every other wire held
+# Routing of the changed nets in windows, every other wire held. The
+# thread count is ROUTE_THREADS, a setting of release 1.0's routing
+# stages too: given on the command line, it changes their stamps, and
+# release 1.0 is routed again before the ECO.
 $(ECO_DIR)/route.stamp: $(ECO_DIR)/place.stamp FORCE
 	$(call eco_stamp,eco/window_run.tcl eco/window_route.tcl eco/window_scratch.tcl,ROUTE_THREADS ROUTE_MIN_LAYER ROUTE_MAX_LAYER ROUTE_CLOCK_MIN_LAYER ROUTE_ADJUSTMENTS ROUTE_END_ITERATION ECO_WINDOW_MARGIN ECO_WINDOW_GUARD,$(ECO_DIR)/place.stamp)
 
@@ -177,10 +180,52 @@ $(ECO_DIR)/8_5_repair.odb: $(ECO_DIR)/repair.stamp | $(ECO_DIR)/8_4_route.odb $(
 	$(call run_stage,eco1_repair,env REPAIR_STEP=fix \
 	  $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) eco/repair.tcl)
 
-.PHONY: eco-patch eco-scan eco-place eco-route-window eco-repair
+# Final database and netlist of release 1.1. The views, the own checks
+# and the simulations of release 1.1 are the flow's targets run with
+# BUILD_DIR=$(ECO_DIR), where flow.mk's rule for final.odb, which builds
+# release 1.0, is not read.
+ifneq ($(BUILD_DIR),$(ECO_DIR))
+$(ECO_DIR)/final.stamp: $(ECO_DIR)/repair.stamp FORCE
+	$(call eco_stamp,eco/finish.tcl flow/load.tcl,FINISH_PHYSICAL_CELLS,$(ECO_DIR)/repair.stamp)
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.stamp | $(ECO_DIR)/8_5_repair.odb
+	$(call run_stage,eco1_finish,$(OPENROAD) eco/finish.tcl)
+endif
+
+# The [frozen] table of the ECO's sign-off configuration is generated
+# from the ECO's reports and committed. eco-frozen writes it again;
+# eco-frozen-check fails if the committed one is not what the reports give.
+ECO_FROZEN = signoff/dubline_hao_eco1.frozen.toml
+
+eco-frozen: $(ECO_DIR)/final.odb
+	python3 eco/frozen_table.py $(ECO_DIR) $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_DIR)/final.odb
+	python3 eco/frozen_table.py $(ECO_DIR) $(ECO_DIR)/frozen.toml
+	@cmp -s $(ECO_DIR)/frozen.toml $(ECO_FROZEN) || \
+	  { echo "$(ECO_FROZEN) differs from the ECO's reports: make eco-frozen"; exit 1; }
+
+ECO_MAKE = $(MAKE) -o $(ECO_DIR)/final.odb BUILD_DIR=$(ECO_DIR) THREADS=$(THREADS)
+
+eco-views: $(ECO_DIR)/final.odb
+	$(ECO_MAKE) gds views
+
+# Every own check runs, and the target fails if any of them failed.
+eco-own-checks: $(ECO_DIR)/final.odb
+	@failed=""; \
+	$(ECO_MAKE) check-layout || failed="$$failed layout"; \
+	$(ECO_MAKE) scan-shift || failed="$$failed scan-shift"; \
+	$(ECO_MAKE) four-state || failed="$$failed four-state"; \
+	$(ECO_MAKE) check-handoff-sdc || failed="$$failed handoff-sdc"; \
+	if [ -n "$$failed" ]; then echo "ECO OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "ECO OWN CHECKS PASS"
+
+.PHONY: eco-patch eco-scan eco-place eco-route-window eco-repair eco-finish eco-views eco-own-checks \
+        eco-frozen eco-frozen-check
 
 eco-patch: $(ECO_DIR)/8_1_patch.odb
 eco-scan:  $(ECO_DIR)/8_2_scan.odb
 eco-place: $(ECO_DIR)/8_3_place.odb
 eco-route-window: $(ECO_DIR)/8_4_route.odb
 eco-repair:       $(ECO_DIR)/8_5_repair.odb
+eco-finish:       $(ECO_DIR)/final.odb

@@ -3,7 +3,9 @@
 # Sign-off configuration of release 1.1 (ECO 1)
 # ==============================================================
 
-include = "signoff/dubline_hao_eco1.limits.toml"
+# The [frozen] table lies in a file of its own, generated from the
+# ECO's reports by eco/frozen_table.py (make eco-frozen).
+include = ["signoff/dubline_hao_eco1.limits.toml", "signoff/dubline_hao_eco1.frozen.toml"]
 design  = "build/eco1/design.json"
 
 # ECO 1 works on release 1.0's final database. Its own build folder
@@ -235,3 +237,33 @@ max    = 237.61
 figure = "utilisation_pct"
 min    = 54.5
 max    = 57.5
+
+# ==============================================================
+# Goals of the ECO
+# ==============================================================
+
+# The plan estimated 50 to 150 changed cells. ABC maps the patched tick
+# counter afresh, so its cone brings about 370 cells (runs/r13_eco1.rst);
+# past ECO_MAX_CELLS (500) the register match has failed and the patch
+# stops, and this goal holds the routed ECO to the same bound.
+[[goal]]
+figure = "cells_added"
+max    = 500
+
+# Recorded: the gates that the patch leaves driving nothing
+[[goal]]
+figure = "cells_removed"
+
+# No old cell is resized or moved.
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# Recorded: the ECO's nets, the old nets with M1 or M2 wires over new
+# cells, and the nets of the hold repair
+[[goal]]
+figure = "nets_rerouted"
