@@ -288,10 +288,14 @@ as follows.
      - r11: the 24 nets of the trial routed in 5 windows with no router marker
        in 5.4 minutes at 7.8 GB, and no other net's wiring changed. r13: the
        1,060 nets of ECO 1 routed in one window with no marker in 587 s at
-       6.3 GB, and sign-off's routing check passes on the result. drc and lvs
-       have not run on it.
+       6.3 GB, and no other net's wiring changed. r14: the hold repair's 10
+       nets routed in a window with no marker in 27 s. In release 1.1's whole
+       sign-off run (r14) routing and lvs pass, and drc finds no marker in a
+       judged rule in the windows it samples (85 of 425, holding 32 of the
+       376 placed ECO cells; further draws in ``runs/r14_release_11.rst``).
    * - E2, E3
      - The patched bench passes 17 of 17 items, with mutants at 96.7% and
-       95.0% and coverage at 99.66% of lines and 99.31% of branches
-       (``make eco-function`` checks). Gatesim on the ECO netlist has not
-       run.
+       95.0% and coverage at 99.66% of lines and 99.31% of branches, and
+       gatesim passes 24 of 24 items on the synthesized and final ECO
+       netlists, in release 1.1's whole sign-off run of r14, which ends
+       SIGNOFF PASS.

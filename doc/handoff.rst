@@ -179,15 +179,17 @@ the same check on the six files as they stand.
 The per-corner sessions are independent, so ``make -j 3 views THREADS=1`` runs
 them side by side once the SPEF is written.
 
-The views of another build folder are written with ``BUILD_DIR``, for example
-``make -o build/eco1/final.odb views BUILD_DIR=build/eco1``, where ``-o`` keeps
-make from building that folder's database with the release 1.0 stages. The
-constraint rules also follow ``FINAL_DB`` and ``VIEWS_DIR``, but
-``flow/views.tcl`` always reads ``final.odb`` of the build folder and writes
-into its ``views/`` folder, so the netlist and SPEF that the constraints are
-checked with come from there. A ``FINAL_DB`` that names a stage's database of
-the build folder, such as ``6_3_cts_repair.odb``, must be given to ``-o`` as
-well. A database of another flow also needs its own ``DB_SOURCES``.
+The views of release 1.1 are written with ``make eco-views``, which runs
+``make -o build/eco1/final.odb gds views BUILD_DIR=build/eco1``: ``-o`` keeps
+make from building that folder's database with the release 1.0 stages, since
+``build/eco1/final.odb`` is the ECO's (``make eco-finish``). The views of
+another build folder are written the same way. The constraint rules also
+follow ``FINAL_DB`` and ``VIEWS_DIR``, but ``flow/views.tcl`` always reads
+``final.odb`` of the build folder and writes into its ``views/`` folder, so
+the netlist and SPEF that the constraints are checked with come from there. A
+``FINAL_DB`` that names a stage's database of the build folder, such as
+``6_3_cts_repair.odb``, must be given to ``-o`` as well. A database of another
+flow also needs its own ``DB_SOURCES``.
 
 7 Status
 ========
@@ -401,3 +403,14 @@ way, with worst setup -221.503 ps against 23.728 ps and 1,259 port slacks.
 
 The views have not been read by a chip-level flow, and the sign-off decks have
 not yet run on this GDS.
+
+Release 1.1
+-----------
+
+The views of release 1.1 were written from its final database in run r14
+(``make eco-views THREADS=4``, ``runs/r14_release_11.rst``, section 6) into
+``build/eco1/views``: GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, the
+six hand-off SDCs and the hold-buffer report, which counts the two HB1xp67
+delay cells of the ECO beside the 6,807 HB4xp67 cells of 1.0. Each SDC passed
+its plain OpenSTA check as it was written and again in ``make
+eco-own-checks`` of the release run.

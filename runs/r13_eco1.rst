@@ -211,3 +211,8 @@ repaired.
   goals, its whole sign-off run, the GDS and views of 1.1, gatesim on the
   ECO netlist, the scan shift simulation of the routed ECO netlist and the
   kit's DRC and LVS decks on it did not run.
+
+Run r14 (``runs/r14_release_11.rst``) read the markers of section 5: the
+delay cell had landed one row lower, over other cells, because its
+orientation was set after its location. With that fixed, the repair routed
+with no marker, and release 1.1 was finished and signed off.

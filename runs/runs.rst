@@ -240,3 +240,14 @@ does not give yet.
      - --
      - --
      - r13_eco1.rst
+   * - r14
+     - cca4567 (r12 and r13's build folder, second session)
+     - ECO 1 hold repair, release 1.1 finished; ``make signoff`` of both releases
+     - +13.6 (1.1)
+     - 0
+     - +6.4
+     - 0
+     - 0 router markers in the repair window; drc passes in both releases
+     - 15,468
+     - 92,976
+     - r14_release_11.rst

@@ -16,3 +16,20 @@ dubline_hao,setup_slack_ns,0.023728
 dubline_hao,synth_cells,80972
 dubline_hao,timed_endpoints,87065
 dubline_hao,wire_length_um,745625
+dubline_hao_eco1,bench_cycles,13010
+dubline_hao_eco1,bench_fabric_rx_cells_per_kcycle,1000
+dubline_hao_eco1,bench_line_rx_words_per_kcycle,1000
+dubline_hao_eco1,bench_line_tx_words_per_kcycle,1000
+dubline_hao_eco1,cell_area_um2,15468.4
+dubline_hao_eco1,core_area_um2,37464.8
+dubline_hao_eco1,die_area_um2,39191
+dubline_hao_eco1,excepted_endpoints,6214
+dubline_hao_eco1,exceptions,16
+dubline_hao_eco1,hold_slack_ns,0.006423
+dubline_hao_eco1,max_delays_ns,0.941
+dubline_hao_eco1,period_ns,0.941176
+dubline_hao_eco1,power_mw,93.5504
+dubline_hao_eco1,setup_slack_ns,0.013597
+dubline_hao_eco1,synth_cells,81166
+dubline_hao_eco1,timed_endpoints,87081
+dubline_hao_eco1,wire_length_um,749558

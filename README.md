@@ -8,26 +8,22 @@ them out to the line at each flow's rate, and changes a flow's rates by ramps
 without a hit. It is hardened flat in ASAP7 as the level `dubline_hao`, with
 clk_core at 1.0625 GHz, two 450 MHz line clocks and nine SRAM macros.
 
-![Routed dubline_hao, run r10](runs/r10_routed.png)
+![Routed dubline_hao, release 1.1, run r14](runs/r14_release_11.png)
 
-The block is **signed off**: the whole `signoff` run of the final database
-(`signoff run signoff/dubline_hao.toml --record`, `build/signoff/full3`) ends
-**SIGNOFF PASS**, with 29 checks passed and frozen, antenna, rebuilt, levels
-and record not applicable, and the release run of the same database
-(`signoff run signoff/dubline_hao.toml --release`, `build/signoff/release`)
-ends **SIGNOFF PASS** with every release fault seen to fail. The own checks
-pass on the same database. The pending list is empty.
+Both releases are **signed off**. In the release run r14
+(`make signoff THREADS=8 SIGNOFF_FLAGS=--record` at commit cca4567,
+`runs/r14_release_11.rst`), the whole `signoff` run of release 1.0's final
+database (`signoff run signoff/dubline_hao.toml`, `build/signoff/full`) ends
+**SIGNOFF PASS** with 29 checks passed, and that of release 1.1's final
+database (`signoff run signoff/dubline_hao_eco1.toml`,
+`build/eco1/signoff/full`) ends **SIGNOFF PASS** with 29 checks passed,
+frozen among them. The own checks pass on both databases, the views of both
+releases pass their checks, and the pending list is empty.
 
-Both come from run r10 (`runs/r10_release.rst`), the release run: a fresh clone
-of commit 3af905f built to global routing (as r09), routed on 14 threads with
-no router marker, and finished with the ECO, finish and GDS stages of e23761f
-and 6a5c399; the views and sign-off runs are of commit 9ebbc9e, whose changes
-since 6a5c399 are documents and the pending list only. The run is pieced from
-make targets over three sessions in one clone and build folder, not one
-unbroken `make signoff` (section 9 of the record).
-
-Func setup +23.7 ps at SS, func and shift hold +6.4 ps at FF and shift setup
-+71.9 ps at SS, with no electrical miss.
+Release 1.1 in r14: func setup +13.6 ps at SS, func and shift hold +6.4 ps
+at FF, shift setup +54.5 ps at SS, with no electrical miss. Release 1.0 (r10,
+r12 and r14): func setup +23.7 ps at SS, hold +6.4 ps at FF, shift setup
++71.9 ps at SS.
 
 ## Releases
 
@@ -35,60 +31,70 @@ The releases are listed in the table below.
 
 | Release | Content | Commit | Database | Verdict |
 |---|---|---|---|---|
-| 1.0 | The block as specified, tick floor 64 | RTL 79024ff, flow of 97ae5ee (records) | r10; rebuilt unchanged in r12 | Signed off: SIGNOFF PASS in r10's whole and release runs, and in r12's whole run of the rebuilt database |
-| 1.1 | ECO 1 on the routed database of 1.0: tick floor 256, a `done` flag per engine (`ENGINE_CONTROL` bit 2) | in progress (eco/ from c8cdaef) | r13, routed, hold not repaired | Not signed off: a partial sign-off run of the routed ECO database fails slack on one hold path (-1.5 ps at FF); the whole run has not run |
+| 1.0 | The block as specified, tick floor 64 | RTL 79024ff, flow of 97ae5ee | r10; rebuilt unchanged in r12 | Signed off: SIGNOFF PASS in r10's whole and release runs, in r12's whole run and in the release run r14 |
+| 1.1 | ECO 1 on the routed database of 1.0: tick floor 256, a `done` flag per engine (`ENGINE_CONTROL` bit 2) | cca4567 (patch in `eco/` from c8cdaef, repair fix f42247b) | r13 patched and routed, r14 repaired and finished | Signed off: SIGNOFF PASS in the release run r14 |
+
+The release run r14 is one `make signoff` resumed in one clone and build
+folder over two sessions: the first built release 1.0 (r12) and ECO 1 to
+routing (r13), and the second repaired the ECO's hold and ran `make signoff`,
+which found every stage of both releases up to date. The record lists every
+command, commit and session boundary, and the content stamps of release
+1.0's 14 stages at the release run (section 1 of `runs/r14_release_11.rst`).
 
 Release 1.1 is made as an ECO. The RTL, scripts and database of 1.0 stay
 frozen, and `eco/` holds the patch of the RTL (`eco/rtl.patch`), the patch of
 the testbench and model (`eco/bench.patch`), which make applies to a copy in
 `build/eco1/src`, and the ECO's scripts. Its sign-off configuration is
-`signoff/dubline_hao_eco1.toml`, with the same locked limits. The state of
-release 1.1 is given below.
+`signoff/dubline_hao_eco1.toml`, with the same locked limits, and its
+`[frozen]` table is `signoff/dubline_hao_eco1.frozen.toml`, generated from
+the ECO's reports by `eco/frozen_table.py` (`make eco-frozen`). The steps of
+release 1.1 are given below.
 
-| Step | State |
+| Step | Result |
 |---|---|
 | Interface specification (`doc/interface.rst`, section 10) and review rows E1 to E3 | done |
-| Patched bench, mutants and coverage (`make eco-function`) | bench 17 of 17 items, 96.7% and 95.0% of mutants, 99.66% of lines and 99.31% of branches |
-| Netlist patch, new flops and placement (`make eco-place`) | r13 on r12's final database: 376 cells added, 195 removed, 24 changed, no old cell moved; the four flops in chain 3 on ungated leaves of their engines |
-| Window routing (`eco/window_route.tcl`, E1) | proved on the 24 nets of r10's trial (r11: 0 markers, 5.4 minutes, 0 other nets changed); ECO 1 (r13): 1,060 nets in one window, 0 router markers, 587 s on 14 threads, 6.3 GB, 0 of 93,068 other nets changed |
-| Checks of the routed ECO database (r13) | equiv, routing, electrical and placement pass; slack fails on one hold path, -1.5 ps at FF in both modes (new scan link); func setup +13.7 ps at SS; own layout checks pass |
-| Hold repair (`make eco-repair`) | fails: its window route keeps 2 to 3 M1 markers at the delay cells |
-| `[frozen]` table, whole sign-off run, views of 1.1, `make signoff` for both releases | not done |
-| Hand-off SDCs that read in plain OpenSTA (`make views`) | written for 1.0's rebuilt database |
+| Patched bench, mutants and coverage | bench 17 of 17 items, 96.7% and 95.0% of mutants, 99.66% of lines and 99.31% of branches (r14 full run) |
+| Netlist patch, new flops and placement (`make eco-place`) | r13: 376 cells added, 195 removed, 24 rewired, no old cell moved; the four done flops in chain 3 on ungated leaves of their engines |
+| Window routing (`eco/window_route.tcl`, E1) | r11: the 24 nets of r10's trial, 0 markers, 5.4 minutes; r13: ECO 1's 1,060 nets in one window, 0 markers, 587 s on 14 threads, 6.3 GB, 0 of 93,068 other nets changed |
+| Hold repair (`make eco-repair`) | r14: two HB1xp67 delay cells in place of filler, 10 nets routed in a window with 0 markers; the new scan link from -1.5 to +12.3 ps at FF |
+| Final database, views and own checks (`make eco-finish eco-views eco-own-checks`) | r14: all pass; clk_core skew 70.3 ps and the test clock's window 70.3 ps at SS; every chain shifts |
+| Sign-off of 1.1 (`signoff/dubline_hao_eco1.toml`) | r14: SIGNOFF PASS; frozen passes with 195 removed gates and 4 new clock sinks as exceptions; cells added 378 (goal at most 500), resized 0, moved 0 |
+| Hand-off SDCs that read in plain OpenSTA | written and checked for both releases (r12, r14) |
 
 ## Targets and results
 
-The table gives each target of the specification against the figure of run r10
+The table gives each target of the specification against release 1.0's figure of run r10
 (stages of 3af905f to global routing, ECO and later stages of 6a5c399; whole
 sign-off run `full3` and release run `release` of 9ebbc9e, own checks on the same
-`final.odb`), unless another run is named.
+`final.odb`), unless another run is named, and against release 1.1's figure of
+the release run r14 (commit cca4567).
 Sign-off figures come from extracted parasitics of the routed block.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Clock, clk_core | 941.176 ps (1.0625 GHz) | setup WNS +23.7 ps at SS in func (r08: -12.7 ps) | r10 full3 |
-| Line clocks | 2222.222 ps | met in func and shift | r10 full3 |
-| Setup and hold at SS and FF, both modes | slack >= 0 | func: setup +23.7 ps at SS, hold +6.4 ps at FF; shift: setup +71.9 ps at SS, hold +6.4 ps at FF | r10 full3 |
-| Hold buffers | under 10% of standard-cell area | 4.50% (694.7 um2 in 6,807 delay cells) | r10, make check-layout |
-| Insertion delay per domain | at most 350 ps | 320.7 ps clk_core, 312.8 ps clk_lrx, 312.9 ps clk_ltx at SS | r10, make check-layout |
-| Skew per domain, macro pins included | at most 80 ps | 70.3 ps clk_core, 13.9 ps clk_lrx, 32.3 ps clk_ltx at SS | r10, make check-layout |
-| Test clock in shift | every clk_scan arrival in one 80 ps window at SS and FF | 70.3 ps at SS, 60.6 ps at FF | r10, make check-layout |
-| Outline | rectangle, height 1.5 x width; die at most 39,200 um2 | core 157.68 x 237.60 um, 1.507; die 162.00 x 241.92 um, 39,191 um2 | r10 |
-| Utilization | 56% | 57.1% | r10, make check-layout |
-| Routing layers | signals M1 to M7, M8 and M9 power | no signal wire above M7, no open or short, no routing rule broken; 0 router markers at the end of detailed routing | r10 full3 |
-| SLVT share | at most 35% of cells | 3.9% of cells, 5.1% of cell area | r10, make check-layout |
-| Static IR drop | within 3% per rail | 1.66% VDD (11.6 mV), 1.32% VSS (9.2 mV) (estimate: typical-only macro power) | r10 full3 |
-| DRC, LVS | no marker beyond a stock block's | no marker in a judged rule (55,935 in 16 rules that stock blocks break too, in 85 of 425 windows); LVS passes | r10 full3 |
-| Placed cells | about 50,000 | 92,793 at RAMP_ENGINES = 4, the low end of its range | r10 |
-| Synthesized cells | at most 150,000 (1.5 x 100,000) | 80,972 | r10 full3 |
-| Power | (no limit) | 93.5 mW on the workload, 65.9 mW of it in the macros (estimate) | r10 full3 |
-| Scan chains | 16, each in one domain, flushed by simulation | 16 chains of 842 to 1,364 flops hold all 20,828 scan flops; every chain shifts in the final netlist | r10, make scan-shift |
-| Four-state simulation | no control output unknown after reset | passes on the final netlist (Icarus) | r10, make four-state |
-| Register-level proof against the RTL | every register and output | 20,924 registers, 615 outputs and 1,407 macro inputs proved | r10 full3 |
-| Throughput figures | >= 1000 each | line_rx 1000, line_tx 1000, fabric_rx 1000 words or cells per kcycle | r10 full3 |
-| Testbench and netlists | every run passes | bench 17 of 17 items; gatesim on the synthesized and final netlists, 24 of 24 | r10 full3 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0%, 2 survivors, argued equivalent by reading | r10 full3 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | r10 full3 |
+| Target | Limit | Release 1.0 | Run | Release 1.1 (r14, `build/eco1/signoff/full` and own checks) |
+|---|---|---|---|---|
+| Clock, clk_core | 941.176 ps (1.0625 GHz) | setup WNS +23.7 ps at SS in func (r08: -12.7 ps) | r10 full3 | setup WNS +13.6 ps at SS in func |
+| Line clocks | 2222.222 ps | met in func and shift | r10 full3 | met in func and shift |
+| Setup and hold at SS and FF, both modes | slack >= 0 | func: setup +23.7 ps at SS, hold +6.4 ps at FF; shift: setup +71.9 ps at SS, hold +6.4 ps at FF | r10 full3 | func: setup +13.6 ps at SS, hold +6.4 ps at FF; shift: setup +54.5 ps at SS, hold +6.4 ps at FF |
+| Hold buffers | under 10% of standard-cell area | 4.50% (694.7 um2 in 6,807 delay cells) | r10, make check-layout | 4.49% (694.8 um2 in 6,809 delay cells) |
+| Insertion delay per domain | at most 350 ps | 320.7 ps clk_core, 312.8 ps clk_lrx, 312.9 ps clk_ltx at SS | r10, make check-layout | 321.7 ps clk_core, 312.8 ps clk_lrx, 312.9 ps clk_ltx at SS |
+| Skew per domain, macro pins included | at most 80 ps | 70.3 ps clk_core, 13.9 ps clk_lrx, 32.3 ps clk_ltx at SS | r10, make check-layout | 70.3 ps clk_core, 13.9 ps clk_lrx, 32.3 ps clk_ltx at SS |
+| Test clock in shift | every clk_scan arrival in one 80 ps window at SS and FF | 70.3 ps at SS, 60.6 ps at FF | r10, make check-layout | 70.3 ps at SS, 61.7 ps at FF |
+| Outline | rectangle, height 1.5 x width; die at most 39,200 um2 | core 157.68 x 237.60 um, 1.507; die 162.00 x 241.92 um, 39,191 um2 | r10 | unchanged (frozen passes); die 39,191 um2 |
+| Utilization | 56% | 57.1% | r10, make check-layout | 57.2% |
+| Routing layers | signals M1 to M7, M8 and M9 power | no signal wire above M7, no open or short, no routing rule broken; 0 router markers at the end of detailed routing | r10 full3 | as 1.0; the ECO windows ended with 0 router markers |
+| SLVT share | at most 35% of cells | 3.9% of cells, 5.1% of cell area | r10, make check-layout | 3.9% of cells, 5.1% of cell area |
+| Static IR drop | within 3% per rail | 1.66% VDD (11.6 mV), 1.32% VSS (9.2 mV) (estimate: typical-only macro power) | r10 full3 | 1.66% VDD (11.6 mV) |
+| DRC, LVS | no marker beyond a stock block's | no marker in a judged rule (55,935 in 16 rules that stock blocks break too, in 85 of 425 windows); LVS passes | r10 full3 | no marker in a judged rule (56,019 in the 16 stock rules, 85 of 425 windows); LVS passes |
+| Placed cells | about 50,000 | 92,793 at RAMP_ENGINES = 4, the low end of its range | r10 | 92,976 |
+| Synthesized cells | at most 150,000 (1.5 x 100,000) | 80,972 | r10 full3 | 81,166 |
+| Power | (no limit) | 93.5 mW on the workload, 65.9 mW of it in the macros (estimate) | r10 full3 | 93.55 mW on the workload (estimate) |
+| Scan chains | 16, each in one domain, flushed by simulation | 16 chains of 842 to 1,364 flops hold all 20,828 scan flops; every chain shifts in the final netlist | r10, make scan-shift | 16 chains hold all 20,832 scan flops; every chain shifts in the final ECO netlist |
+| Four-state simulation | no control output unknown after reset | passes on the final netlist (Icarus) | r10, make four-state | passes on the final ECO netlist |
+| Register-level proof against the RTL | every register and output | 20,924 registers, 615 outputs and 1,407 macro inputs proved | r10 full3 | passes against the patched RTL |
+| Throughput figures | >= 1000 each | line_rx 1000, line_tx 1000, fabric_rx 1000 words or cells per kcycle | r10 full3 | 1000 each |
+| Testbench and netlists | every run passes | bench 17 of 17 items; gatesim on the synthesized and final netlists, 24 of 24 | r10 full3 | patched bench 17 of 17 items; gatesim 24 of 24 on the synthesized and final ECO netlists |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0%, 2 survivors, argued equivalent by reading | r10 full3 | 96.7%, 95.0%, the same 2 survivors |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | r10 full3 | 99.66% of lines, 99.31% of branches |
 
 ## Status
 
@@ -103,15 +109,27 @@ Closed:
 - Sign-off: SIGNOFF PASS in the whole run `full3` and in the release run `release`, both of r10's rebuilt final database.
 - Hand-off views of r10 (`make views`), each passing its check, and the hold-buffer report (`runs/r10_hold_buffers.rst`).
 
+Closed in r14: the hold repair of ECO 1, release 1.1's final database, views
+and `[frozen]` table, and `make signoff` for both releases, with SIGNOFF PASS
+for each.
+
 Open:
 
-- The release run is not one unbroken `make signoff`: r10 ran it on one clone and build folder over three sessions, detailed routing on 14 threads by its own command, and the later stages one by one (`runs/r10_release.rst`, section 9). `make signoff` from an empty build folder takes about 7.5 hours on this host and has not been run end to end at the released commit.
-- The placement ECO with incremental routing (`make eco-route`) did not finish on this block on a 48 GB machine with the router on the whole die (`runs/r10_release.rst`, section 9; `runs/r07_eco_trial.rst`). Its routing now runs in windows (`eco/window_route.tcl`): on r12's routed database the 24 nets of that trial routed in 5.4 minutes with no router marker and no other net changed (`runs/r11_window_route.rst`). The kit's DRC deck has not run on that result.
+- The release run r14 is one `make signoff` resumed over two sessions in one
+  clone and build folder, not one unbroken run: on this host release 1.0 alone
+  takes about five hours to build (r12), and `make signoff` from an empty
+  build folder has not run end to end.
+- The sign-off drc check samples 85 of the die's 425 windows. In release 1.1's
+  full run they held 32 of the 376 placed ECO cells; further draws are
+  counted in `runs/r14_release_11.rst`, section 7.
+- Release 1.1's worst setup path (+13.6 ps at SS) lost 52.5 ps against 1.0,
+  because the patched cones load two nets of the reset's enable tree; it meets
+  timing and was not repaired.
+- The ECO adds 376 cells against the plan's 50 to 150, since ABC maps the
+  patched tick counter afresh.
 - The placed-cell figure is about 85% above the specification's estimate of 50,000.
-- Release 1.1 (ECO 1) is routed but not repaired or signed off (see Releases and `runs/r13_eco1.rst`).
-- Each session of this work has started on a new machine with an empty build
-  folder, so `make signoff` for both releases has not run in one clone and
-  build folder. Rebuilding 1.0 took about five hours (r12).
+- With `BUILD_DIR=build/eco1`, make warns that the ECO's `scan.stamp` and
+  `place.stamp` rules override the flow's rules of the same names.
 
 ## Layout of the repository
 
@@ -139,10 +157,16 @@ call and, beside it, the flow through global placement with the floorplan check
 and `signoff --early` on the placed database. `THREADS` is split between the
 two halves, and the target fails if either fails.
 
-`make signoff THREADS=8` rebuilds the block from the checkout to GDS and views,
-runs the whole `signoff` run and then the own checks (`make check-layout
-scan-shift four-state`); `SIGNOFF_FLAGS=--record` makes its sign-off run renew
-`runs/signoff.csv`. It took about four and a half hours on the host of r08. On
+`make signoff THREADS=8` rebuilds release 1.0 from the checkout to GDS and
+views, applies ECO 1 to its final database (`make eco-patch eco-scan eco-place
+eco-route-window eco-repair eco-finish eco-views`, into `build/eco1`), and then
+runs three jobs side by side: the whole `signoff` run of each release, and the
+own checks of both databases (`make own-checks` and `make eco-own-checks`:
+layout, scan shift, four-state and the hand-off SDCs). `SIGNOFF_FLAGS=--record`
+makes both sign-off runs renew `runs/signoff.csv`. Do not give
+`ROUTE_THREADS` on the command line: it is a setting of release 1.0's routing
+stages, and changing it routes 1.0 again. In r14, with every stage built, the
+target took 64 minutes and about 42 GB. It took about four and a half hours on the host of r08. On
 the slower host of r09 and r10 the stages to global routing took 1.9 hours,
 detailed routing 4.8 hours on 14 threads, and the ECO, GDS, views and own
 checks about an hour, beside the sign-off run. The flow stages are `make synth
