@@ -287,8 +287,14 @@ from 1.0's.
   held 32 of the 376 placed ECO cells; the rest of the ECO's area was judged
   by the router's own checks (0 markers in each window) and by the routing
   check of the LEF's rules, not by the kit's deck.
-- A second draw of drc windows (``--seed 2``) is recorded below if it ended
-  in this session.
+- Six further draws of the drc windows on release 1.1's final database,
+  ``signoff run signoff/dubline_hao_eco1.toml --only drc --seed N`` for N of
+  2 to 7 (``build/eco1/signoff/drc_seedN``), each passed with no marker in a
+  judged rule (55,338 to 63,229 markers in 14 to 17 rules that stock blocks
+  break). ``eco/drc_cover.py`` counts the placed ECO cells whose origin lies
+  inside a window of each draw: 32 (the full run), 198, 126, 110, 195, 197
+  and 189, together 326 of 376. The last 50 lay in no window of seven draws;
+  why was not found. The two delay cells are not in that count.
 - With ``BUILD_DIR=build/eco1``, make warns that the ECO's rules for
   ``scan.stamp`` and ``place.stamp`` override the flow's rules of the same
   name; the ECO's rules are the ones used. Renaming them would run the ECO

@@ -120,8 +120,9 @@ Open:
   takes about five hours to build (r12), and `make signoff` from an empty
   build folder has not run end to end.
 - The sign-off drc check samples 85 of the die's 425 windows. In release 1.1's
-  full run they held 32 of the 376 placed ECO cells; further draws are
-  counted in `runs/r14_release_11.rst`, section 7.
+  full run they held 32 of the 376 placed ECO cells; with six further draws
+  (`--seed 2` to `7`, each passing) 326 of 376 lay in a judged window, and 50
+  in none (`runs/r14_release_11.rst`, section 7).
 - Release 1.1's worst setup path (+13.6 ps at SS) lost 52.5 ps against 1.0,
   because the patched cones load two nets of the reset's enable tree; it meets
   timing and was not repaired.
