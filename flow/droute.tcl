@@ -23,6 +23,10 @@ detailed_route \
   -droute_end_iter $::env(ROUTE_END_ITERATION) \
   -verbose 1
 
+# The routed database before fill, so that a failure in the fill steps
+# below costs minutes, not the routing (make tcl TCL=... can resume).
+write_db $build_dir/7_2_droute_nofill.odb
+
 # ==============================================================
 # Fill
 # ==============================================================
