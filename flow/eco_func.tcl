@@ -5,7 +5,7 @@
 
 set build_dir  $::env(BUILD_DIR)
 set report_dir $::env(REPORT_DIR)
-set start_db   $build_dir/7_2_route.odb
+set start_db   $build_dir/7_3_eco.odb
 source flow/load.tcl
 source flow/eco_common.tcl
 
@@ -22,6 +22,53 @@ eco_snapshot
 eco_read_spef $build_dir/7_3_eco.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# ==============================================================
+# Slew
+# ==============================================================
+
+# A net whose pin breaks the slew limit at the slow corner, and whose
+# driver has no SLVT twin for the threshold ECO (a scan flop), takes a
+# buffer beside its driver, which then drives the long wire. In r17 one
+# SDFHx1 output ran 86 um to an inverter at 321.6 ps against 320.
+set slow [lindex $corners 0]
+set slew_file $report_dir/eco_func_slew.txt
+report_check_types -max_slew -violators -corner $slow > $slew_file
+set stream [open $slew_file]
+set slew_pins {}
+foreach line [split [read $stream] \n] {
+  if {[string match "*VIOLATED*" $line]} {
+    lappend slew_pins [lindex $line 0]
+  }
+}
+close $stream
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slew_nets [dict create]
+foreach name $slew_pins {
+  # The report prints names unescaped, and get_pins reads brackets as a
+  # pattern. A name that is neither a pin nor a port stops the session.
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set object [get_pins -quiet $pattern]
+  if {$object eq ""} { set object [get_ports -quiet $pattern] }
+  if {$object eq ""} { error "slew report names $name, found neither as pin nor as port" }
+  set net [get_nets -of_objects $object]
+  dict set slew_nets [get_full_name $net] $net
+}
+set count 0
+dict for {name net} $slew_nets {
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $drivers] != 1} { error "slew net $name has [llength $drivers] driver pins" }
+  set inst [sta::sta_to_db_inst [[lindex $drivers 0] instance]]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -net $net -buffer_cell $::env(ECO_SLEW_BUFFER) -location [list $x $y] \
+    -buffer_name eco_slew_buffer_$count -net_name eco_slew_net_$count
+  puts "eco: slew net $name buffered by eco_slew_buffer_$count beside [$inst getName]"
+  incr count
+}
+puts "eco: [llength $slew_pins] pins over the slew limit at $slow, $count nets buffered"
 
 # ==============================================================
 # Repair

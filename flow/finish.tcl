@@ -5,7 +5,7 @@
 
 set build_dir  $::env(BUILD_DIR)
 set report_dir $::env(REPORT_DIR)
-set start_db   $build_dir/7_3_eco.odb
+set start_db   $build_dir/7_3_eco_route.odb
 source flow/load.tcl
 
 global_connect

@@ -210,18 +210,19 @@ $(BUILD_DIR)/7_3_eco.odb: $(BUILD_DIR)/eco.stamp | $(BUILD_DIR)/7_2_route.odb
 # of the change (runs/r07_eco_trial.rst).
 WINDOW_INPUTS = eco/window_route.tcl eco/window_scratch.tcl
 
-$(BUILD_DIR)/eco_route.stamp: $(BUILD_DIR)/droute.stamp FORCE
-	$(call stamp,flow/eco_extract.tcl flow/eco_func.tcl flow/eco.tcl flow/eco_common.tcl $(WINDOW_INPUTS) $(TIMED_INPUTS) constraints/shift.sdc,ECO_% ROUTE_% REPAIR_HOLD_CELLS PLACE_CORNERS,$(BUILD_DIR)/droute.stamp)
+$(BUILD_DIR)/eco_route.stamp: $(BUILD_DIR)/eco.stamp FORCE
+	$(call stamp,flow/eco_func.tcl flow/eco.tcl flow/eco_common.tcl $(WINDOW_INPUTS) $(TIMED_INPUTS) constraints/shift.sdc,ECO_% ROUTE_% REPAIR_HOLD_CELLS PLACE_CORNERS,$(BUILD_DIR)/eco.stamp)
 
-$(BUILD_DIR)/7_3_eco_route.odb: $(BUILD_DIR)/eco_route.stamp | $(BUILD_DIR)/7_2_route.odb
-	$(call run_stage,eco_extract,$(OPENROAD) flow/eco_extract.tcl)
+# It starts from the threshold ECO's database, whose wires are those of
+# detailed routing, so the extraction of that stage (7_3_eco.spef) serves.
+$(BUILD_DIR)/7_3_eco_route.odb: $(BUILD_DIR)/eco_route.stamp | $(BUILD_DIR)/7_3_eco.odb
 	$(call run_stage,eco_func,$(OPENROAD) flow/eco_func.tcl)
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
-$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/eco.stamp FORCE
-	$(call stamp,flow/finish.tcl $(TIMED_INPUTS),FINISH_%,$(BUILD_DIR)/eco.stamp)
+$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/eco_route.stamp FORCE
+	$(call stamp,flow/finish.tcl $(TIMED_INPUTS),FINISH_%,$(BUILD_DIR)/eco_route.stamp)
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.stamp | $(BUILD_DIR)/7_3_eco.odb
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.stamp | $(BUILD_DIR)/7_3_eco_route.odb
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
 
 # ==============================================================

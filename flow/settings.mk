@@ -257,6 +257,10 @@ ECO_HOLD_MARGIN       = 10
 # cells on 95,600 placed cells, so that the ECO stays a patch.
 ECO_MAX_BUFFER_PERCENT = 0.3
 
+# A scan flop has no SLVT twin, so a net of its output over the slew
+# limit takes this buffer beside it (flow/eco_func.tcl).
+ECO_SLEW_BUFFER       = BUFx4_ASAP7_75t_L
+
 # The threshold ECO of the flow (flow/eco_swap.tcl) swaps cells to their
 # SLVT twins, which keep outline and pins, so it needs no routing. A swap
 # that leaves a path at FF below 5 ps of hold is taken back.
