@@ -4,7 +4,7 @@
 # ==============================================================
 
 set build_dir $::env(BUILD_DIR)
-set start_db  $build_dir/7_3_eco_func.odb
+set start_db  $build_dir/7_3_eco_hold.odb
 source flow/load.tcl
 source flow/eco_common.tcl
 

@@ -211,12 +211,14 @@ $(BUILD_DIR)/7_3_eco.odb: $(BUILD_DIR)/eco.stamp | $(BUILD_DIR)/7_2_route.odb
 WINDOW_INPUTS = eco/window_route.tcl eco/window_scratch.tcl
 
 $(BUILD_DIR)/eco_route.stamp: $(BUILD_DIR)/eco.stamp FORCE
-	$(call stamp,flow/eco_func.tcl flow/eco.tcl flow/eco_common.tcl $(WINDOW_INPUTS) $(TIMED_INPUTS) constraints/shift.sdc,ECO_% ROUTE_% REPAIR_HOLD_CELLS PLACE_CORNERS,$(BUILD_DIR)/eco.stamp)
+	$(call stamp,flow/eco_func.tcl flow/eco_hold.tcl flow/eco.tcl flow/eco_common.tcl $(WINDOW_INPUTS) $(TIMED_INPUTS) constraints/shift.sdc,ECO_% ROUTE_% REPAIR_HOLD_CELLS PLACE_CORNERS,$(BUILD_DIR)/eco.stamp)
 
 # It starts from the threshold ECO's database, whose wires are those of
 # detailed routing, so the extraction of that stage (7_3_eco.spef) serves.
 $(BUILD_DIR)/7_3_eco_route.odb: $(BUILD_DIR)/eco_route.stamp | $(BUILD_DIR)/7_3_eco.odb
 	$(call run_stage,eco_func,$(OPENROAD) flow/eco_func.tcl)
+	$(call run_stage,eco_hold_func,env ECO_HOLD_MODE=func PLACE_CORNERS=ff $(OPENROAD) flow/eco_hold.tcl)
+	$(call run_stage,eco_hold_shift,env ECO_HOLD_MODE=shift PLACE_CORNERS=ff $(OPENROAD) flow/eco_hold.tcl)
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
 $(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/eco_route.stamp FORCE

@@ -109,7 +109,7 @@ SDC_INPUTS    = $(FINAL_DB) $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef
 DB_SOURCES ?= $(DESIGN_JSON) $(DESIGN_FILES) $(SETTINGS) $(SYNTH_ABC_SCRIPT) constraints/func.sdc \
               constraints/shift.sdc $(foreach stage,synth floorplan pins load pdn scan global_place spares \
               place cts stitch cts_repair shift_repair groute groute_shift droute eco_extract \
-              eco_swap eco_swap_shift eco_common eco_func eco finish,flow/$(stage).tcl) \
+              eco_swap eco_swap_shift eco_common eco_func eco_hold eco finish,flow/$(stage).tcl) \
               $(WINDOW_INPUTS)
 DB_COMMIT  ?= $(shell git log -1 --format=%H -- $(DB_SOURCES))
 
