@@ -126,6 +126,7 @@ set cell_area   0.0
 set cells       0
 set excluded    {}
 set delay_cells {}
+set spare_delay_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name   [$master getName]
@@ -135,6 +136,14 @@ foreach inst [$block getInsts] {
   }
   incr cells
   set cell_area [expr {$cell_area + [area_of $master]}]
+  # Spare cells (spare_*, flow/spares.tcl) are standard cells of the
+  # budget, but their delay cells serve no path until a metal-only
+  # change uses them, so they are set apart here; the spare check
+  # (scripts/check_spares.tcl) covers their ties and places.
+  if {[string match spare_* [$inst getName]]} {
+    if {[string match HB* $name]} { incr spare_delay_cells }
+    continue
+  }
   if {[string match hold* [$inst getName]] || [string match HB* $name]} {
     dict set delay_cells [$inst getName] $inst
   }
@@ -361,7 +370,7 @@ result [expr {$cells > 0}] "standard cells" [format "%d cells, %.1f um2" $cells 
 # Hold repair always leaves delay cells on this block, so none at all
 # means that repair has not run or named them otherwise.
 result [expr {[dict size $delay_cells] > 0}] "delay cells found" \
-  "[dict size $delay_cells] cells, $by_end_points on an end point's worst hold path, [expr {$in_func - $by_end_points}] of $searched more by search"
+  "[dict size $delay_cells] cells, $by_end_points on an end point's worst hold path, [expr {$in_func - $by_end_points}] of $searched more by search; $spare_delay_cells spare delay cells set apart"
 
 # A delay cell that serves no path in either mode is area without use.
 result [expr {![llength $unserved]}] "every cell serves a path" \
