@@ -368,16 +368,20 @@ as follows.
        51.6%, planned 56.45%) and on ``7_1_routes.odb`` (measured 57.0% against
        the 57.5% ceiling, planned 56.45% within 0.5 of 56%), and CI runs it on
        the database with spares. The spares take 63.03 um2 of the 70 um2
-       allowed. The final database has not been built yet.
+       allowed. r17: on the final database the floorplan check passes with a
+       measured 57.1% and a planned 56.5%.
    * - S2
      - r16: before hold repair four chain links into and out of spare flops
        missed hold at FF by up to 28.0 ps; after it the spare check lists all
        48 links at +15.3 ps or more on ``6_3_cts_repair.odb``. Hold on the
-       final database and in the whole sign-off run has not been measured yet.
+       final database has not been read by the spare check yet. r17: the slack
+       check of the whole sign-off run passed, with hold at FF +10.1 ps in both
+       modes (``make paths``), but the run was stopped before its verdict.
    * - S3
      - r16: on ``6_3_cts_repair.odb`` every spare flop's clock arrival lies
-       within +1.2 ps of its leaf's mean at FF. The final database and a
-       metal-only change have not been made yet.
+       within +1.2 ps of its leaf's mean at FF. r17 built the final database,
+       but the spare check has not been run on it yet, and no metal-only change
+       has been made yet.
    * - S4
      - r16: every one of the 46 tiles with cells, both channels and the line
        transmit strip hold a logic cluster. The largest Manhattan distance
@@ -391,4 +395,6 @@ as follows.
        20,856 scan inputs not yet driven, which stitching connects, so no
        allow entry was added. equiv and rtl passed on the same database, and
        ``make early`` passed every check it runs. The whole sign-off run of
-       release 1.2 has not run yet.
+       release 1.2 has not run yet. r17: in the whole sign-off run of the final
+       database, which was stopped before its verdict, structure passed 7 of 7
+       items with the 744 spares in place and no allow entry.

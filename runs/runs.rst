@@ -275,3 +275,14 @@ does not give yet.
      - --
      - --
      - r16_first_run.rst
+   * - r17
+     - 2364b0e (stages to global routing r16's; detailed routing 72cc05f; ECO chain 8640ede)
+     - release 1.2: detailed routing, threshold and repair ECO, final database, views; whole sign-off run stopped by hand before its last checks
+     - +46.8
+     - 0
+     - +10.1
+     - 0
+     - 0 router markers (2 h 51 min, peak 31.4 GB); drc passes; ECO windows 0 markers
+     - 15,431.9 (hold-buffer check)
+     - 92,755
+     - r17_route_and_repair.rst

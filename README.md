@@ -14,9 +14,14 @@ Releases 1.0 and 1.1 are **signed off**; release 1.2 is **not signed off
 yet**. In the release run r14 (`runs/r14_release_11.rst`), the whole
 `signoff` run of release 1.0's final database ended **SIGNOFF PASS** with 29
 checks passed, and that of release 1.1's final database ended **SIGNOFF
-PASS** with 29 checks passed. Release 1.2 is being built: its RTL, testbench,
-spare-cell stage, spare check and routing fixes are in, and its first full
-run (r16) has not reached sign-off.
+PASS** with 29 checks passed. Release 1.2 has a final database (r16 to global routing, r17 from detailed
+routing on; `runs/r17_route_and_repair.rst`). Its whole sign-off run was
+stopped by hand before its last checks, so it has no verdict.
+
+* The 23 sign-off checks that ended all passed: slack, electrical, drc, lvs,
+  ir, gatesim and the rest. A partial run then covered the remaining
+  checks (see Open).
+* Release 1.2 is not signed off until one whole run ends SIGNOFF PASS.
 
 ## Releases
 
@@ -27,7 +32,7 @@ command that rebuild it.
 |---|---|---|---|
 | 1.0 | The block as specified, tick floor 64 | `git checkout d62ca0d && make signoff THREADS=8` (release 1.0 in `build/dubline_hao`) | Signed off: SIGNOFF PASS in r10, r12 and the release run r14 |
 | 1.1 | ECO 1 on 1.0's routed database: tick floor 256, a `done` flag per engine (`ENGINE_CONTROL` bit 2) | the same command at d62ca0d (release 1.1 in `build/eco1`, `make eco-finish eco-views`) | Signed off: SIGNOFF PASS in the release run r14 |
-| 1.2 | A new base layout: 1.1's function in the RTL (RTL freeze c890611), 744 spare cells for metal-only changes, detailed routing within the machine | `make signoff THREADS=8` at this commit | Not signed off: no full run has finished |
+| 1.2 | A new base layout: 1.1's function in the RTL (RTL freeze c890611), 744 spare cells for metal-only changes, detailed routing within the machine | `make signoff THREADS=8` at this commit | Not signed off: r17's final database passed every sign-off check that ended, but its whole run was stopped before exceptions, clocks, constrained, sdc, goals, faults and record |
 
 Release 1.2 applies ECO 1's signed-off patches verbatim to the RTL, model
 and testbench (c890611), so its function is exactly 1.1's (`doc/interface.rst`,
@@ -54,6 +59,8 @@ arrivals lie within +1.2 ps of their leaves' means at FF, their 48 chain links
 hold with +15.3 ps or more, and the largest Manhattan distance from a standard
 cell to a logic cluster is 26.4 um in the tiles, 22.8 um in the line transmit
 strip and 21.2 and 19.2 um in the two channels.
+
+![Routed dubline_hao, release 1.2, run r17](runs/r17_release_12.png)
 
 ![Spare clusters of r16: logic in tiles blue, in channels and strip green, state red](runs/r16_spares.png)
 
@@ -126,22 +133,34 @@ the folded RTL counts 81,175 cells in the flow's count (80,981 for 1.0).
 
 Open:
 
-- Release 1.2 is not signed off. Its first full run (r16,
-  `runs/r16_first_run.rst`) built every stage through global routing with no
-  overflow and a measured utilization of 57.0% (ceiling 57.5%), and the spare
-  check passed on its repaired clock-tree database. Detailed routing was still
-  running when this was written, so no final database, views or sign-off run
-  of 1.2 exist yet.
-- Routing goal (detailed routing within 2 hours at a resident peak of 32 GB
-  or less, no marker at the end). The first attempt, the two fixes of r15,
-  took the first pass from 51 to 39 minutes and the router's peak through
-  iteration 2 from 42.3 to 30.8 GB at 14 threads, without swap, but
-  iterations 1 and 2 still took 59 and 40 minutes, as in release 1.0, so the
-  time half is missed: iteration 3 left 40 markers, and iteration 4 was
-  running 2 hours 47 minutes in. The markers cover the whole die and
-  follow pin density, and 529 of the 3,637 left after iteration 1 sit at the
-  power grid's M3 and M4 via pads; the next two attempts address those causes
-  (`runs/r16_first_run.rst`, section 5).
+- Release 1.2 is not signed off. r16 built it to global routing, and r17
+  routed it and built the final database and views
+  (`runs/r17_route_and_repair.rst`):
+  - Detailed routing ended with 0 markers. The repair ECO added one BUFx4
+    and 116 delay cells and routed 234 nets in windows with 0 markers.
+  - From `make paths`: func setup +46.8 ps at SS, hold +10.1 ps at FF in
+    both modes, and shift setup +81.8 ps.
+  - Whole sign-off run: the 23 checks that ended passed. It was stopped by
+    hand before exceptions, clocks, constrained, sdc, goals, faults and
+    record, so it has no verdict.
+  - Own checks: floorplan, clock trees and the hold-buffer report pass on
+    this database. The spare check, scan shift, four-state and the hand-off
+    SDC checks were running when this was written.
+- Routing goal: detailed routing within 2 hours at a resident peak of 32 GB
+  or less, with no marker at the end. The first attempt (the two fixes of
+  r15) is complete in r17:
+  - no marker at the end: met;
+  - memory: the router's peak was 31.4 GB, and the sampled peak
+    32,134,076 kB (30.6 GiB, 32.1 GB in decimal units);
+  - time: 2 h 51 min on 14 threads, so missed by 51 minutes, against 4.7
+    hours for release 1.0. Iterations 1 and 2 alone take 1 h 38 min, since
+    they reroute every worker that holds a first-pass marker, and those
+    markers cover the die.
+
+  The second attempt, half the M2-to-M5 via stacks (`PDN_M5_PITCH` 10.8),
+  has a trial build through global routing, and its routing probe is next.
+  The third is spreading the densest pin bins (`runs/r16_first_run.rst`,
+  section 5).
 - `make signoff` from an empty build folder has not run end to end in one
   session.
 - `make check-layout` now includes the spare check, so it fails on the
@@ -185,19 +204,28 @@ final database, and the own checks (`make own-checks`: layout with the
 spares, scan shift, four-state and the hand-off SDCs). `SIGNOFF_FLAGS=--record`
 makes the sign-off run renew `runs/signoff.csv`. Releases 1.0 and 1.1 are
 rebuilt at commit d62ca0d, whose `make signoff` builds and signs off both. The flow stages are `make synth
-floorplan pdn scan global-place spares place cts stitch cts-repair groute droute eco
+floorplan pdn scan global-place spares place cts stitch cts-repair groute droute eco eco-route
 finish gds views`; each writes its database to `build/dubline_hao/` and reruns
 only when the content of its inputs changes. `THREADS` pins the thread count
 of every stage except detailed routing, which runs on its own pinned
-`ROUTE_THREADS` (14; resident peak 45.3 GB in r10, without swap). Detailed
-routing must run alone on a 48 GB machine. The `eco` stage is the threshold
-ECO on the routed database: it swaps cells on the func paths below the setup
-margin, and drivers of nets over the slew limit, to their SLVT twins, which
-have the same outline and pins, so no wire changes; a second session takes
-back any swap on a shift hold path below the floor. `make gds` streams from a
-copy of the DEF in which short wire segments stand alone (`flow/def_stream.py`),
-since KLayout joins them and loses metal. `make eco-route` is the placement ECO
-with routing in windows, beside the chain (`runs/r11_window_route.rst`).
+`ROUTE_THREADS` (14; resident peak 31.4 GB by the router's count in r17,
+without swap, against 45.3 GB for release 1.0 in r10). Detailed routing
+should run alone on a 48 GB machine. Two ECO stages follow routing:
+
+- The `eco` stage is the threshold ECO on the routed database. It swaps cells
+  on the func paths below the setup margin, and drivers of nets over the slew
+  limit, to their SLVT twins. These have the same outline and pins, so no wire
+  changes. A second session takes back any swap on a shift hold path below
+  the floor.
+- The `eco-route` stage is the repair ECO, which `finish` now reads (since
+  r17). It buffers a net over the slew limit beside a driver that has no
+  twin, and repairs hold in both modes. It does so once with SS and FF loaded
+  and once with FF alone, as sign-off reads the port delays. It then routes
+  the changed nets in windows (`runs/r11_window_route.rst`,
+  `runs/r17_route_and_repair.rst`).
+
+`make gds` streams from a copy of the DEF in which short wire segments stand
+alone (`flow/def_stream.py`), since KLayout joins them and loses metal.
 
 Tools needed: `signoff` (the project's sign-off command; only its SIGNOFF PASS
 counts as signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus
