@@ -321,9 +321,6 @@ Own checks. ``make own-checks`` ran on the final database of 8640ede:
   delay-cell census. They still count in the standard-cell area, and the
   spare check covers them.
 * The own-check job was then stopped, and a second one started (below).
-* The spare figures on the routed database have no measurement yet. These
-  are the count and area, and the largest distance to a cluster in each
-  region. r16's figures on ``6_3_cts_repair.odb`` stand in the meantime.
 
 After 2364b0e, ``make views`` wrote the hold-buffer report again, and its
 check passed:
@@ -335,10 +332,22 @@ check passed:
 The existing fault ``hold_buffers_unloaded`` still exercises the failing
 path of that item. No fault yet tests the exclusion by name.
 
-A second ``make own-checks`` with the corrected script started at 15:22.
-When this record was written, its floorplan and clock-tree checks had
-passed again, and the hold-buffer, spare, Vt, scan-shift, four-state and
-hand-off SDC checks were still running.
+A second ``make own-checks`` with the corrected script started at 15:22. Its
+layout checks all passed on the final database: floorplan, clock trees,
+hold buffers, Vt (SLVT 4.1% of cells) and spares (``LAYOUT CHECKS PASS``).
+
+* Spares: 744 cells in 57 logic and 12 state clusters, 63.03 um2.
+* Every tile with cells (47), both channels and the strip hold a logic
+  cluster.
+* 1,188 gate inputs are on their own cluster's ties.
+* The spare flops' clock offsets are within -1.7 ps of their leaf means at
+  FF, and their 48 chain links hold with +14.5 ps or more at FF.
+* The largest Manhattan distance from a standard cell to a logic cluster
+  is 26.4 um in the tiles, 22.8 um in the line transmit strip, and 21.5 and
+  19.2 um in the two channels.
+
+The scan-shift, four-state and hand-off SDC checks were still running when
+this record was written.
 
 The picture of the final database is ``r17_release_12.png``, drawn by
 ``make report REPORT_STAGE=final`` and scaled to 40%.

@@ -143,8 +143,10 @@ Open:
   - Whole sign-off run: the 23 checks that ended passed. It was stopped by
     hand before exceptions, clocks, constrained, sdc, goals, faults and
     record, so it has no verdict.
-  - Own checks: floorplan, clock trees and the hold-buffer report pass on
-    this database. The spare check, scan shift, four-state and the hand-off
+  - Own checks: the layout checks pass on this database. These are
+    floorplan, clock trees, hold buffers (4.12%), Vt, and spares (63.03
+    um2; largest distance to a cluster 26.4, 22.8, 21.5 and 19.2 um; chain
+    links +14.5 ps or more at FF). Scan shift, four-state and the hand-off
     SDC checks were running when this was written.
 - Routing goal: detailed routing within 2 hours at a resident peak of 32 GB
   or less, with no marker at the end. The first attempt (the two fixes of
