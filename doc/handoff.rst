@@ -332,6 +332,13 @@ placement estimates in place of the SPEF.
        (``tests/cases/hold_buffers_unloaded.tcl``)
      - Fails with ``3 cells without a clocked start or end, such as hold6701
        hold6702 hold6703``
+   * - Hold buffers
+     - Routed (r17's final database)
+     - A delay cell on a hold path renamed ``spare_fault_hold6573``
+       (``tests/cases/hold_buffers_spare_named.tcl``), so that the census
+       would set it apart as a spare
+     - Fails with ``1 spare_* delay cells not on ties or driving a load, such
+       as spare_fault_hold6573``
 
 The constraint rules of section 5 were developed on a copy of the repaired tree
 of the release 1.0 rebuild (``6_3_cts_repair.odb``), whose parasitics were

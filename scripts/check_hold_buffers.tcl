@@ -127,6 +127,33 @@ set cells       0
 set excluded    {}
 set delay_cells {}
 set spare_delay_cells 0
+set busy_spares {}
+
+# A spare delay cell is set apart only while it is idle: its input on a
+# net that a tie cell drives, and its output loading nothing. A cell
+# named spare_* on a path would otherwise leave the census unseen.
+proc spare_idle {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { return 0 }
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {!$tied} { return 0 }
+    } elseif {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name   [$master getName]
@@ -141,7 +168,10 @@ foreach inst [$block getInsts] {
   # change uses them, so they are set apart here; the spare check
   # (scripts/check_spares.tcl) covers their ties and places.
   if {[string match spare_* [$inst getName]]} {
-    if {[string match HB* $name]} { incr spare_delay_cells }
+    if {[string match HB* $name]} {
+      incr spare_delay_cells
+      if {![spare_idle $inst]} { lappend busy_spares [$inst getName] }
+    }
     continue
   }
   if {[string match hold* [$inst getName]] || [string match HB* $name]} {
@@ -371,6 +401,11 @@ result [expr {$cells > 0}] "standard cells" [format "%d cells, %.1f um2" $cells 
 # means that repair has not run or named them otherwise.
 result [expr {[dict size $delay_cells] > 0}] "delay cells found" \
   "[dict size $delay_cells] cells, $by_end_points on an end point's worst hold path, [expr {$in_func - $by_end_points}] of $searched more by search; $spare_delay_cells spare delay cells set apart"
+
+# Spare delay cells are left out of the census only while idle.
+result [expr {![llength $busy_spares]}] "spare delay cells idle" \
+  [expr {[llength $busy_spares] ? "[llength $busy_spares] spare_* delay cells not on ties or driving a load, such as [lrange $busy_spares 0 4]"
+                                : "$spare_delay_cells set apart, each with its input on a tie cell and its output open"}]
 
 # A delay cell that serves no path in either mode is area without use.
 result [expr {![llength $unserved]}] "every cell serves a path" \

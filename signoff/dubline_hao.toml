@@ -283,6 +283,16 @@ says    = "FAIL  every cell serves a path"
 needs   = ["$build/final.odb"]
 release = true
 
+# A delay cell that serves a path, named as a spare, must not leave the
+# census: the check sets spare_* cells apart only while they are idle.
+[[fault]]
+name    = "hold_buffers_spare_named"
+build   = "env FAULT_DB=$build/final.odb openroad -no_init -no_splash -exit tests/cases/hold_buffers_spare_named.tcl"
+command = "make check-hold-buffers BUILD_DIR=$build CHECK_DB=$build/final.odb THREADS=2"
+says    = "FAIL  spare delay cells idle"
+needs   = ["$build/final.odb"]
+release = true
+
 [[fault]]
 name    = "clock_tree_delay_leaf"
 build   = "env FAULT_DB=$build/6_3_cts_repair.odb openroad -no_init -no_splash -exit tests/cases/clock_tree_delay_leaf.tcl"
