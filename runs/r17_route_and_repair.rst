@@ -267,12 +267,38 @@ cells in place, and no allow entry was needed. drc reported 55,292 markers
 in the 16 rules that stock blocks break too, in 85 of 425 windows.
 
 A partial run of the unfinished checks followed (``--only
-exceptions,clocks,constrained,sdc,goals --out build/signoff/rest``):
+exceptions,clocks,constrained,sdc,goals --out build/signoff/rest``). It was
+stopped with the session, in its timing sessions, and has no result.
 
-it was still running its timing sessions when this record was written, and
-has no result here.
+A second partial run, ``--only exceptions,clocks,constrained,sdc,goals,faults
+-j 6 --out build/signoff/rest2``, ran on the same final database at 7310822
+and took 39 minutes::
 
-The next whole sign-off run of 1.2 is the release run.
+    PASS  exceptions   3 of 3 items passed, 2198 s
+    PASS  clocks       16 of 16 items passed, 2199 s
+    PASS  constrained  19 of 19 items passed, 2199 s
+            note: timed by set_max_delay alone, with no port budget: rst_core_n, rst_lrx_n, rst_ltx_n
+    PASS  sdc          22 of 22 items passed, 2201 s
+    ERROR goals        0 of 7 items passed, 0 s
+    ERROR faults       2 of 3 items passed, 154 s
+            error vt_slvt_swap: the fault's build failed, which is no catch [...]:
+            [ERROR ODB-0368] Attempt to change master of dont_touch instance spare_tile_0_0_nand2_0
+
+* ``goals`` reads figures that other checks measure (die and core size,
+  utilization, the bench's throughput), and those checks were left out by
+  ``--only``. It is judged only in a whole run.
+* ``faults`` found a fault script that the spares break. The fault
+  ``vt_slvt_swap`` swaps every LVT gate with an SLVT twin, and the database
+  refuses to swap a do-not-touch spare. 14e9166 makes the script skip
+  do-not-touch cells. On a copy of this final database it then swapped
+  53,623 cells, and ``make check-vt`` failed with 61.9% SLVT, as it should.
+  ``--only faults --out build/signoff/faults2`` then passed (3 of 3 items,
+  with the 6 release-only faults not planted).
+
+With the 23 checks of the stopped whole run, every check but ``goals`` and
+``record`` has now passed on r17's final database in some run. No whole run
+of it has ended, so it has no verdict. The next whole sign-off run of 1.2 is
+the release run.
 
 5 Worst Paths and Spares
 ========================
@@ -346,8 +372,24 @@ hold buffers, Vt (SLVT 4.1% of cells) and spares (``LAYOUT CHECKS PASS``).
   is 26.4 um in the tiles, 22.8 um in the line transmit strip, and 21.5 and
   19.2 um in the two channels.
 
-The scan-shift, four-state and hand-off SDC checks were still running when
-this record was written.
+The scan-shift check of that job passed: all 16 chains shifted in the final
+netlist (Verilator, 1,620 cycles, longest chain 1,364). The job was stopped
+with the session during the four-state check. A third job
+(``make four-state`` and ``make check-handoff-sdc THREADS=1``) then passed
+both:
+
+* Four-state: 600 core cycles after reset release in Icarus, no control
+  output unknown (``FOUR_STATE PASS 0 failures``).
+* Hand-off SDCs: all six files (func and shift at SS, TT and FF) passed
+  their check in plain OpenSTA. In func at SS the worst setup is
+  +46.787 ps, and at FF the worst hold is +10.140 ps, each the same with the
+  original constraints, and the 1,271 port slacks agree within 0.0007 ps.
+
+The hold-buffer check's exclusion by name now has a fault of its own
+(7b7d16a): a spare delay cell is set apart only while its input is on a
+tie cell and its output is open. On this final database the check passes,
+with 24 spare delay cells idle. It fails once a delay cell on a hold path is
+renamed ``spare_fault_hold6573`` (``tests/cases/hold_buffers_spare_named.tcl``).
 
 The picture of the final database is ``r17_release_12.png``, drawn by
 ``make report REPORT_STAGE=final`` and scaled to 40%.

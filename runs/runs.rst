@@ -277,7 +277,7 @@ does not give yet.
      - r16_first_run.rst
    * - r17
      - 2364b0e (stages to global routing r16's; detailed routing 72cc05f; ECO chain 8640ede)
-     - release 1.2: detailed routing, threshold and repair ECO, final database, views; whole sign-off run stopped by hand before its last checks
+     - release 1.2: detailed routing, threshold and repair ECO, final database, views; whole sign-off run stopped by hand before its last checks; partial runs then passed exceptions, clocks, constrained, sdc and (after 14e9166) faults; own checks pass; no verdict
      - +46.8
      - 0
      - +10.1

@@ -19,8 +19,10 @@ routing on; `runs/r17_route_and_repair.rst`). Its whole sign-off run was
 stopped by hand before its last checks, so it has no verdict.
 
 * The 23 sign-off checks that ended all passed: slack, electrical, drc, lvs,
-  ir, gatesim and the rest. A partial run then covered the remaining
-  checks (see Open).
+  ir, gatesim and the rest. Partial runs then passed exceptions, clocks,
+  constrained and sdc, and faults once a fault script skipped the spares
+  (14e9166). goals and record run only in a whole run.
+* Every own check passes on r17's final database.
 * Release 1.2 is not signed off until one whole run ends SIGNOFF PASS.
 
 ## Releases
@@ -32,7 +34,7 @@ command that rebuild it.
 |---|---|---|---|
 | 1.0 | The block as specified, tick floor 64 | `git checkout d62ca0d && make signoff THREADS=8` (release 1.0 in `build/dubline_hao`) | Signed off: SIGNOFF PASS in r10, r12 and the release run r14 |
 | 1.1 | ECO 1 on 1.0's routed database: tick floor 256, a `done` flag per engine (`ENGINE_CONTROL` bit 2) | the same command at d62ca0d (release 1.1 in `build/eco1`, `make eco-finish eco-views`) | Signed off: SIGNOFF PASS in the release run r14 |
-| 1.2 | A new base layout: 1.1's function in the RTL (RTL freeze c890611), 744 spare cells for metal-only changes, detailed routing within the machine | `make signoff THREADS=8` at this commit | Not signed off: r17's final database passed every sign-off check that ended, but its whole run was stopped before exceptions, clocks, constrained, sdc, goals, faults and record |
+| 1.2 | A new base layout: 1.1's function in the RTL (RTL freeze c890611), 744 spare cells for metal-only changes, detailed routing within the machine | `make signoff THREADS=8` at this commit | Not signed off: r17's final database passed every sign-off check but goals and record in one whole run stopped by hand and three partial runs, so it has no verdict |
 
 Release 1.2 applies ECO 1's signed-off patches verbatim to the RTL, model
 and testbench (c890611), so its function is exactly 1.1's (`doc/interface.rst`,
@@ -142,12 +144,13 @@ Open:
     both modes, and shift setup +81.8 ps.
   - Whole sign-off run: the 23 checks that ended passed. It was stopped by
     hand before exceptions, clocks, constrained, sdc, goals, faults and
-    record, so it has no verdict.
-  - Own checks: the layout checks pass on this database. These are
-    floorplan, clock trees, hold buffers (4.12%), Vt, and spares (63.03
-    um2; largest distance to a cluster 26.4, 22.8, 21.5 and 19.2 um; chain
-    links +14.5 ps or more at FF). Scan shift, four-state and the hand-off
-    SDC checks were running when this was written.
+    record, so it has no verdict. Partial runs then passed exceptions,
+    clocks, constrained, sdc and faults (the last after 14e9166, since the
+    fault `vt_slvt_swap` had tried to swap the do-not-touch spares).
+  - Own checks: all pass on this database. These are floorplan, clock
+    trees, hold buffers (4.12%), Vt, spares (63.03 um2; largest distance to
+    a cluster 26.4, 22.8, 21.5 and 19.2 um; chain links +14.5 ps or more at
+    FF), scan shift (16 chains), four-state, and the six hand-off SDCs.
 - Routing goal: detailed routing within 2 hours at a resident peak of 32 GB
   or less, with no marker at the end. The first attempt (the two fixes of
   r15) is complete in r17:
