@@ -45,3 +45,32 @@ set_wire_rc -clock -layer M5
 # (PSM-0021), so they take the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# Padding of pin-dense cells
+# Router markers follow signal pins per area, and the densest fifth of
+# 5 um bins holds small logic cells at about 26 pins per um2 against 16
+# to 18 elsewhere (runs/r19_route_attempts.rst). Masters at or above
+# PLACE_PAD_PIN_DENSITY signal pins per um2 get PLACE_PAD_SITES of
+# padding on their right, in every session that places or legalizes
+# cells. Empty leaves every cell unpadded.
+if {[info exists ::env(PLACE_PAD_PIN_DENSITY)] && $::env(PLACE_PAD_PIN_DENSITY) ne ""} {
+  set padded {}
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] ne "CORE"} continue
+      set pins 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} { incr pins }
+      }
+      set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+      if {$area > 0 && $pins / $area >= $::env(PLACE_PAD_PIN_DENSITY)} {
+        lappend padded [$master getName]
+      }
+    }
+  }
+  if {[llength $padded]} {
+    set_placement_padding -masters $padded -right $::env(PLACE_PAD_SITES)
+  }
+  puts "padding: [llength $padded] masters at $::env(PLACE_PAD_PIN_DENSITY) pins per um2 or more, $::env(PLACE_PAD_SITES) site on the right"
+}

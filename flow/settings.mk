@@ -150,6 +150,12 @@ PLACE_DENSITY      = 0.62
 PLACE_SETUP_MARGIN = 40
 PLACE_MAX_UTIL     = 60
 
+# Padding of pin-dense masters (signal pins per um2 at or above
+# PLACE_PAD_PIN_DENSITY) by PLACE_PAD_SITES sites on the right, in every
+# session that places or legalizes cells. Empty: no padding.
+PLACE_PAD_PIN_DENSITY =
+PLACE_PAD_SITES       = 1
+
 # ==============================================================
 # Spare cells
 # ==============================================================
