@@ -72,5 +72,11 @@ if {[info exists ::env(PLACE_PAD_PIN_DENSITY)] && $::env(PLACE_PAD_PIN_DENSITY) 
   if {[llength $padded]} {
     set_placement_padding -masters $padded -right $::env(PLACE_PAD_SITES)
   }
+  # The spare clusters are packed and fixed (flow/spares.tcl): their own
+  # padding stays zero, so that only the movable cells make room.
+  set spares [get_cells -quiet spare_*]
+  if {[llength $spares]} {
+    set_placement_padding -instances $spares -left 0 -right 0
+  }
   puts "padding: [llength $padded] masters at $::env(PLACE_PAD_PIN_DENSITY) pins per um2 or more, $::env(PLACE_PAD_SITES) site on the right"
 }
