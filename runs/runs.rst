@@ -286,3 +286,14 @@ does not give yet.
      - 15,431.9 (hold-buffer check)
      - 92,755
      - r17_route_and_repair.rst
+   * - r19
+     - 507fd0a (attempt two: r17's flow with PDN_M5_PITCH 10.8; attempt three: PLACE_PAD_PIN_DENSITY 30)
+     - routing goal, attempts two and three: trial builds to global routing, no route probe yet
+     - +37.8 (attempt two, estimate at global routing)
+     - 0
+     - +10.1 (estimate)
+     - 0
+     - --
+     - --
+     - --
+     - r19_route_attempts.rst
