@@ -286,6 +286,17 @@ does not give yet.
      - 15,431.9 (hold-buffer check)
      - 92,755
      - r17_route_and_repair.rst
+   * - r18
+     - 7310822 (flow); 14e9166 (sign-off configuration and fault scripts, pulled during groute)
+     - release run of 1.2: make signoff on a fresh clone in an empty build folder; routed, ECO, views and sign-off running at this row's commit
+     - +46.8 (threshold ECO's reading of the routed database)
+     - 0
+     - -3.2 (before the repair ECO)
+     - 0
+     - 0 router markers (3 h 10 min, peak 30.2 GB, sampled 29.5 GiB, no swap)
+     - --
+     - --
+     - r18_release_12.rst
    * - r19
      - 507fd0a (attempt two: r17's flow with PDN_M5_PITCH 10.8; attempt three: PLACE_PAD_PIN_DENSITY 30)
      - routing goal, attempts two and three: trial builds to global routing, no route probe yet

@@ -16,7 +16,12 @@ yet**. In the release run r14 (`runs/r14_release_11.rst`), the whole
 checks passed, and that of release 1.1's final database ended **SIGNOFF
 PASS** with 29 checks passed. Release 1.2 has a final database (r16 to global routing, r17 from detailed
 routing on; `runs/r17_route_and_repair.rst`). Its whole sign-off run was
-stopped by hand before its last checks, so it has no verdict.
+stopped by hand before its last checks, so it has no verdict. The release
+run r18 (`runs/r18_release_12.rst`), one `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` on a fresh clone of 7310822 with an empty build
+folder, routed the block again with 0 markers and gave r17's slacks
+before its ECO; its ECO, views and sign-off were still running at this
+commit.
 
 * The 23 sign-off checks that ended all passed: slack, electrical, drc, lvs,
   ir, gatesim and the rest. Partial runs then passed exceptions, clocks,
@@ -34,7 +39,7 @@ command that rebuild it.
 |---|---|---|---|
 | 1.0 | The block as specified, tick floor 64 | `git checkout d62ca0d && make signoff THREADS=8` (release 1.0 in `build/dubline_hao`) | Signed off: SIGNOFF PASS in r10, r12 and the release run r14 |
 | 1.1 | ECO 1 on 1.0's routed database: tick floor 256, a `done` flag per engine (`ENGINE_CONTROL` bit 2) | the same command at d62ca0d (release 1.1 in `build/eco1`, `make eco-finish eco-views`) | Signed off: SIGNOFF PASS in the release run r14 |
-| 1.2 | A new base layout: 1.1's function in the RTL (RTL freeze c890611), 744 spare cells for metal-only changes, detailed routing within the machine | `make signoff THREADS=8` at this commit | Not signed off: r17's final database passed every sign-off check but goals and record in one whole run stopped by hand and three partial runs, so it has no verdict |
+| 1.2 | A new base layout: 1.1's function in the RTL (RTL freeze c890611), 744 spare cells for metal-only changes, detailed routing within the machine | `git checkout 14e9166 && make signoff THREADS=8` (the release run r18: flow of 7310822, sign-off configuration and fault scripts of 14e9166) | Not signed off yet: the release run r18 was in its last stages at this commit. r17's final database passed every sign-off check but goals and record in one whole run stopped by hand and three partial runs |
 
 Release 1.2 applies ECO 1's signed-off patches verbatim to the RTL, model
 and testbench (c890611), so its function is exactly 1.1's (`doc/interface.rst`,
@@ -153,7 +158,9 @@ Open:
     FF), scan shift (16 chains), four-state, and the six hand-off SDCs.
 - Routing goal: detailed routing within 2 hours at a resident peak of 32 GB
   or less, with no marker at the end. The first attempt (the two fixes of
-  r15) is complete in r17:
+  r15) is complete in r17, and the release run r18 repeated it (0 markers,
+  router peak 30.2 GB, sampled peak 29.5 GiB, 3 h 10 min on a host that ran
+  every pass slower, with the same markers pass for pass):
   - no marker at the end: met;
   - memory: the router's peak was 31.4 GB, and the sampled peak
     32,134,076 kB (30.6 GiB, 32.1 GB in decimal units);
@@ -164,10 +171,16 @@ Open:
 
   The second attempt, half the M2-to-M5 via stacks (`PDN_M5_PITCH` 10.8),
   has a trial build through global routing, and its routing probe is next.
-  The third is spreading the densest pin bins (`runs/r16_first_run.rst`,
-  section 5).
-- `make signoff` from an empty build folder has not run end to end in one
-  session.
+  The third pads the pin-dense cells: the densest fifth of the 5 um bins
+  holds small gates at 26 pins per um2, not more cell area
+  (`runs/r19_route_attempts.rst`). `PLACE_PAD_PIN_DENSITY` (off by default)
+  gives each master at 30 pins per um2 or more one site of padding at every
+  legalization; the global placer ignores it. On a trial placement the share
+  of pin-dense cells that abut their right neighbour fell from 35.8% to 0.9%.
+  Its trial build was stopped after repair, before global routing, and
+  neither attempt has a route probe yet.
+- `make signoff` from an empty build folder (r18) was still running at this
+  commit.
 - `make check-layout` now includes the spare check, so it fails on the
   databases of releases 1.0 and 1.1, which hold no spares.
 - The clock-tree check's guard on its corners compared the loaded corners with
