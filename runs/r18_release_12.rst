@@ -131,5 +131,41 @@ cell:
     eco_swap: start: setup 46.8 ps at ss, hold -3.2 ps at ff, 1 slew violators at ss
     eco_swap: end: 0 cells swapped to SLVT; setup 46.8 ps at ss, hold -3.2 ps at ff, 1 slew violators at ss
 
-The repair ECO, finish, GDS, views, the whole sign-off run and the own checks
-were still running when this part of the record was written.
+5 Repair ECO and Final Database
+===============================
+
+The repair ECO repeated r17's changes cell for cell:
+
+* eco_func (229 s): net ``_005539_``, 1 pin over the slew limit at SS,
+  buffered by ``eco_slew_buffer_0`` beside
+  ``u_egress_control.u_fabric_rx.port_cell[82]``; 24 hold buffers.
+* eco_hold_func (115 s) and eco_hold_shift (103 s), at FF alone: 89 and 3
+  hold buffers.
+* eco (945 s): 234 nets routed in 6 windows, 0 markers, no pin left
+  unreached, no net without wires, and no wiring changed on any of the
+  93,102 nets outside the change (522 s, peak 7.83 GB). Worst hold slack
+  after it: +10.0 ps.
+* finish (22 s): worst hold slack +10.1 ps, as in r17.
+
+6 Session Boundary
+==================
+
+The run wrote ``final.odb`` at 21:41 UTC and went on to the GDS and views.
+The session had to land by 22:05 UTC, within six hours of its start, so the
+run was stopped in ``make gds``, before the views and the sign-off run. That
+is 5 h 20 min from the start. A whole run from an empty folder needs about
+7.5 hours on this host: 1 h 27 min to global routing, 3 h 19 min of detailed
+routing, 27 min of ECO, about 47 min for the GDS and views (r17's stage times),
+and about 75 minutes for sign-off beside the own checks. That does not fit
+in one session, so the run will be resumed in the same clone and build
+folder with the same command, and each session boundary will be recorded
+here. No stamp, date, setting or file of the build was changed at the
+boundary.
+
+7 Not Done
+==========
+
+* The GDS, views and their checks, the whole sign-off run and the own checks
+  of this build have not run yet.
+* Timing of the final database was read only from the ECO stages' own
+  reports (hold +10.1 ps at FF), not from ``make paths`` or sign-off.

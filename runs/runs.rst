@@ -288,12 +288,12 @@ does not give yet.
      - r17_route_and_repair.rst
    * - r18
      - 7310822 (flow); 14e9166 (sign-off configuration and fault scripts, pulled during groute)
-     - release run of 1.2: make signoff on a fresh clone in an empty build folder; routed, ECO, views and sign-off running at this row's commit
+     - release run of 1.2: make signoff on a fresh clone in an empty build folder; final database written, stopped at the session's end in make gds, to be resumed in the same folder
      - +46.8 (threshold ECO's reading of the routed database)
      - 0
-     - -3.2 (before the repair ECO)
+     - +10.1 (finish stage's estimate)
      - 0
-     - 0 router markers (3 h 10 min, peak 30.2 GB, sampled 29.5 GiB, no swap)
+     - 0 router markers (3 h 10 min, peak 30.2 GB, sampled 29.5 GiB, no swap); ECO windows 0 markers
      - --
      - --
      - r18_release_12.rst

@@ -19,9 +19,11 @@ routing on; `runs/r17_route_and_repair.rst`). Its whole sign-off run was
 stopped by hand before its last checks, so it has no verdict. The release
 run r18 (`runs/r18_release_12.rst`), one `make signoff THREADS=8
 SIGNOFF_FLAGS=--record` on a fresh clone of 7310822 with an empty build
-folder, routed the block again with 0 markers and gave r17's slacks
-before its ECO; its ECO, views and sign-off were still running at this
-commit.
+folder, routed the block again with 0 markers and repeated r17's ECO cell
+for cell, and wrote the final database (hold +10.1 ps at FF by the finish
+stage's estimate). A whole run needs about 7.5 hours on this host, more
+than a session, so it was stopped in `make gds` and is resumed in the same
+folder with the same command, with each boundary recorded in r18.
 
 * The 23 sign-off checks that ended all passed: slack, electrical, drc, lvs,
   ir, gatesim and the rest. Partial runs then passed exceptions, clocks,
@@ -39,7 +41,7 @@ command that rebuild it.
 |---|---|---|---|
 | 1.0 | The block as specified, tick floor 64 | `git checkout d62ca0d && make signoff THREADS=8` (release 1.0 in `build/dubline_hao`) | Signed off: SIGNOFF PASS in r10, r12 and the release run r14 |
 | 1.1 | ECO 1 on 1.0's routed database: tick floor 256, a `done` flag per engine (`ENGINE_CONTROL` bit 2) | the same command at d62ca0d (release 1.1 in `build/eco1`, `make eco-finish eco-views`) | Signed off: SIGNOFF PASS in the release run r14 |
-| 1.2 | A new base layout: 1.1's function in the RTL (RTL freeze c890611), 744 spare cells for metal-only changes, detailed routing within the machine | `git checkout 14e9166 && make signoff THREADS=8` (the release run r18: flow of 7310822, sign-off configuration and fault scripts of 14e9166) | Not signed off yet: the release run r18 was in its last stages at this commit. r17's final database passed every sign-off check but goals and record in one whole run stopped by hand and three partial runs |
+| 1.2 | A new base layout: 1.1's function in the RTL (RTL freeze c890611), 744 spare cells for metal-only changes, detailed routing within the machine | `git checkout 14e9166 && make signoff THREADS=8` (the release run r18: flow of 7310822, sign-off configuration and fault scripts of 14e9166) | Not signed off yet: the release run r18 wrote the final database and stopped before its GDS, views and sign-off. r17's final database passed every sign-off check but goals and record in one whole run stopped by hand and three partial runs |
 
 Release 1.2 applies ECO 1's signed-off patches verbatim to the RTL, model
 and testbench (c890611), so its function is exactly 1.1's (`doc/interface.rst`,
@@ -179,8 +181,8 @@ Open:
   of pin-dense cells that abut their right neighbour fell from 35.8% to 0.9%.
   Its trial build was stopped after repair, before global routing, and
   neither attempt has a route probe yet.
-- `make signoff` from an empty build folder (r18) was still running at this
-  commit.
+- The release run r18 is not finished: GDS, views, sign-off and own checks
+  remain, to be run in the same folder with the same command.
 - `make check-layout` now includes the spare check, so it fails on the
   databases of releases 1.0 and 1.1, which hold no spares.
 - The clock-tree check's guard on its corners compared the loaded corners with
