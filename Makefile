@@ -73,15 +73,19 @@ ci:
 
 .PHONY: signoff
 
-# The block from the checkout to GDS and views, then two jobs side by
-# side: the sign-off command on the final database (SIGNOFF_JOBS
-# checks at a time), and the project's own checks (layout with the
-# spares, scan shift, four-state and the hand-off SDCs). Both run, and
-# the target fails if either failed. Only SIGNOFF PASS signs off. A
-# release run records its figures in runs/signoff.csv:
+# The block from the checkout to GDS, then two jobs side by side: the
+# sign-off command on the final database (SIGNOFF_JOBS checks at a
+# time), which reads the database, the GDS and the synthesis netlist;
+# and the hand-off views (VIEW_JOBS at a time, VIEW_THREADS each)
+# followed by the project's own checks (layout with the spares, scan
+# shift, four-state and the hand-off SDCs). Both run, and the target
+# fails if either failed. Only SIGNOFF PASS signs off. A release run
+# records its figures in runs/signoff.csv:
 #   make signoff THREADS=8 SIGNOFF_FLAGS=--record
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 6
+VIEW_JOBS     ?= 3
+VIEW_THREADS  ?= 2
 
 .PHONY: own-checks
 
@@ -95,16 +99,23 @@ own-checks:
 	echo "OWN CHECKS PASS"
 
 signoff: $(BUILD_DIR)/final.odb
-	$(MAKE) gds views THREADS=$(THREADS)
+	$(MAKE) gds THREADS=$(THREADS)
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
 	echo "sign-off: log in $(SIGNOFF_OUT)/full.log"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full \
 	  > $(SIGNOFF_OUT)/full.log 2>&1 & release=$$!; \
-	echo "own checks: log in $(SIGNOFF_OUT)/own_checks.log"; \
-	$(MAKE) own-checks THREADS=$(THREADS) > $(SIGNOFF_OUT)/own_checks.log 2>&1 || failed="$$failed own-checks"; \
+	echo "views: log in $(SIGNOFF_OUT)/views.log"; \
+	if $(MAKE) -j $(VIEW_JOBS) views THREADS=$(VIEW_THREADS) > $(SIGNOFF_OUT)/views.log 2>&1; then \
+	  echo "views: done"; \
+	  echo "own checks: log in $(SIGNOFF_OUT)/own_checks.log"; \
+	  $(MAKE) own-checks THREADS=$(THREADS) > $(SIGNOFF_OUT)/own_checks.log 2>&1 || failed="$$failed own-checks"; \
+	  grep -E '^(OWN CHECKS|LAYOUT CHECKS|SPARES CHECK|HANDOFF SDC CHECKS)' $(SIGNOFF_OUT)/own_checks.log; \
+	else \
+	  tail -20 $(SIGNOFF_OUT)/views.log; echo "views: failed, so the own checks did not run"; \
+	  failed="$$failed views own-checks"; \
+	fi; \
 	wait $$release || failed="$$failed signoff"; \
-	grep -E '^(OWN CHECKS|LAYOUT CHECKS|SPARES CHECK|HANDOFF SDC CHECKS)' $(SIGNOFF_OUT)/own_checks.log; \
 	echo "sign-off: $$(tail -1 $(SIGNOFF_OUT)/full.log)"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
 	echo "SIGNOFF TARGET DONE: see the verdict above"

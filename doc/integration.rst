@@ -619,9 +619,10 @@ platform under ``$FLOW_HOME``. The commands are listed below.
    * - Command
      - Result
    * - ``make signoff THREADS=8``
-     - The whole flow to GDS and views, the sign-off run and the project's own
-       checks, in about four and a half hours on the host of r08 and about
-       seven and a half on the slower host of r09 and r10
+     - The whole flow to GDS; then the sign-off run beside the views
+       (``VIEW_JOBS`` at a time) and the project's own checks. About seven
+       and a half hours with the views ahead of the sign-off run (r18's
+       stage times and r17's views)
    * - ``make synth floorplan pdn scan global-place place cts stitch cts-repair groute droute eco finish``
      - The stages one by one, each writing its database to
        ``build/dubline_hao/``. ``groute`` runs global routing and then the

@@ -162,10 +162,20 @@ folder with the same command, and each session boundary will be recorded
 here. No stamp, date, setting or file of the build was changed at the
 boundary.
 
-7 Not Done
+7 End of the Run
+================
+
+When the next session began (2026-12-23 22:04 UTC), the host was a new
+machine of the same kind, and the clone, its build folder and the memory
+samples of this run were gone. The run therefore cannot be resumed, and it
+ends here without a GDS, views or a sign-off verdict. Its figures above stay
+as they were read from its logs in the session that ran it. Release 1.2 needs
+a new release run from an empty folder.
+
+8 Not Done
 ==========
 
 * The GDS, views and their checks, the whole sign-off run and the own checks
-  of this build have not run yet.
+  of this build never ran: the host was replaced first (section 7).
 * Timing of the final database was read only from the ECO stages' own
   reports (hold +10.1 ps at FF), not from ``make paths`` or sign-off.

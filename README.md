@@ -218,10 +218,12 @@ call and, beside it, the flow through global placement and the spare stage,
 with the floorplan check and `signoff --early` on the database with spares. `THREADS` is split between the
 two halves, and the target fails if either fails.
 
-`make signoff THREADS=8` rebuilds release 1.2 from the checkout to GDS and
-views, and then runs two jobs side by side: the whole `signoff` run of the
-final database, and the own checks (`make own-checks`: layout with the
-spares, scan shift, four-state and the hand-off SDCs). `SIGNOFF_FLAGS=--record`
+`make signoff THREADS=8` rebuilds release 1.2 from the checkout to GDS, and
+then runs two jobs side by side: the whole `signoff` run of the final
+database (which reads the database, the GDS and the synthesis netlist), and
+the hand-off views (`make views`, three at a time on two threads each)
+followed by the own checks (`make own-checks`: layout with the spares, scan
+shift, four-state and the hand-off SDCs). `SIGNOFF_FLAGS=--record`
 makes the sign-off run renew `runs/signoff.csv`. Releases 1.0 and 1.1 are
 rebuilt at commit d62ca0d, whose `make signoff` builds and signs off both. The flow stages are `make synth
 floorplan pdn scan global-place spares place cts stitch cts-repair groute droute eco eco-route
