@@ -288,7 +288,7 @@ does not give yet.
      - r17_route_and_repair.rst
    * - r18
      - 7310822 (flow); 14e9166 (sign-off configuration and fault scripts, pulled during groute)
-     - release run of 1.2: make signoff on a fresh clone in an empty build folder; final database written, stopped at the session's end in make gds, to be resumed in the same folder
+     - release run of 1.2: make signoff on a fresh clone in an empty build folder; final database written, stopped at the session's end in make gds; the host was then replaced, so the run ends without GDS, views or verdict
      - +46.8 (threshold ECO's reading of the routed database)
      - 0
      - +10.1 (finish stage's estimate)
@@ -308,3 +308,14 @@ does not give yet.
      - --
      - --
      - r19_route_attempts.rst
+   * - r20
+     - 6426f21
+     - release run of 1.2: make signoff THREADS=8 SIGNOFF_FLAGS=--record on a fresh clone in an empty build folder, in one session (3 h 10 min 43 s); final database, GDS, views, own checks pass; SIGNOFF PASS (28 passed)
+     - +46.8
+     - 0
+     - +10.1
+     - 0
+     - 0 router markers (1 h 34 min, router peak 31.8 GB, sampled 30.9 GiB, no swap); ECO windows 0 markers; drc passes
+     - 15,431.9
+     - 92,755
+     - r20_release_12.rst
