@@ -369,7 +369,9 @@ as follows.
        the 57.5% ceiling, planned 56.45% within 0.5 of 56%), and CI runs it on
        the database with spares. The spares take 63.03 um2 of the 70 um2
        allowed. r17: on the final database the floorplan check passes with a
-       measured 57.1% and a planned 56.5%.
+       measured 57.1% and a planned 56.5%. r20 (release run): the same on its
+       final database, measured 57.1% and planned 56.5%, and the sign-off
+       run ends SIGNOFF PASS.
    * - S2
      - r16: before hold repair four chain links into and out of spare flops
        missed hold at FF by up to 28.0 ps; after it the spare check lists all
@@ -378,18 +380,24 @@ as follows.
        check of the whole sign-off run passed, with hold at FF +10.1 ps in both
        modes (``make paths``), but the run was stopped before its verdict.
        The spare check on r17's final database lists all 48 links at
-       +14.5 ps or more at FF.
+       +14.5 ps or more at FF. r20 (release run): the spare check lists all
+       48 links at +14.5 ps or more at FF, and the whole sign-off run ends
+       SIGNOFF PASS with hold at FF +10.1 ps in both modes.
    * - S3
      - r16: on ``6_3_cts_repair.odb`` every spare flop's clock arrival lies
        within +1.2 ps of its leaf's mean at FF. r17: on the final database
        every spare flop's arrival lies within -1.7 ps of its leaf's mean at
-       FF. No metal-only change has been made on this base yet.
+       FF. r20 (release run): the same, within -1.7 ps. No metal-only change
+       has been made on this base yet.
    * - S4
      - r16: every one of the 46 tiles with cells, both channels and the line
        transmit strip hold a logic cluster. The largest Manhattan distance
        from a standard cell to a logic cluster is 26.4 um in the tiles, 22.8
        um in the strip, and 21.2 and 19.2 um in the channels
-       (``runs/r16_first_run.rst``, section 2).
+       (``runs/r16_first_run.rst``, section 2). r20 (release run, final
+       database): 47 tiles with cells, both channels and the strip each hold
+       a logic cluster; largest distances 26.4 um in the tiles, 22.8 um in
+       the strip, and 21.5 and 19.2 um in the channels.
    * - S5
      - r16: on the database with spares after the spare stage
        (``-D stage=5_2_spares``), the structure check named no spare cell or
@@ -399,4 +407,8 @@ as follows.
        ``make early`` passed every check it runs. The whole sign-off run of
        release 1.2 has not run yet. r17: in the whole sign-off run of the final
        database, which was stopped before its verdict, structure passed 7 of 7
-       items with the 744 spares in place and no allow entry.
+       items with the 744 spares in place and no allow entry. r20: in the
+       release run's whole sign-off run, which ends SIGNOFF PASS, structure
+       passes 7 of 7 items with the 744 spares and no allow entry for them
+       (the 42 listed constant outputs and 42 unread inputs are the reserved
+       fabric cell header bits).

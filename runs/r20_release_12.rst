@@ -170,7 +170,7 @@ ended::
 * ``record`` wrote 17 figures to ``runs/signoff.csv`` of the clone, which is
   committed as that run's output.
 * ``faults`` passed 3 of 3 items. Its 6 release-only faults are planted only
-  with ``--release``, which ``make signoff`` does not pass (section 8).
+  with ``--release``, which ``make signoff`` does not pass (section 9).
 * drc: 0 markers in the judged rules on 85 of the die's 425 windows, and
   55,292 in the 16 rules that stock blocks break too.
 * mutants: the same 2 survivors as every run since r10.
@@ -254,3 +254,47 @@ ended ``OWN CHECKS PASS``:
 The Liberty views were written one corner a session. Their clock-to-output
 arcs follow the corner: the first value of each rising-edge arc lies between
 385 and 633 ps at SS, 293 and 479 ps at TT, and 242 and 396 ps at FF.
+
+8 Pictures and the Flow's Report
+================================
+
+After the run, ``flow/report.tcl`` (``make tcl TCL=flow/report.tcl
+REPORT_STAGE=final``, one thread) and ``make spare-picture`` read the run's
+``final.odb`` in a scratch folder that links to it. They drew
+``runs/r20_release_12.png`` (scaled to 40% by ``convert``) and
+``runs/r20_spares.png``. The flow's report of the final database, with SS and
+FF loaded in one session and its own extraction, gave::
+
+    mode func
+    group        corner check    WNS (ps)     TNS (ps)    failing  endpoints
+    clk_core     ss     setup        46.8          0.0          0      38782
+    clk_core     ss     hold         27.7          0.0          0      38782
+    clk_lrx      ss     setup       813.3          0.0          0       2734
+    clk_lrx      ss     hold         39.6          0.0          0       2734
+    clk_ltx      ss     setup       754.4          0.0          0       2018
+    clk_ltx      ss     hold         39.5          0.0          0       2018
+    all          ss     setup        46.8          0.0          0      43869
+    all          ss     hold         27.7          0.0          0      43534
+    clk_core     ff     setup       259.3          0.0          0      38782
+    clk_core     ff     hold         10.1          0.0          0      38782
+    clk_lrx      ff     setup       956.9          0.0          0       2734
+    clk_lrx      ff     hold         12.1          0.0          0       2734
+    clk_ltx      ff     setup       940.5          0.0          0       2018
+    clk_ltx      ff     hold         12.0          0.0          0       2018
+    all          ff     setup       250.7          0.0          0      43869
+
+Its figures agree with the sign-off run's worst setup at SS (+46.8 ps) and
+hold at FF (+10.1 ps). Its hold at SS (+27.7 ps) differs from the sign-off
+run's (+31.2 ps), which loads one corner a session.
+
+.. image:: r20_release_12.png
+
+.. image:: r20_spares.png
+
+9 Not Done
+==========
+
+* The sign-off run of ``make signoff`` does not pass ``--release``, so the 6
+  release-only faults were not planted in this run.
+* ``lock`` read N/A in the clone (section 6); the lock was compared in the
+  main checkout instead.

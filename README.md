@@ -8,29 +8,27 @@ them out to the line at each flow's rate, and changes a flow's rates by ramps
 without a hit. It is hardened flat in ASAP7 as the level `dubline_hao`, with
 clk_core at 1.0625 GHz, two 450 MHz line clocks and nine SRAM macros.
 
-![Routed dubline_hao, release 1.1, run r14](runs/r14_release_11.png)
+![Routed dubline_hao, release 1.2, release run r20](runs/r20_release_12.png)
 
-Releases 1.0 and 1.1 are **signed off**; release 1.2 is **not signed off
-yet**. In the release run r14 (`runs/r14_release_11.rst`), the whole
-`signoff` run of release 1.0's final database ended **SIGNOFF PASS** with 29
-checks passed, and that of release 1.1's final database ended **SIGNOFF
-PASS** with 29 checks passed. Release 1.2 has a final database (r16 to global routing, r17 from detailed
-routing on; `runs/r17_route_and_repair.rst`). Its whole sign-off run was
-stopped by hand before its last checks, so it has no verdict. The release
-run r18 (`runs/r18_release_12.rst`), one `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` on a fresh clone of 7310822 with an empty build
-folder, routed the block again with 0 markers and repeated r17's ECO cell
-for cell, and wrote the final database (hold +10.1 ps at FF by the finish
-stage's estimate). A whole run needs about 7.5 hours on this host, more
-than a session, so it was stopped in `make gds` and is resumed in the same
-folder with the same command, with each boundary recorded in r18.
+Releases 1.0, 1.1 and 1.2 are **signed off**. In the release run r14
+(`runs/r14_release_11.rst`), the whole `signoff` runs of release 1.0's and
+release 1.1's final databases each ended **SIGNOFF PASS** with 29 checks
+passed. In the release run r20 (`runs/r20_release_12.rst`), one `make
+signoff THREADS=8 SIGNOFF_FLAGS=--record` on a fresh clone of 6426f21, with
+an empty build folder and no swap file, built release 1.2 from RTL to GDS
+and views in one session (3 h 10 min 43 s), and its whole `signoff` run
+ended **SIGNOFF PASS** with 28 checks passed (lock, frozen, antenna,
+rebuilt, levels and record not applicable). The own checks and the checks
+of every view passed in the same run.
 
-* The 23 sign-off checks that ended all passed: slack, electrical, drc, lvs,
-  ir, gatesim and the rest. Partial runs then passed exceptions, clocks,
-  constrained and sdc, and faults once a fault script skipped the spares
-  (14e9166). goals and record run only in a whole run.
-* Every own check passes on r17's final database.
-* Release 1.2 is not signed off until one whole run ends SIGNOFF PASS.
+* Detailed routing of 1.2 took 1 h 34 min on 14 threads in r20, with 0
+  markers at the end and a router peak of 31,753 MB (sampled peak 30.9 GiB).
+  The same input took 2 h 51 min and 3 h 10 min on the slower hosts of r17
+  and r18.
+* `lock` reads N/A in a clone outside the folder of the locked files;
+  `signoff lock` in this checkout at the same commit passes.
+* The sign-off run of `make signoff` leaves out the 6 release-only faults,
+  which only `signoff run --release` plants.
 
 ## Releases
 
@@ -41,7 +39,7 @@ command that rebuild it.
 |---|---|---|---|
 | 1.0 | The block as specified, tick floor 64 | `git checkout d62ca0d && make signoff THREADS=8` (release 1.0 in `build/dubline_hao`) | Signed off: SIGNOFF PASS in r10, r12 and the release run r14 |
 | 1.1 | ECO 1 on 1.0's routed database: tick floor 256, a `done` flag per engine (`ENGINE_CONTROL` bit 2) | the same command at d62ca0d (release 1.1 in `build/eco1`, `make eco-finish eco-views`) | Signed off: SIGNOFF PASS in the release run r14 |
-| 1.2 | A new base layout: 1.1's function in the RTL (RTL freeze c890611), 744 spare cells for metal-only changes, detailed routing within the machine | `git checkout 14e9166 && make signoff THREADS=8` (the release run r18: flow of 7310822, sign-off configuration and fault scripts of 14e9166) | Not signed off yet: the release run r18 wrote the final database and stopped before its GDS, views and sign-off. r17's final database passed every sign-off check but goals and record in one whole run stopped by hand and three partial runs |
+| 1.2 | A new base layout: 1.1's function in the RTL (RTL freeze c890611), 744 spare cells for metal-only changes, detailed routing within the machine | `git checkout 6426f21 && make signoff THREADS=8` (release 1.2 in `build/dubline_hao`) | Signed off: SIGNOFF PASS in the release run r20, own checks and views pass |
 
 Release 1.2 applies ECO 1's signed-off patches verbatim to the RTL, model
 and testbench (c890611), so its function is exactly 1.1's (`doc/interface.rst`,
@@ -67,11 +65,13 @@ On r16's repaired clock-tree database it passes: the spare flops' clock
 arrivals lie within +1.2 ps of their leaves' means at FF, their 48 chain links
 hold with +15.3 ps or more, and the largest Manhattan distance from a standard
 cell to a logic cluster is 26.4 um in the tiles, 22.8 um in the line transmit
-strip and 21.2 and 19.2 um in the two channels.
+strip and 21.2 and 19.2 um in the two channels. On the final database of the
+release run r20 the check passes with the same 744 cells and 63.03 um2, clock
+offsets within -1.7 ps of the leaf mean at FF, chain links at +14.5 ps or
+more at FF, and largest distances of 26.4 um in the tiles, 22.8 um in the
+strip and 21.5 and 19.2 um in the channels.
 
-![Routed dubline_hao, release 1.2, run r17](runs/r17_release_12.png)
-
-![Spare clusters of r16: logic in tiles blue, in channels and strip green, state red](runs/r16_spares.png)
+![Spare clusters of r20's final database: logic in tiles blue, in channels and strip green, state red](runs/r20_spares.png)
 
 Detailed routing of 1.0 took 3.9 to 4.8 hours at a resident peak of 44.7 to
 45.3 GB. The probes of r15 (`runs/r15_route_diagnosis.rst`) traced the memory
@@ -87,35 +87,38 @@ the same number of markers.
 The table gives each target of the specification against release 1.0's figure of run r10
 (stages of 3af905f to global routing, ECO and later stages of 6a5c399; whole
 sign-off run `full3` and release run `release` of 9ebbc9e, own checks on the same
-`final.odb`), unless another run is named, and against release 1.1's figure of
-the release run r14 (commit cca4567).
+`final.odb`), unless another run is named, against release 1.1's figure of
+the release run r14 (commit cca4567), and against release 1.2's figure of the
+release run r20 (commit 6426f21).
 Sign-off figures come from extracted parasitics of the routed block.
 
-| Target | Limit | Release 1.0 | Run | Release 1.1 (r14, `build/eco1/signoff/full` and own checks) |
-|---|---|---|---|---|
-| Clock, clk_core | 941.176 ps (1.0625 GHz) | setup WNS +23.7 ps at SS in func (r08: -12.7 ps) | r10 full3 | setup WNS +13.6 ps at SS in func |
-| Line clocks | 2222.222 ps | met in func and shift | r10 full3 | met in func and shift |
-| Setup and hold at SS and FF, both modes | slack >= 0 | func: setup +23.7 ps at SS, hold +6.4 ps at FF; shift: setup +71.9 ps at SS, hold +6.4 ps at FF | r10 full3 | func: setup +13.6 ps at SS, hold +6.4 ps at FF; shift: setup +54.5 ps at SS, hold +6.4 ps at FF |
-| Hold buffers | under 10% of standard-cell area | 4.50% (694.7 um2 in 6,807 delay cells) | r10, make check-layout | 4.49% (694.8 um2 in 6,809 delay cells) |
-| Insertion delay per domain | at most 350 ps | 320.7 ps clk_core, 312.8 ps clk_lrx, 312.9 ps clk_ltx at SS | r10, make check-layout | 321.7 ps clk_core, 312.8 ps clk_lrx, 312.9 ps clk_ltx at SS |
-| Skew per domain, macro pins included | at most 80 ps | 70.3 ps clk_core, 13.9 ps clk_lrx, 32.3 ps clk_ltx at SS | r10, make check-layout | 70.3 ps clk_core, 13.9 ps clk_lrx, 32.3 ps clk_ltx at SS |
-| Test clock in shift | every clk_scan arrival in one 80 ps window at SS and FF | 70.3 ps at SS, 60.6 ps at FF | r10, make check-layout | 70.3 ps at SS, 61.7 ps at FF |
-| Outline | rectangle, height 1.5 x width; die at most 39,200 um2 | core 157.68 x 237.60 um, 1.507; die 162.00 x 241.92 um, 39,191 um2 | r10 | unchanged (frozen passes); die 39,191 um2 |
-| Utilization | 56% | 57.1% | r10, make check-layout | 57.2% |
-| Routing layers | signals M1 to M7, M8 and M9 power | no signal wire above M7, no open or short, no routing rule broken; 0 router markers at the end of detailed routing | r10 full3 | as 1.0; the ECO windows ended with 0 router markers |
-| SLVT share | at most 35% of cells | 3.9% of cells, 5.1% of cell area | r10, make check-layout | 3.9% of cells, 5.1% of cell area |
-| Static IR drop | within 3% per rail | 1.66% VDD (11.6 mV), 1.32% VSS (9.2 mV) (estimate: typical-only macro power) | r10 full3 | 1.66% VDD (11.6 mV) |
-| DRC, LVS | no marker beyond a stock block's | no marker in a judged rule (55,935 in 16 rules that stock blocks break too, in 85 of 425 windows); LVS passes | r10 full3 | no marker in a judged rule (56,019 in the 16 stock rules, 85 of 425 windows); LVS passes |
-| Placed cells | about 50,000 | 92,793 at RAMP_ENGINES = 4, the low end of its range | r10 | 92,976 |
-| Synthesized cells | at most 150,000 (1.5 x 100,000) | 80,972 | r10 full3 | 81,166 |
-| Power | (no limit) | 93.5 mW on the workload, 65.9 mW of it in the macros (estimate) | r10 full3 | 93.55 mW on the workload (estimate) |
-| Scan chains | 16, each in one domain, flushed by simulation | 16 chains of 842 to 1,364 flops hold all 20,828 scan flops; every chain shifts in the final netlist | r10, make scan-shift | 16 chains hold all 20,832 scan flops; every chain shifts in the final ECO netlist |
-| Four-state simulation | no control output unknown after reset | passes on the final netlist (Icarus) | r10, make four-state | passes on the final ECO netlist |
-| Register-level proof against the RTL | every register and output | 20,924 registers, 615 outputs and 1,407 macro inputs proved | r10 full3 | passes against the patched RTL |
-| Throughput figures | >= 1000 each | line_rx 1000, line_tx 1000, fabric_rx 1000 words or cells per kcycle | r10 full3 | 1000 each |
-| Testbench and netlists | every run passes | bench 17 of 17 items; gatesim on the synthesized and final netlists, 24 of 24 | r10 full3 | patched bench 17 of 17 items; gatesim 24 of 24 on the synthesized and final ECO netlists |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0%, 2 survivors, argued equivalent by reading | r10 full3 | 96.7%, 95.0%, the same 2 survivors |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | r10 full3 | 99.66% of lines, 99.31% of branches |
+| Target | Limit | Release 1.0 | Run | Release 1.1 (r14, `build/eco1/signoff/full` and own checks) | Release 1.2 (r20, `build/signoff/full` and own checks) |
+|---|---|---|---|---|---|
+| Clock, clk_core | 941.176 ps (1.0625 GHz) | setup WNS +23.7 ps at SS in func (r08: -12.7 ps) | r10 full3 | setup WNS +13.6 ps at SS in func | setup WNS +46.8 ps at SS in func |
+| Line clocks | 2222.222 ps | met in func and shift | r10 full3 | met in func and shift | met in func and shift |
+| Setup and hold at SS and FF, both modes | slack >= 0 | func: setup +23.7 ps at SS, hold +6.4 ps at FF; shift: setup +71.9 ps at SS, hold +6.4 ps at FF | r10 full3 | func: setup +13.6 ps at SS, hold +6.4 ps at FF; shift: setup +54.5 ps at SS, hold +6.4 ps at FF | func: setup +46.8 ps at SS, hold +10.1 ps at FF; shift: setup +81.8 ps at SS, hold +10.1 ps at FF |
+| Hold buffers | under 10% of standard-cell area | 4.50% (694.7 um2 in 6,807 delay cells) | r10, make check-layout | 4.49% (694.8 um2 in 6,809 delay cells) | 4.12% (635.2 um2 in 6,224 delay cells, 24 idle spares set apart) |
+| Insertion delay per domain | at most 350 ps | 320.7 ps clk_core, 312.8 ps clk_lrx, 312.9 ps clk_ltx at SS | r10, make check-layout | 321.7 ps clk_core, 312.8 ps clk_lrx, 312.9 ps clk_ltx at SS | 311.4 ps clk_core, 301.9 ps clk_lrx, 294.8 ps clk_ltx at SS |
+| Skew per domain, macro pins included | at most 80 ps | 70.3 ps clk_core, 13.9 ps clk_lrx, 32.3 ps clk_ltx at SS | r10, make check-layout | 70.3 ps clk_core, 13.9 ps clk_lrx, 32.3 ps clk_ltx at SS | 72.1 ps clk_core, 27.3 ps clk_lrx, 28.0 ps clk_ltx at SS |
+| Test clock in shift | every clk_scan arrival in one 80 ps window at SS and FF | 70.3 ps at SS, 60.6 ps at FF | r10, make check-layout | 70.3 ps at SS, 61.7 ps at FF | 72.1 ps at SS, 67.9 ps at FF |
+| Outline | rectangle, height 1.5 x width; die at most 39,200 um2 | core 157.68 x 237.60 um, 1.507; die 162.00 x 241.92 um, 39,191 um2 | r10 | unchanged (frozen passes); die 39,191 um2 | as 1.0; die 39,191 um2 |
+| Utilization | 56% | 57.1% | r10, make check-layout | 57.2% | 57.1% measured, 56.5% planned |
+| Routing layers | signals M1 to M7, M8 and M9 power | no signal wire above M7, no open or short, no routing rule broken; 0 router markers at the end of detailed routing | r10 full3 | as 1.0; the ECO windows ended with 0 router markers | as 1.0; 0 router markers at the end of detailed routing (1 h 34 min, router peak 31,753 MB); the ECO windows ended with 0 markers |
+| SLVT share | at most 35% of cells | 3.9% of cells, 5.1% of cell area | r10, make check-layout | 3.9% of cells, 5.1% of cell area | 4.1% of cells, 5.3% of cell area |
+| Static IR drop | within 3% per rail | 1.66% VDD (11.6 mV), 1.32% VSS (9.2 mV) (estimate: typical-only macro power) | r10 full3 | 1.66% VDD (11.6 mV) | 1.82% VDD (12.7 mV) (estimate) |
+| DRC, LVS | no marker beyond a stock block's | no marker in a judged rule (55,935 in 16 rules that stock blocks break too, in 85 of 425 windows); LVS passes | r10 full3 | no marker in a judged rule (56,019 in the 16 stock rules, 85 of 425 windows); LVS passes | no marker in a judged rule (55,292 in the 16 stock rules, 85 of 425 windows); LVS passes |
+| Placed cells | about 50,000 | 92,793 at RAMP_ENGINES = 4, the low end of its range | r10 | 92,976 | 92,755 (744 spares included) |
+| Synthesized cells | at most 150,000 (1.5 x 100,000) | 80,972 | r10 full3 | 81,166 | 81,166 |
+| Power | (no limit) | 93.5 mW on the workload, 65.9 mW of it in the macros (estimate) | r10 full3 | 93.55 mW on the workload (estimate) | 93.59 mW on the workload (estimate) |
+| Scan chains | 16, each in one domain, flushed by simulation | 16 chains of 842 to 1,364 flops hold all 20,828 scan flops; every chain shifts in the final netlist | r10, make scan-shift | 16 chains hold all 20,832 scan flops; every chain shifts in the final ECO netlist | 16 chains hold all 20,856 scan flops; every chain shifts in the final netlist |
+| Four-state simulation | no control output unknown after reset | passes on the final netlist (Icarus) | r10, make four-state | passes on the final ECO netlist | passes on the final netlist |
+| Register-level proof against the RTL | every register and output | 20,924 registers, 615 outputs and 1,407 macro inputs proved | r10 full3 | passes against the patched RTL | equiv and rtl pass against the folded RTL |
+| Throughput figures | >= 1000 each | line_rx 1000, line_tx 1000, fabric_rx 1000 words or cells per kcycle | r10 full3 | 1000 each | 1000 each |
+| Testbench and netlists | every run passes | bench 17 of 17 items; gatesim on the synthesized and final netlists, 24 of 24 | r10 full3 | patched bench 17 of 17 items; gatesim 24 of 24 on the synthesized and final ECO netlists | bench 17 of 17 items; gatesim 24 of 24 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0%, 2 survivors, argued equivalent by reading | r10 full3 | 96.7%, 95.0%, the same 2 survivors | 96.7%, 95.0%, the same 2 survivors |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | r10 full3 | 99.66% of lines, 99.31% of branches | 99.66% of lines, 99.31% of branches |
+| Spare cells | at most 70 um2; a logic cluster in every tile, channel and strip | none | -- | none | 744 cells in 69 clusters, 63.03 um2; largest distance to a cluster 26.4 um (tiles), 22.8 um (strip), 21.5 and 19.2 um (channels) |
+| Detailed routing | within 2 hours and 32 GB resident, no marker at the end, no swap | 4.7 hours at 45.3 GB, 0 markers | r10 | window routing only | 1 h 34 min at a router peak of 31,753 MB (sampled 30.9 GiB), 0 markers, no swap |
 
 ## Status
 
@@ -137,52 +140,30 @@ for each.
 Closed for release 1.2: the RTL freeze with ECO 1 folded in (c890611), the
 testbench item for a refused start with bit 2 set (bench 17 of 17, mutants
 96.7% and 95.0%, coverage 99.66% of lines and 99.31% of branches), the spare
-stage and spare check, and the routing diagnosis of r15. A fresh synthesis of
-the folded RTL counts 81,175 cells in the flow's count (80,981 for 1.0).
+stage and spare check, the routing diagnosis of r15, and the release run r20:
+one `make signoff` from an empty build folder on a fresh clone, in one
+session, ending SIGNOFF PASS with every own check and view check passing.
+Detailed routing in r20 met the routing goal on its host: 1 h 34 min on 14
+threads, a router peak of 31,753 MB, 0 markers, no swap file. A fresh
+synthesis of the folded RTL counts 81,175 cells in the flow's count (80,981
+for 1.0) and 81,166 in the sign-off command's (80,972 for 1.0).
 
 Open:
 
-- Release 1.2 is not signed off. r16 built it to global routing, and r17
-  routed it and built the final database and views
-  (`runs/r17_route_and_repair.rst`):
-  - Detailed routing ended with 0 markers. The repair ECO added one BUFx4
-    and 116 delay cells and routed 234 nets in windows with 0 markers.
-  - From `make paths`: func setup +46.8 ps at SS, hold +10.1 ps at FF in
-    both modes, and shift setup +81.8 ps.
-  - Whole sign-off run: the 23 checks that ended passed. It was stopped by
-    hand before exceptions, clocks, constrained, sdc, goals, faults and
-    record, so it has no verdict. Partial runs then passed exceptions,
-    clocks, constrained, sdc and faults (the last after 14e9166, since the
-    fault `vt_slvt_swap` had tried to swap the do-not-touch spares).
-  - Own checks: all pass on this database. These are floorplan, clock
-    trees, hold buffers (4.12%), Vt, spares (63.03 um2; largest distance to
-    a cluster 26.4, 22.8, 21.5 and 19.2 um; chain links +14.5 ps or more at
-    FF), scan shift (16 chains), four-state, and the six hand-off SDCs.
-- Routing goal: detailed routing within 2 hours at a resident peak of 32 GB
-  or less, with no marker at the end. The first attempt (the two fixes of
-  r15) is complete in r17, and the release run r18 repeated it (0 markers,
-  router peak 30.2 GB, sampled peak 29.5 GiB, 3 h 10 min on a host that ran
-  every pass slower, with the same markers pass for pass):
-  - no marker at the end: met;
-  - memory: the router's peak was 31.4 GB, and the sampled peak
-    32,134,076 kB (30.6 GiB, 32.1 GB in decimal units);
-  - time: 2 h 51 min on 14 threads, so missed by 51 minutes, against 4.7
-    hours for release 1.0. Iterations 1 and 2 alone take 1 h 38 min, since
-    they reroute every worker that holds a first-pass marker, and those
-    markers cover the die.
-
-  The second attempt, half the M2-to-M5 via stacks (`PDN_M5_PITCH` 10.8),
-  has a trial build through global routing, and its routing probe is next.
-  The third pads the pin-dense cells: the densest fifth of the 5 um bins
-  holds small gates at 26 pins per um2, not more cell area
-  (`runs/r19_route_attempts.rst`). `PLACE_PAD_PIN_DENSITY` (off by default)
-  gives each master at 30 pins per um2 or more one site of padding at every
-  legalization; the global placer ignores it. On a trial placement the share
-  of pin-dense cells that abut their right neighbour fell from 35.8% to 0.9%.
-  Its trial build was stopped after repair, before global routing, and
-  neither attempt has a route probe yet.
-- The release run r18 is not finished: GDS, views, sign-off and own checks
-  remain, to be run in the same folder with the same command.
+- The routing goal's time half depends on the host. The same routing input
+  and thread count took 2 h 51 min on r17's host and 3 h 10 min on r18's,
+  and 1 h 34 min on r20's, with the same markers in every pass. Iterations
+  1 and 2 take over half of it, since they reroute every worker that holds
+  a first-pass marker. The second and third attempts
+  (`runs/r19_route_attempts.rst`) address those markers: half the M2-to-M5
+  via stacks (`PDN_M5_PITCH` 10.8), and one site of padding on the pin-dense
+  masters at legalization (`PLACE_PAD_PIN_DENSITY` 30, off by default).
+  Their route probes are recorded in r19.
+- The release-only faults (6 entries with `release = true`) are planted
+  only by `signoff run --release`, which refuses `--only`; `make signoff`
+  does not pass `--release`.
+- Planned utilization on the final database is 56.5%, at the edge of its
+  band of 56 plus or minus 0.5.
 - `make check-layout` now includes the spare check, so it fails on the
   databases of releases 1.0 and 1.1, which hold no spares.
 - The clock-tree check's guard on its corners compared the loaded corners with
@@ -230,7 +211,7 @@ floorplan pdn scan global-place spares place cts stitch cts-repair groute droute
 finish gds views`; each writes its database to `build/dubline_hao/` and reruns
 only when the content of its inputs changes. `THREADS` pins the thread count
 of every stage except detailed routing, which runs on its own pinned
-`ROUTE_THREADS` (14; resident peak 31.4 GB by the router's count in r17,
+`ROUTE_THREADS` (14; resident peak 31,753 MB by the router's count in r20,
 without swap, against 45.3 GB for release 1.0 in r10). Detailed routing
 should run alone on a 48 GB machine. Two ECO stages follow routing:
 
