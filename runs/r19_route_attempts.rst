@@ -117,10 +117,66 @@ A trial build of this attempt runs in its own folder on one thread:
 
     make groute BUILD_DIR=/var/cache/dubline_hao/a3/dubline_hao PLACE_PAD_PIN_DENSITY=30 THREADS=1
 
-4 Not done
+4 Route probes on one host
+==========================
+
+The release run r20 (``runs/r20_release_12.rst``) routed r16's input, the
+flow with neither attempt, on 14 threads on a faster host than r17's and
+r18's, and its passes serve as the reference on that host. The trial builds
+of both attempts were made again there from 507fd0a's flow (9c9ecde's
+checkout), each in a clone and build folder of its own, with ``THREADS=7``:
+
+    make groute BUILD_DIR=/var/cache/dubline_hao/a3/dubline_hao PLACE_PAD_PIN_DENSITY=30 THREADS=7
+    make groute BUILD_DIR=/var/cache/dubline_hao/a2/dubline_hao PDN_M5_PITCH=10.8 THREADS=7
+
+Each route probe ran alone on the host, after the release run had ended:
+
+    make route-probe BUILD_DIR=... THREADS=14 PROBE_FILL=0 PROBE_END_ITER=1 PROBE_OUT=...
+
+4.1 Attempt three
+-----------------
+
+The trial build of attempt three passed every stage to global routing, with
+no overflow, setup +39.6 ps and hold +4.1 ps (estimates after
+``groute_shift``). Its probe (01:40 to 02:25 UTC) gave, against r20's
+detailed routing of the unpadded placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Attempt three
+     - r20
+   * - Pin access
+     - 2:00 (CPU 27:37)
+     - 2:38 (CPU 36:31)
+   * - First pass
+     - 16:14, 26,741 markers
+     - 19:24, 27,179 markers
+   * - Iteration 1
+     - 26:28, 3,559 markers
+     - 29:47, 3,637 markers
+   * - Router peak, sampled peak
+     - 31,941 MB, 32,709,060 KiB (31.2 GiB)
+     - 31,753 MB, 32,385,488 KiB (30.9 GiB)
+   * - Router time through iteration 1
+     - 42:43
+     - about 51:50
+
+Padding took 17% off the router's time through iteration 1 and 2% off the
+markers after it. The markers by rule after iteration 1 barely moved: M2
+end-of-line keep-out 867 against 897, M2 end-of-line spacing 159 against
+168, M3 spacing 359 against 399, while the M2 and M3 recheck markers rose
+from 494 and 293 to 565 and 358. Markers on VDD or VSS fell from 529 to 485.
+So the gap beside pin-dense cells is not what makes most of the first pass's
+markers; the time saved comes mostly from fewer access patterns (pin access
+CPU 27:37 against 36:31) and a cheaper first pass. On this host r20 met the
+2-hour goal without the padding, so the setting stays off.
+
+5 Not done
 ==========
 
-* Neither attempt has a route probe yet, so neither has a marker count,
-  time or memory figure from detailed routing.
+* Neither attempt was routed to the end, so neither has a final marker
+  count or a whole routing time.
 * The IR drop of attempt two is judged only by the sign-off ir check, which
   has not run on it.
