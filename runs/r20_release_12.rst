@@ -170,7 +170,8 @@ ended::
 * ``record`` wrote 17 figures to ``runs/signoff.csv`` of the clone, which is
   committed as that run's output.
 * ``faults`` passed 3 of 3 items. Its 6 release-only faults are planted only
-  with ``--release``, which ``make signoff`` does not pass (section 9).
+  with ``--release``, which ``make signoff`` does not pass; section 9 gives
+  the run with them.
 * drc: 0 markers in the judged rules on 85 of the die's 425 windows, and
   55,292 in the 16 rules that stock blocks break too.
 * mutants: the same 2 survivors as every run since r10.
@@ -291,10 +292,33 @@ run's (+31.2 ps), which loads one corner a session.
 
 .. image:: r20_spares.png
 
-9 Not Done
-==========
+9 Sign-off Run with the Release Bars
+===================================
 
-* The sign-off run of ``make signoff`` does not pass ``--release``, so the 6
-  release-only faults were not planted in this run.
-* ``lock`` read N/A in the clone (section 6); the lock was compared in the
-  main checkout instead.
+``make signoff`` does not pass ``--release``, so its sign-off run left out
+the 6 release-only faults. After the route probe of attempt three had ended,
+the main checkout at fa0cb19 (the flow of 6426f21 with the run's records)
+was linked to this run's build folder, and the sign-off command ran once
+more on the same final database, alone on the host:
+
+    ln -sfn /var/cache/dubline_hao/rel20/build build
+    signoff run signoff/dubline_hao.toml --release -j 12 --out build/signoff/release
+
+It took 24 min 43 s (largest resident size 11,361,360 KiB) and ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 250 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dubline_hao: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every other check passed as in section 6. With the release bars, ``lock``
+compared the 2 locked files, ``faults`` planted all 9 faults, the 6
+release-only ones among them, and each own check failed on its fault as it
+should, and ``record`` found the run's figures within 2% of
+``runs/signoff.csv`` as renewed by the release run.
+
+10 Not Done
+===========
+
+* ``make signoff`` itself does not pass ``--release``; the release bars were
+  applied in the separate run of section 9, on the same database.

@@ -310,7 +310,7 @@ does not give yet.
      - r19_route_attempts.rst
    * - r20
      - 6426f21
-     - release run of 1.2: make signoff THREADS=8 SIGNOFF_FLAGS=--record on a fresh clone in an empty build folder, in one session (3 h 10 min 43 s); final database, GDS, views, own checks pass; SIGNOFF PASS (28 passed)
+     - release run of 1.2: make signoff THREADS=8 SIGNOFF_FLAGS=--record on a fresh clone in an empty build folder, in one session (3 h 10 min 43 s); final database, GDS, views, own checks pass; SIGNOFF PASS (28 passed); on the same database signoff --release: SIGNOFF PASS (30 passed, all 9 faults)
      - +46.8
      - 0
      - +10.1

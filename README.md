@@ -25,10 +25,11 @@ of every view passed in the same run.
   markers at the end and a router peak of 31,753 MB (sampled peak 30.9 GiB).
   The same input took 2 h 51 min and 3 h 10 min on the slower hosts of r17
   and r18.
-* `lock` reads N/A in a clone outside the folder of the locked files;
-  `signoff lock` in this checkout at the same commit passes.
-* The sign-off run of `make signoff` leaves out the 6 release-only faults,
-  which only `signoff run --release` plants.
+* `lock` reads N/A in a clone outside the folder of the locked files. A
+  second run on the same final database from this checkout, `signoff run
+  signoff/dubline_hao.toml --release` (fa0cb19, the flow of 6426f21), ended
+  **SIGNOFF PASS** with 30 checks passed: lock, record and all 9 faults,
+  the 6 release-only ones among them (`runs/r20_release_12.rst`, section 9).
 
 ## Releases
 
@@ -39,7 +40,7 @@ command that rebuild it.
 |---|---|---|---|
 | 1.0 | The block as specified, tick floor 64 | `git checkout d62ca0d && make signoff THREADS=8` (release 1.0 in `build/dubline_hao`) | Signed off: SIGNOFF PASS in r10, r12 and the release run r14 |
 | 1.1 | ECO 1 on 1.0's routed database: tick floor 256, a `done` flag per engine (`ENGINE_CONTROL` bit 2) | the same command at d62ca0d (release 1.1 in `build/eco1`, `make eco-finish eco-views`) | Signed off: SIGNOFF PASS in the release run r14 |
-| 1.2 | A new base layout: 1.1's function in the RTL (RTL freeze c890611), 744 spare cells for metal-only changes, detailed routing within the machine | `git checkout 6426f21 && make signoff THREADS=8` (release 1.2 in `build/dubline_hao`) | Signed off: SIGNOFF PASS in the release run r20, own checks and views pass |
+| 1.2 | A new base layout: 1.1's function in the RTL (RTL freeze c890611), 744 spare cells for metal-only changes, detailed routing within the machine | `git checkout 6426f21 && make signoff THREADS=8` (release 1.2 in `build/dubline_hao`) | Signed off: SIGNOFF PASS in the release run r20, own checks and views pass; SIGNOFF PASS with `--release` on the same database |
 
 Release 1.2 applies ECO 1's signed-off patches verbatim to the RTL, model
 and testbench (c890611), so its function is exactly 1.1's (`doc/interface.rst`,
@@ -159,9 +160,9 @@ Open:
   via stacks (`PDN_M5_PITCH` 10.8), and one site of padding on the pin-dense
   masters at legalization (`PLACE_PAD_PIN_DENSITY` 30, off by default).
   Their route probes are recorded in r19.
-- The release-only faults (6 entries with `release = true`) are planted
-  only by `signoff run --release`, which refuses `--only`; `make signoff`
-  does not pass `--release`.
+- `make signoff` does not pass `--release`, so its sign-off run leaves out
+  the 6 release-only faults; they were planted in the separate `--release`
+  run of r20, and `--release` refuses `--only`.
 - Planned utilization on the final database is 56.5%, at the edge of its
   band of 56 plus or minus 0.5.
 - `make check-layout` now includes the spare check, so it fails on the
