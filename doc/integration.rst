@@ -620,9 +620,10 @@ platform under ``$FLOW_HOME``. The commands are listed below.
      - Result
    * - ``make signoff THREADS=8``
      - The whole flow to GDS; then the sign-off run beside the views
-       (``VIEW_JOBS`` at a time) and the project's own checks. About seven
-       and a half hours with the views ahead of the sign-off run (r18's
-       stage times and r17's views)
+       (``VIEW_JOBS`` at a time) and the project's own checks. 3 h 10 min
+       in the release run r20 on a host of 15 cores, with 1 h 34 min of
+       detailed routing; the slower hosts of r17 and r18 took 2 h 51 min and
+       3 h 10 min for detailed routing alone
    * - ``make synth floorplan pdn scan global-place place cts stitch cts-repair groute droute eco finish``
      - The stages one by one, each writing its database to
        ``build/dubline_hao/``. ``groute`` runs global routing and then the
@@ -642,7 +643,8 @@ platform under ``$FLOW_HOME``. The commands are listed below.
 Each stage reruns only when the content of its scripts, settings or inputs
 changes. ``THREADS`` sets the thread count of every stage except detailed
 routing, which runs on its own ``ROUTE_THREADS`` (14). Detailed routing peaked
-at 45.3 GB resident in r10, so it must run alone on a 48 GB machine.
+at 45.3 GB resident for release 1.0 in r10 and at 31,753 MB for release 1.2 in
+r20, so it should run alone on a 48 GB machine.
 
 The threshold ECO extracts the routed wires with the kit's rules in a session
 of its own (``flow/eco_extract.tcl``), since extraction drops the router's
