@@ -173,10 +173,47 @@ markers; the time saved comes mostly from fewer access patterns (pin access
 CPU 27:37 against 36:31) and a cheaper first pass. On this host r20 met the
 2-hour goal without the padding, so the setting stays off.
 
+4.2 Attempt two
+---------------
+
+The trial build of attempt two passed every stage to global routing, with no
+overflow, setup +57.0 ps and hold +5.1 ps (estimates after ``groute_shift``).
+Its ``cts_repair`` stage was paused for 2 h 27 min while r20 ran, so that
+stage's time in its log (9,095 s) is no measure. The grid then holds 11,433
+M2-to-M3 and M3-to-M4 via stacks and 16,699 M4-to-M5 vias, against 21,319 and
+26,585. Time was left for the first pass only (``PROBE_END_ITER=0``, 02:57 to
+03:18 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Attempt two
+     - r20
+   * - Pin access
+     - 2:41
+     - 2:38
+   * - First pass
+     - 17:35, 24,572 markers (838 on VDD or VSS)
+     - 19:24, 27,179 markers
+   * - Peak through the first pass
+     - router 26,570 MB, sampled 27,131,296 KiB (25.9 GiB)
+     - router 27,125 MB
+
+Halving the via stacks took 9.6% off the first pass's markers and 9% off its
+time. The router writes no report of the first pass alone (``-drc_report_iter_step``
+starts at iteration 1), so r20's first-pass markers cannot be split by net
+for comparison. Iteration 1 and the rest were not run, and the static IR
+drop of this grid has not been judged by the sign-off ir check.
+
 5 Not done
 ==========
 
 * Neither attempt was routed to the end, so neither has a final marker
-  count or a whole routing time.
+  count or a whole routing time. Attempt two has the first pass only.
 * The IR drop of attempt two is judged only by the sign-off ir check, which
   has not run on it.
+* r20 met the routing goal on its host without either setting, so both stay
+  off. On the slower hosts of r17 and r18 the same input missed the time
+  half; the probes suggest that either setting would take 10 to 17% off the
+  router's time there, which alone would not reach 2 hours on r18's host.

@@ -299,12 +299,12 @@ does not give yet.
      - r18_release_12.rst
    * - r19
      - 507fd0a (attempt two: r17's flow with PDN_M5_PITCH 10.8; attempt three: PLACE_PAD_PIN_DENSITY 30)
-     - routing goal, attempts two and three: trial builds to global routing, no route probe yet
+     - routing goal, attempts two and three: trial builds to global routing (again on r20's host, THREADS=7); route probes on r20's host: attempt three through iteration 1 (42:43, 26,741 then 3,559 markers, against about 51:50, 27,179 and 3,637 in r20), attempt two through the first pass (17:35, 24,572 markers, against 19:24 and 27,179); both settings stay off
      - +37.8 (attempt two, estimate at global routing)
      - 0
      - +10.1 (estimate)
      - 0
-     - --
+     - probes only: 3,559 markers after iteration 1 (attempt three), 24,572 after the first pass (attempt two)
      - --
      - --
      - r19_route_attempts.rst

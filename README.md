@@ -159,7 +159,10 @@ Open:
   (`runs/r19_route_attempts.rst`) address those markers: half the M2-to-M5
   via stacks (`PDN_M5_PITCH` 10.8), and one site of padding on the pin-dense
   masters at legalization (`PLACE_PAD_PIN_DENSITY` 30, off by default).
-  Their route probes are recorded in r19.
+  Their route probes on r20's host (r19, section 4): attempt three took 17%
+  off the router's time through iteration 1 and 2% off its markers;
+  attempt two took 9.6% off the first pass's markers and 9% off its time.
+  Neither was routed to the end, and both settings stay off.
 - `make signoff` does not pass `--release`, so its sign-off run leaves out
   the 6 release-only faults; they were planted in the separate `--release`
   run of r20, and `--release` refuses `--only`.
