@@ -13,9 +13,8 @@ cells, paced to the fabric at each flow's ingress rate, reassembled from the
 fabric into per-flow regions, and played out to the line at each flow's egress
 rate. Ramp engines change a flow's ingress and egress rates together in steps, so
 that a resize takes no hit. This document defines what is seen at the ports and
-in the registers of releases 1.1 and 1.2, which are the same, and section 10
-gives where release 1.0 differs. It is the reference for the testbench and its
-reference model.
+in the registers of release 1.3, and section 10 gives where releases 1.0 to 1.2
+differ. It is the reference for the testbench and its reference model.
 
 1 Ports
 =======
@@ -392,19 +391,19 @@ The block has ``RAMP_ENGINES`` ramp engines (``ENGINE_COUNT``). An engine is
 started on a flow with target rates, steps per tick and target thresholds. When
 it starts, it takes the flow's active ingress and egress rates in the flow's
 next slot. Ticks come every ``RAMP_TICK`` core cycles. On each tick, a busy
-engine moves each rate toward its target by its step, stopping at the target,
-writes both shadow words and makes both active at the next round boundary. It
-also moves ``low`` one cell toward its target, and ``high`` one cell toward its
-target as given in 6.3. The ramp ends, ``busy`` falls and ``done`` is set, when
-both rates, ``low`` and ``high`` have reached their targets. The engine tests
-this on its ticks, so a lowering of ``high`` that waits for a played cell (6.3)
-ends ``busy`` at the first tick after ``high`` reaches its target, up to
-``RAMP_TICK`` core cycles later.
+engine that is not held (6.4) moves each rate toward its target by its step,
+stopping at the target, writes both shadow words and makes both active at the
+next round boundary. It also moves ``low`` one cell toward its target, and
+``high`` one cell toward its target as given in 6.3. The ramp ends, ``busy``
+falls and ``done`` is set, when both rates, ``low`` and ``high`` have reached
+their targets. The engine tests this on its ticks, so a lowering of ``high``
+that waits for a played cell (6.3) ends ``busy`` at the first tick after
+``high`` reaches its target, up to ``RAMP_TICK`` core cycles later.
 
 6.2 Conflicts
 -------------
 
-The outcome of requests that meet on one flow is fixed as follows.
+The outcome of requests that meet on one flow or one engine is fixed as follows.
 
 .. list-table::
    :header-rows: 1
@@ -423,6 +422,32 @@ The outcome of requests that meet on one flow is fixed as follows.
    * - Write to ``ENGINE_CONTROL`` with bit 2 set in the cycle in which the
        engine's ``busy`` falls
      - The set wins and ``done`` reads 1 afterwards, so no completion is lost.
+   * - Write to ``ENGINE_CONTROL`` that changes ``hold`` in the cycle in which a
+       tick comes
+     - The tick becomes pending in the next cycle, when the write has taken
+       effect, so the written value decides. A write that sets ``hold`` keeps
+       the tick from beginning a step. A write that clears it lets the tick
+       begin a step in the same cycle as in an engine that was never held.
+   * - Write to ``ENGINE_CONTROL`` that changes ``hold`` in the cycle in which
+       the engine begins a step (6.4)
+     - The write takes effect from the next cycle, so the old value decides. A
+       write that sets ``hold`` does not stop the step, which is finished whole,
+       and the engine is held from the end of that step. A write that clears
+       ``hold`` comes too late for the pending tick, which is dropped, and the
+       first step begins at the next tick.
+   * - Start with bit 3 set
+     - ``hold`` is set whatever the outcome. An accepted start takes the active
+       rates and then waits, held, for its first step. A rejected start sets
+       ``rejected`` and leaves the engine as it was apart from ``hold``, so a
+       busy engine is held from the end of any step already begun. In the same
+       way, a rejected start with bit 3 clear releases a held engine.
+   * - Write to ``ENGINE_CONTROL`` of a held engine
+     - Answered with 0 in the data field, as every write is. ``hold`` takes bit
+       3 of the written data, and a later read returns it.
+   * - First read of ``ENGINE_CONTROL`` after a core reset
+     - Bit 3 reads 0, whatever ``hold`` was before the reset. A held engine is
+       cleared by the reset like any other, so ``busy`` and ``done`` read 0 as
+       well.
    * - Start on a flow whose egress is not enabled
      - Rejected, with ``rejected`` set.
    * - Two engines started in the same cycle on one flow
@@ -451,6 +476,56 @@ reduced by one, or, with none owed, when the next cell is played out without
 owing credit. ``THRESHOLDS`` shows the old ``high`` until then. At most one
 lowering waits, and a raise cancels it. ``high`` never rises above ``size``.
 Moves are applied in the flow's slot.
+
+6.4 Holding a ramp
+------------------
+
+An engine can be held, so that software can stop a ramp where it is while the
+line side of the flow is switched, and resume it later without a hit and
+without losing the ramp's place. The engine is held while its ``hold`` bit
+(``ENGINE_CONTROL`` bit 3, 7.2) is 1. A write to ``ENGINE_CONTROL`` changes
+``hold`` from the cycle after the write.
+
+A busy engine waits for a tick after its start has taken the active rates and
+between steps. A tick that comes while the engine takes the rates or makes a
+step is kept until the engine waits again. A waiting engine begins a step in
+the cycle after a tick, or in its first cycle of waiting if a tick was kept.
+In that cycle it reads ``hold``. With ``hold`` at 1 it begins no step and drops
+the pending tick, and it goes on doing so at every tick while it is held. Once
+``hold`` is 0 again, the first step begins at the next tick. ``hold`` has no
+effect on a step that has begun, so a ``hold`` that is set and cleared again
+before a step ends leaves the ramp as it was.
+
+A held engine and its flow behave as given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behaviour
+   * - Engine held between steps
+     - No step is made. The flow runs on at the rates it has, and
+       ``IN_RATE_NOW`` and ``OUT_RATE_NOW`` do not change. ``busy`` stays 1 and
+       ``done`` 0. The ramp ends only after a step that follows release.
+   * - Step begun before ``hold`` was set
+     - The step is finished whole: both shadow words are written, both bank
+       bits flip at one round boundary, and the threshold move is done. If it
+       was the ramp's last step, the ramp ends as usual, ``busy`` falls and
+       ``done`` is set. Otherwise the engine waits, held, with ``busy`` at 1.
+   * - Lowering of ``high`` that waits for a played cell (6.3)
+     - It completes while the engine is held, since the playout goes on, and
+       ``THRESHOLDS`` then shows the lower ``high`` without a step. A ramp that
+       waits only for this lowering ends with the first step after release.
+   * - Accepted start with bit 3 set
+     - The engine takes the active rates in the flow's next slot as usual, and
+       then waits, held, for its first step.
+   * - Idle engine
+     - ``hold`` has no effect and keeps its value. A start is itself a write to
+       ``ENGINE_CONTROL``, so the start's own bit 3 decides whether the new ramp
+       is held.
+   * - Other engines
+     - Not affected. They step at their ticks whether or not another engine is
+       held.
 
 7 Configuration
 ===============
@@ -608,8 +683,8 @@ Each engine e has the registers below at 0x0400 + 16e.
    * - 0
      - ``ENGINE_CONTROL``
      - RW
-     - Write: 0 start, 2 clear ``done``, 12:8 flow. Read: 0 busy, 1 rejected,
-       2 done, 12:8 flow
+     - Write: 0 start, 2 clear ``done``, 3 hold, 12:8 flow. Read: 0 busy,
+       1 rejected, 2 done, 3 hold, 12:8 flow
    * - 1
      - ``IN_TARGET``
      - RW
@@ -639,6 +714,37 @@ Each engine e has the registers below at 0x0400 + 16e.
      - RO
      - Egress rate of the engine's last step
 
+The bits of ``ENGINE_CONTROL`` are given below. Bits not listed read 0 and are
+ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Write
+     - Read
+   * - 0
+     - ``busy``
+     - 1 starts the engine on the flow of bits 12:8, if the start is accepted
+     - 1 from an accepted start until the ramp ends
+   * - 1
+     - ``rejected``
+     - Ignored
+     - 1 after a rejected start
+   * - 2
+     - ``done``
+     - 1 clears ``done``
+     - 1 after a ramp has ended
+   * - 3
+     - ``hold``
+     - Sets ``hold``, 1 holds the engine (6.4)
+     - ``hold``
+   * - 12:8
+     - ``flow``
+     - Flow of a start
+     - Flow of the engine's last accepted start
+
 A write to ``ENGINE_CONTROL`` with bit 0 clear starts nothing and clears
 ``rejected``. A rejected start is answered without ``error``, and an accepted
 start clears ``rejected``. ``busy`` falls at the round boundary after the last
@@ -652,8 +758,16 @@ reset clears it. Bit 2 acts on every write to ``ENGINE_CONTROL``, including one
 that starts the engine, whatever the outcome of the start. A write with bit 2
 clear leaves ``done``, so the write that clears ``rejected`` keeps a completion,
 and a rejected start with bit 2 clear leaves it too. The first read of
-``ENGINE_CONTROL`` after a core reset returns 0 in bit 2. The other engine
-registers reset to 0.
+``ENGINE_CONTROL`` after a core reset returns 0 in bit 2.
+
+``hold`` is written by every write to ``ENGINE_CONTROL``, which sets it to bit 3
+of the written data whatever the outcome of a start in the same write. Apart
+from writes, only a core reset changes it, so it stays set when a held engine's
+ramp ends. A write that starts the engine or clears ``rejected`` or ``done``
+therefore keeps an engine held only if it carries bit 3 set. A write with bit 3
+at 0 clears ``hold`` and has exactly the effect that it has in release 1.2 in
+every other respect, so an engine that is never written with bit 3 set behaves
+as in release 1.2. The other engine registers reset to 0.
 
 8 Resets
 ========
@@ -715,15 +829,17 @@ reset synchronizers are bypassed, and 16 scan chains shift from ``scan_in`` to
 10 Releases
 ===========
 
-This document specifies releases 1.1 and 1.2. Release 1.2 is a new layout of
-the block whose RTL carries ECO 1's patches as they were signed off in release
-1.1, so its function at the ports and in the registers is exactly release 1.1's.
-Its spare cells add no port or register and change no behaviour. The spare flops
-sit on the scan chains, so in scan shift they shift like any other flop of their
-chain.
+This document specifies release 1.3. Release 1.3 is release 1.2's layout
+changed in metal alone (ECO 2). It adds ``hold`` in bit 3 of ``ENGINE_CONTROL``
+(6.4, 7.2) and changes nothing else at the ports or in the registers. Release
+1.2 is a new layout of the block whose RTL carries ECO 1's patches as they were
+signed off in release 1.1, so its function at the ports and in the registers is
+exactly release 1.1's. Its spare cells add no port or register and change no
+behaviour. The spare flops sit on the scan chains, which release 1.3 keeps, so
+in scan shift they shift like any other flop of their chain.
 
-Release 1.0 differs from releases 1.1 and 1.2 only in the two points given
-below, and behaves as described here in every other respect.
+Releases 1.0 to 1.2 differ from release 1.3 only in the points given below, and
+behave as described here in every other respect.
 
 .. list-table::
    :header-rows: 1
@@ -731,9 +847,16 @@ below, and behaves as described here in every other respect.
    * - Item
      - Release 1.0
      - Releases 1.1 and 1.2
+     - Release 1.3
    * - ``RAMP_TICK`` floor
      - Values below 64 act as 64
+     - Values below 256 act as 256
      - Values below 256 act as 256
    * - ``ENGINE_CONTROL`` bit 2
      - Reads 0 and is ignored on write
      - ``done``, as given in 7.2
+     - ``done``, as given in 7.2
+   * - ``ENGINE_CONTROL`` bit 3
+     - Reads 0 and is ignored on write
+     - Reads 0 and is ignored on write
+     - ``hold``, as given in 6.4 and 7.2

@@ -543,13 +543,51 @@ configuration.
 -----------
 
 The outline is a rectangle whose height is 1.5 times its width, at 56%
-utilization, taken as standard-cell and macro area over core area. The 24 copies
-set the die cost, so the outline is held to the utilization. About 50,000 cells
-at about 0.21 um2 each give 10,500 um2 after clock tree and repair. With the
-5,770 um2 of macros the placed area is 16,270 um2, and at 56% the core is
-29,050 um2. A width of 139 um and a height of 209 um meet both, so the core is
-about 140 x 210 um and each half is 105 um high. The first placed run fixes the
-outline, which joins the limits as a goal at RTL freeze.
+utilization, taken as the area of standard cells, tap cells and macros over the
+core area. The 24 copies set the die cost, so the outline is held to the
+utilization. The floorplan sizes the core for the synthesized cell area, with
+flops counted at their scan size and grown by 1.15 (``FLOOR_GROWTH``) for the
+clock trees, repair and hold buffers, plus the macro area. The outline was
+frozen with release 1.0's RTL (``FLOOR_CORE``) and releases 1.1 and 1.2 keep it,
+so since then only the utilization follows the netlist. The die adds a margin of
+2.16 um (``FLOOR_MARGIN``) on every side, and the limits hold its area at most
+39,200 um2.
+
+Release 1.2's figures in the release run r20 are given below. The floorplan
+stage reports the synthesized and planned areas, the spare stage adds the
+spares' area to the planned figure, and the floorplan check and the sign-off
+run measure the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r20
+   * - Synthesized cells
+     - 81,175 cells (81,166 in the sign-off run's count), 13,319.3 um2 with
+       flops at their scan size
+   * - Planned cell area (x 1.15)
+     - 15,317.2 um2
+   * - Macros
+     - 5,769.5 um2
+   * - Spare cells, added to the planned area
+     - 63.03 um2
+   * - Core
+     - 157.68 x 237.60 um (37,464.8 um2), height 1.507 times the width
+   * - Die
+     - 162.00 x 241.92 um (39,191 um2)
+   * - Planned utilization, limit 56% plus or minus 0.5
+     - 56.28% at the floorplan, 56.45% with the spares
+   * - Cells on the final database
+     - 92,755 placed cells (744 spares included) of 15,431.9 um2, and 5,988
+       tap cells of 174.6 um2
+   * - Measured utilization, limit 54.5% to 57.5%
+     - 57.1%
+
+The planned figure lies 0.05 points below the top of its band, which leaves
+about 16 um2 of synthesized cell area before the floorplan check fails (10.7).
+The core's middle line is 118.8 um above its south edge, and the middle band
+(``FLOOR_BAND``) is 12 um high, so each half is 112.8 um high outside the band.
 
 7.2 Arrangement
 ---------------
@@ -651,7 +689,10 @@ supply pins are the M9 straps.
 The grid is sized for the static drop at the typical corner (0.7 V) in mode
 func, at which the sign-off run judges it. Of the 3% per rail (21 mV), the block
 keeps 2% (14 mV) from its M9 pins to any cell, and the chip grid has 1% to reach
-those pins. The loads are given below.
+those pins. The sign-off run adds the stated figures (6 mW per 256x128, 4 mW for
+the 64x256 and 2 mW per 64x64) to each macro's Liberty power on the workload.
+The loads of release 1.2 in the release run r20 are given below, with each
+macro's density over its own area.
 
 .. list-table::
    :header-rows: 1
@@ -659,75 +700,96 @@ those pins. The loads are given below.
    * - Load
      - Power (mW)
      - Density (uW/um2)
-   * - each 64x64 rate table (2 mW stated + 5.7 mW Liberty, two core clocks)
-     - 7.7
-     - 33
-   * - each egress lane (2 mW stated + 4.1 mW Liberty)
-     - 6.1
-     - 26
-   * - each 256x128 (6 mW stated + 2.9 mW Liberty)
-     - 8.9
-     - 6.3
-   * - the 64x256 (4 mW stated + 2.9 mW Liberty)
-     - 6.9
-     - 4.4
+   * - each 64x64 rate table (2 mW stated + 5.85 mW Liberty, two core clocks)
+     - 7.85
+     - 33.5
+   * - each egress lane (2 mW stated + 4.22 to 4.23 mW Liberty)
+     - 6.22 to 6.23
+     - 26.6
+   * - each 256x128 (6 mW stated + 3.13 and 3.16 mW Liberty)
+     - 9.13 and 9.16
+     - 6.5
+   * - the 64x256 (4 mW stated + 3.09 mW Liberty)
+     - 7.09
+     - 4.6
    * - all nine macros
-     - 65
+     - 65.96
      -
-   * - standard cells (estimate)
-     - 40
-     - 1.7
+   * - standard cells, over the core outside the macros
+     - 27.63
+     - 0.87
+   * - the block
+     - 93.59
+     - 2.5
 
-The sign-off run adds the stated figures (6, 4 and 2 mW) to each macro's Liberty
-power, so the grid is sized for about 65 mW of macros and 105 mW in all, about
-150 mA per rail. The six register files carry seven to nine times the block's
-mean power density of 3.6 uW/um2, so they set the strap pitch. The grid is given below,
-with pitches counted between straps of one net.
+The block draws about 134 mA per rail. The six register files carry about
+eleven to thirteen times the block's mean density, so they set the pitch of the
+macro grids. The grid as built in r20 is given below, with pitches counted
+between straps of one net. Each macro grid covers its macros with a halo of
+1.08 um (``PDN_MACRO_HALO``).
 
-======  ==========  ==========  ==========  ==========================================
-Layer   Direction   Width (um)  Pitch (um)  Use
-======  ==========  ==========  ==========  ==========================================
-M1, M2  horizontal  0.018       0.54        follow-pin rails
-M5      vertical    0.12        10.8        straps over cells
-M5      vertical    0.12        2.16        macro grid, over each macro to its M4 pins
-M6      horizontal  0.288       10.8        straps
-M8      horizontal  1.6         10.8        straps, joined to M5 by stacked vias
-M9      vertical    1.6         10.8        straps and block supply pins
-======  ==========  ==========  ==========  ==========================================
+==========  ======  ==========  ==========  ==========  ==================================
+Grid        Layer   Direction   Width (um)  Pitch (um)  Use
+==========  ======  ==========  ==========  ==========  ==================================
+core        M1, M2  horizontal  0.018       0.54        follow-pin rails, joined by V1
+                                                        every 1.08 um
+core        M5      vertical    0.12        5.4         straps, joined to the rails by
+                                                        stacked vias
+core        M6      horizontal  0.288       10.8        straps
+core        M7      vertical    0.544       21.6        straps
+core        M8      horizontal  1.6         5.4         straps
+core        M9      vertical    1.6         10.8        straps and block supply pins
+registers   M5      vertical    0.12        2.16        over each 64x64, to its M4 pins
+registers   M6      horizontal  0.288       2.16        straps
+registers   M7      vertical    0.288       4.32        straps, joined to the core M8
+reassembly  M5      vertical    0.12        2.16        over each 256x128, to its M4 pins
+reassembly  M6      horizontal  0.288       4.32        straps
+reassembly  M7      vertical    0.288       8.64        straps, joined to the core M8
+cell store  M5      vertical    0.12        4.32        over the 64x256, to its M4 pins,
+                                                        joined to the core M6
+==========  ======  ==========  ==========  ==========  ==================================
 
-M6 and M8 both run horizontally, so M5 joins M8 through stacked vias at every
-crossing. The vias above M6 are given a cut pitch that meets the deck's spacing.
-The worst point is the middle of a rate table. Its estimated drop per rail is
-given below.
+From M5 upward the straps alternate direction, so every via joins two crossing
+straps. The V6 and V7 arrays take a cut pitch of 78 nm and the V8 arrays one of
+114 nm, with which they meet the deck's spacing. The M8 straps keep 1.1 um
+apart, above the deck's 1.0 um for wide metal.
 
-==================================================  ==========
-Part of the path                                    Drop (mV)
-==================================================  ==========
-V4 from the M5 macro grid into the M4 pins          0.9
-M5 macro grid between M8 crossings                  5.5
-stacked vias from M8 down to M5                     1.5
-M8 between M9 straps                                2.1
-V8 at the M9 crossing                               0.3
-total, 1.5% of 0.7 V                                10.3
-==================================================  ==========
+The static drop measured by the sign-off run of r20 is given below, as the
+worst point of each rail and the worst pin of each kind of macro. The drop is
+not measured by part of the path, so no run gives the share of the vias and of
+each layer.
 
-In the standard-cell area the same grid drops about 3 mV. With M9 at twice the
-pitch the rate tables would reach 12.5 mV, and with the macro grid at 4.32 um
-about 18 mV. M9 carries nothing else, so its pitch costs no routing. These
-figures rest on the typical-only macro power and on an estimate of the cell
-power, so the sign-off run's figure replaces them.
+===============  ====================================  ==========  ==========
+Point            Place (um)                            VDD (mV)    VSS (mV)
+===============  ====================================  ==========  ==========
+worst, VDD       clock-tree leaf buffer at the east    12.7
+                 edge (159.2, 56.4)
+worst, VSS       memory clock buffer (91.0, 152.8)                 9.76
+mean             over the grid                         1.57        1.32
+cell store       worst pin                             7.70        6.98
+rate tables      worst pin, pacer and playout          4.86, 4.81  4.54, 4.67
+egress lanes     worst pin, lanes 0 to 3               4.07 to     4.03 to
+                                                       4.37        5.59
+reassembly pair  worst pin, low and high               2.09, 2.13  1.92, 1.94
+===============  ====================================  ==========  ==========
+
+The worst drop, 1.82% of 0.7 V on VDD and 1.39% on VSS, lies inside the block's
+2% share, and both worst points lie in the standard-cell rows, not at a macro.
+The cell store, whose grid has no M6 and M7 straps of its own, drops more than
+the register files. These figures rest on the typical-only macro power and on
+the workload's activity, so they are estimates.
 
 The M1 and M2 rails are joined by V1 arrays with a cut every 1.08 um
 (``PDN_RAIL_CUT_PITCH``) instead of the packed pitch of 36 nm. Packed arrays
 came to about 3.5 million V1 cuts, which the detailed router loads into every
 worker, and the sparse pitch has thirty times fewer. Current then runs along at
 most 0.54 um of M1 to the nearest cut. A rail feeds a band 0.27 um high. At
-5 uA/um2, twice the cells' density in the table above (1.7 uW/um2, or 2.4
-uA/um2 at 0.7 V), that band draws 1.35 uA per um of rail. If the whole 0.73 uA
-of a 0.54 um stretch ran its full length in the 18 nm rail at 70 ohm/um (M1 in
-the kit's RC table), the drop would be 28 uV, and the 1.5 uA through each 17 ohm
-cut adds 25 uV. About 0.05 mV is 0.25% of the 21 mV allowed per rail, so the
-sparse arrays cost no margin. The measured drop comes from the sign-off run.
+5 uA/um2, four times the mean density of the standard cells in r20 (0.87
+uW/um2, or 1.25 uA/um2 at 0.7 V), that band draws 1.35 uA per um of rail. If
+the whole 0.73 uA of a 0.54 um stretch ran its full length in the 18 nm rail
+at 70 ohm/um (M1 in the kit's RC table), the drop would be 28 uV, and the 1.5
+uA through each 17 ohm cut adds 25 uV. About 0.05 mV is 0.25% of the 21 mV
+allowed per rail, so the sparse arrays cost no margin.
 
 8 Test
 ======
@@ -1017,7 +1079,35 @@ every gate input on a tie and every output open, and every spare flop on a leaf
 and a chain. At FF it reports each spare flop's clock arrival against its
 neighbours' and the hold slack of each spare chain link.
 
-11 Risks
+11 Release 1.3
+==============
+
+Release 1.3 is a change of function made on release 1.2 in metal alone (ECO 2).
+
+11.1 Function
+-------------
+
+Each ramp engine gains a ``hold`` bit, bit 3 of ``ENGINE_CONTROL``, so that
+software can stop a ramp where it is while the line side of the flow is
+switched, and resume it later without a hit and without losing the ramp's
+place. A held engine begins no step and drops a tick that is pending while it
+waits, so the first step after release begins at the next tick. A step begun
+before ``hold`` was set is finished whole, and every other engine goes on as
+before. A write with bit 3 at 0 behaves exactly as in release 1.2. The behaviour
+is specified in the Interface Specification, section 6.4, with its register in
+section 7.2, its conflicts in section 6.2, and the difference from the earlier
+releases in section 10.
+
+11.2 Rules of the change
+------------------------
+
+The change is made on release 1.2's final database with release 1.2's spare
+cells and new wiring alone, as section 10.6 describes. No cell is added,
+removed, moved or resized, and the fill stays as it is. The clock tree and the
+scan chains stay as they are, so a spare flop that the change uses keeps its
+leaf and its chain link.
+
+12 Risks
 ========
 
 The known risks and the plan for each are given below.
