@@ -10,6 +10,7 @@ include flow/checks.mk
 include flow/sim.mk
 include flow/views.mk
 include eco/eco.mk
+include eco/eco2.mk
 
 SIGNOFF_CONFIG = signoff/dubline_hao.toml
 SIGNOFF_OUT    = build/signoff
@@ -47,10 +48,11 @@ early: $(EARLY_DB)
 # Continuous integration
 # ==============================================================
 
-# The function checks and the flow to global placement with its early
-# sign-off run side by side. The flow runs one tool at a time, so it takes
-# CI_PLACE_THREADS of the THREADS and the checks take the rest. Both run
-# to the end, and the target fails if either failed.
+# The function checks of release 1.2 and of ECO 2's patched sources (with
+# its hand mutants), and the flow to global placement with its early
+# sign-off run, side by side. The flow runs one tool at a time, so it
+# takes CI_PLACE_THREADS of the THREADS and the checks take the rest.
+# Every job runs to the end, and the target fails if any failed.
 CI_PLACE_THREADS ?= 2
 CI_CHECK_THREADS  = $(shell echo $$(( $(THREADS) > $(CI_PLACE_THREADS) ? $(THREADS) - $(CI_PLACE_THREADS) : 1 )))
 
@@ -61,7 +63,11 @@ ci-layout: ci-place
 
 ci:
 	@failed=""; \
-	$(MAKE) function THREADS=$(CI_CHECK_THREADS) & function_job=$$!; \
+	( failed=""; \
+	  $(MAKE) function THREADS=$(CI_CHECK_THREADS) || failed="$$failed function"; \
+	  $(MAKE) eco2-function THREADS=$(CI_CHECK_THREADS) || failed="$$failed eco2-function"; \
+	  $(MAKE) eco2-hand-mutants THREADS=$(CI_CHECK_THREADS) || failed="$$failed eco2-hand-mutants"; \
+	  test -z "$$failed" || { echo "CI function jobs failed:$$failed"; exit 1; } ) & function_job=$$!; \
 	$(MAKE) ci-layout THREADS=$(CI_PLACE_THREADS) || failed="$$failed layout"; \
 	wait $$function_job || failed="$$failed function"; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
@@ -73,17 +79,18 @@ ci:
 
 .PHONY: signoff
 
-# The block from the checkout to GDS, then two jobs side by side: the
-# sign-off command on the final database (SIGNOFF_JOBS checks at a
-# time), which reads the database, the GDS and the synthesis netlist;
-# and the hand-off views (VIEW_JOBS at a time, VIEW_THREADS each)
-# followed by the project's own checks (layout with the spares, scan
-# shift, four-state and the hand-off SDCs). Both run, and the target
-# fails if either failed. Only SIGNOFF PASS signs off. A release run
-# records its figures in runs/signoff.csv:
-#   make signoff THREADS=8 SIGNOFF_FLAGS=--record
+# Release 1.2 from the checkout to GDS, ECO 2 on its final database to
+# release 1.3's GDS, then three jobs side by side: the sign-off command
+# on each release's final database (SIGNOFF_JOBS checks at a time), which
+# reads the database, the GDS and the synthesis netlist; and the hand-off
+# views of both releases (VIEW_JOBS at a time, VIEW_THREADS each), each
+# followed by its own checks (layout with the spares, scan shift,
+# four-state and the hand-off SDCs). Every job runs, and the target
+# fails if any failed. Only SIGNOFF PASS signs off. A release run records
+# release 1.3's figures in runs/signoff.csv and takes the release bars:
+#   make signoff THREADS=8 SIGNOFF_FLAGS="--record --release"
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS  ?= 6
+SIGNOFF_JOBS  ?= 5
 VIEW_JOBS     ?= 3
 VIEW_THREADS  ?= 2
 
@@ -100,22 +107,31 @@ own-checks:
 
 signoff: $(BUILD_DIR)/final.odb
 	$(MAKE) gds THREADS=$(THREADS)
-	@mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) eco2-finish THREADS=$(THREADS)
+	$(ECO2_MAKE) gds
+	@mkdir -p $(SIGNOFF_OUT) $(ECO2_SIGNOFF_OUT)
 	@failed=""; \
-	echo "sign-off: log in $(SIGNOFF_OUT)/full.log"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full \
-	  > $(SIGNOFF_OUT)/full.log 2>&1 & release=$$!; \
-	echo "views: log in $(SIGNOFF_OUT)/views.log"; \
-	if $(MAKE) -j $(VIEW_JOBS) views THREADS=$(VIEW_THREADS) > $(SIGNOFF_OUT)/views.log 2>&1; then \
-	  echo "views: done"; \
-	  echo "own checks: log in $(SIGNOFF_OUT)/own_checks.log"; \
-	  $(MAKE) own-checks THREADS=$(THREADS) > $(SIGNOFF_OUT)/own_checks.log 2>&1 || failed="$$failed own-checks"; \
-	  grep -E '^(OWN CHECKS|LAYOUT CHECKS|SPARES CHECK|HANDOFF SDC CHECKS)' $(SIGNOFF_OUT)/own_checks.log; \
-	else \
-	  tail -20 $(SIGNOFF_OUT)/views.log; echo "views: failed, so the own checks did not run"; \
-	  failed="$$failed views own-checks"; \
-	fi; \
-	wait $$release || failed="$$failed signoff"; \
-	echo "sign-off: $$(tail -1 $(SIGNOFF_OUT)/full.log)"; \
+	echo "sign-off of release 1.2: log in $(SIGNOFF_OUT)/full.log"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(filter-out --record,$(SIGNOFF_FLAGS)) --out $(SIGNOFF_OUT)/full \
+	  > $(SIGNOFF_OUT)/full.log 2>&1 & release_12=$$!; \
+	echo "sign-off of release 1.3: log in $(ECO2_SIGNOFF_OUT)/full.log"; \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_OUT)/full \
+	  > $(ECO2_SIGNOFF_OUT)/full.log 2>&1 & release_13=$$!; \
+	echo "views and own checks: logs in $(SIGNOFF_OUT)/views.log and own_checks.log"; \
+	( own=""; \
+	  $(MAKE) -j $(VIEW_JOBS) views THREADS=$(VIEW_THREADS) || own="$$own views-1.2"; \
+	  $(ECO2_MAKE) -j $(VIEW_JOBS) views THREADS=$(VIEW_THREADS) || own="$$own views-1.3"; \
+	  echo "views failed:$$own" ) > $(SIGNOFF_OUT)/views.log 2>&1; \
+	failed="$$failed$$(sed -n 's/^views failed://p' $(SIGNOFF_OUT)/views.log)"; \
+	( own=""; \
+	  $(MAKE) own-checks THREADS=$(THREADS) || own="$$own own-checks-1.2"; \
+	  $(MAKE) eco2-own-checks THREADS=$(THREADS) || own="$$own own-checks-1.3"; \
+	  echo "own checks failed:$$own" ) > $(SIGNOFF_OUT)/own_checks.log 2>&1; \
+	failed="$$failed$$(sed -n 's/^own checks failed://p' $(SIGNOFF_OUT)/own_checks.log)"; \
+	grep -E '^(OWN CHECKS|ECO2 OWN CHECKS|LAYOUT CHECKS|SPARES CHECK|HANDOFF SDC CHECKS)' $(SIGNOFF_OUT)/own_checks.log; \
+	wait $$release_12 || failed="$$failed signoff-1.2"; \
+	wait $$release_13 || failed="$$failed signoff-1.3"; \
+	echo "release 1.2: $$(tail -1 $(SIGNOFF_OUT)/full.log)"; \
+	echo "release 1.3: $$(tail -1 $(ECO2_SIGNOFF_OUT)/full.log)"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAIL:$$failed"; exit 1; fi; \
-	echo "SIGNOFF TARGET DONE: see the verdict above"
+	echo "SIGNOFF TARGET DONE: see the verdicts above"
