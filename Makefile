@@ -79,7 +79,8 @@ ci:
 
 .PHONY: signoff
 
-# Release 1.2 from the checkout to GDS, ECO 2 on its final database to
+# Release 1.2 from the checkout to GDS, the patched RTL's synthesis (the
+# equivalence check's reference), ECO 2 on 1.2's final database to
 # release 1.3's GDS, then three jobs side by side: the sign-off command
 # on each release's final database (SIGNOFF_JOBS checks at a time), which
 # reads the database, the GDS and the synthesis netlist; and the hand-off
@@ -107,6 +108,7 @@ own-checks:
 
 signoff: $(BUILD_DIR)/final.odb
 	$(MAKE) gds THREADS=$(THREADS)
+	$(MAKE) eco2-synth THREADS=$(THREADS)
 	$(MAKE) eco2-finish THREADS=$(THREADS)
 	$(ECO2_MAKE) gds
 	@mkdir -p $(SIGNOFF_OUT) $(ECO2_SIGNOFF_OUT)

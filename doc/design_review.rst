@@ -17,6 +17,8 @@ changes the tick floor and adds a ``done`` flag per engine on the routed
 database of release 1.0. S1 to S5 came from the same review of the plan of
 release 1.2, a new base layout with ECO 1 folded into the RTL, spare cells for
 changes made in metal alone, and detailed routing within the machine's memory.
+H1 to H7 came from the same review of the plan of release 1.3, a ``hold`` bit
+per ramp engine made in metal alone with release 1.2's spare cells (ECO 2).
 
 1 Findings
 ==========
@@ -313,6 +315,80 @@ reason for none, and what covers it. Testbench runs are named by their
        against the command is kept for a fault of the command alone, and the
        README says that the release is not signed off while any row is open.
      - structure in the whole sign-off run
+   * - H1
+     - The engine's read select registers are loaded for writes too and keep
+       their value into the next request. With ``hold`` ORed under
+       ``engine_read_hot`` and ``engine_read_field[0]`` alone, a write that
+       releases a held engine is answered 0x8, a read of ``RAMP_TICK`` right
+       after a read of the held engine answers 0x408, and a term at one entry's
+       D pin without that entry's load select sets bit 3 of another entry's
+       waiting answer.
+     - serious
+     - The term enters the engine read data's bit 3 where the answer cone
+       takes it beside the complement of ``WAIT_ENGINE`` and ``wait_read``,
+       found by function (pin A1 of the OA211 that feeds every entry's data
+       register), and equiv proves it.
+     - the bench's read-back items in ``+test=config`` and the hand mutant
+       ``hold_read_unqualified``; equiv in the ECO's sign-off run
+   * - H2
+     - The pending tick's clear and keep are one product, so no clear net
+       exists to gate, and gating only the begin-step loses the kept tick that
+       the first plan promised.
+     - serious
+     - The function is one RTL term: the run state goes to the request state
+       on ``tick_pending & !hold``, and a held engine drops its pending tick.
+       The metal change gates the D pin of ``engine_state[e][0]`` with
+       not (run and hold), or, where the netlist holds the step's begin
+       condition in both polarities and only the state bits read it, that
+       condition's loads, each chosen and checked by simulation.
+     - the bench's mid-ramp hold and release items, the hand mutant
+       ``hold_no_stop``, and equiv in the ECO's sign-off run
+   * - H3
+     - Counted from register pins in either polarity, the change needs about
+       79 gates against the 30 to 40 that the spares were sized for, and the
+       ramp and configuration state clusters lie in five tiles.
+     - serious
+     - The change is counted and set against the spares in reach on 1.2's
+       database before it is drawn, reuses nets found by function, and takes
+       tied NAND2, NOR2 and XOR2 gates as inverters.
+     - the survey (r21) and the spare check's used and remaining counts on the
+       ECO's database
+   * - H4
+     - In ECO 1, four and five new loads on two nets of the core reset tree
+       cost ``fabric_credit[2][0]`` 52.5 ps of setup, more than 1.2's worst
+       func setup slack of +46.8 ps, and nothing can be resized in a metal-only
+       change.
+     - serious
+     - The hold flops take the core reset through one spare BUFx2 from one
+       buffer-tree net, and the survey reads the slack of the reset tree nets
+       and of every net that gains a load before the change.
+     - setup at SS in both modes in the ECO's sign-off run, and the survey
+   * - H5
+     - With ``hold`` set during the ramp's last step, the step finishes and the
+       engine goes idle, ``busy`` falling and ``done`` set, against the first
+       plan's "busy stays 1".
+     - minor
+     - The interface specification (6.4) states that outcome. The mid-ramp
+       item sets ``hold`` at least one step before the last, and an item of
+       its own holds during the last step.
+     - the bench's two items in ``+test=config``
+   * - H6
+     - A step lowers ``high`` with no credit owed, so ``THRESHOLDS`` keeps the
+       old value until the next cell is played, which goes on while held.
+     - minor
+     - The interface specification (6.4) says so, and the bench compares the
+       thresholds after any waiting lowering completes.
+     - the bench's mid-ramp hold item
+   * - H7
+     - r13's first window route left 14 M2 shorts where held wires covered new
+       cells' pins, and in 1.2 the router ran over the spare clusters with
+       their outputs open.
+     - minor
+     - Each spare pin's access under 1.2's wiring is read before the change;
+       nets that cover a used spare's pin may be routed again, and are
+       counted.
+     - the survey's pin access (r21), the ECO's window routing record and the
+       routing check of its sign-off run
 
 2 Results of the layout runs
 ============================

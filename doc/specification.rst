@@ -1107,6 +1107,58 @@ removed, moved or resized, and the fill stays as it is. The clock tree and the
 scan chains stay as they are, so a spare flop that the change uses keeps its
 leaf and its chain link.
 
+11.3 Change in metal
+--------------------
+
+The change is drawn by ``eco/eco2_change.py`` on release 1.2's final
+database. Registers are found by their RTL names, since the flat netlist
+keeps only those, and every other net by its function: the script writes each
+needed function in terms of register outputs and ports, compares it with the
+nets in the fanout of those registers on random values, and compares each
+candidate whose cone reads 20 leaves or fewer over every value of them. The
+equivalence check of the sign-off run proves the result against the patched
+RTL's synthesis. The insertion points are given below with the setup slack
+at SS and hold slack at FF read before the change (r21, func mode).
+
+===============================  ===================================  ==========  ========
+Point                            Change                               Setup (ps)  Hold (ps)
+===============================  ===================================  ==========  ========
+``engine_state[e][0]`` D pin     D and not (run and hold), engines    +156.5      +32.8
+                                 1 to 3
+Step begin condition, engine 0   its loads take it and not hold       +164.3      +38.8
+Engine read data bit 3, at the   ORed with hold, engine read hot and  +125.9      +36.3
+answer cone's OA211 A1           field 0
+Core reset tree, ``net2225``     one load, the spare BUFx2            +236.0      +215.5
+===============================  ===================================  ==========  ========
+
+The engine read data enters the answer cone beside the complement of
+``WAIT_ENGINE`` and ``wait_read``, so the read-back term is qualified by the
+engine read state and serves every entry's data register through one net.
+Each ``hold`` flop is the idle spare flop of a ramp state cluster nearest its
+engine's state registers and keeps its clock leaf and chain link. Its D takes
+the next state of ``hold`` (an AOI22 multiplexer and a NOR2 with the core
+reset), and the core reset reaches the four flops through one spare BUFx2, so
+the reset tree gains one load. Every new path holds at FF with 36 ps or more
+on release 1.2's clock tree, so none of the state clusters' delay cells is
+used. The spares used by role, and the idle spares that remain in each
+cluster, are listed by the spare check (section 10.8). The change uses 42 of
+the 744 spares.
+
+===================  ======  ==========================================
+Role                 Spares  Masters
+===================  ======  ==========================================
+Hold flops           4       SDFHx1
+Hold next state      12      AOI22xp5, NOR2x1, INVx1, NAND2x1, XOR2x2
+Begin-step gates     11      NOR2x1, OAI21xp5, INVx1, NAND2x1
+Read-back            10      NOR2x1, NAND2x1, INVx1
+Core reset buffer    1       BUFx2
+Control decode       4       INVx1, NAND2x1, XOR2x2
+===================  ======  ==========================================
+
+The changed nets are routed again whole in windows (``eco/window_route.tcl``)
+with every other wire held, so no wire stays on a cut tie connection. The
+figures of the change are in ``runs/r22_eco2_change.rst``.
+
 12 Risks
 ========
 

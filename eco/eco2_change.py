@@ -371,8 +371,12 @@ def apply():
         used.append((spare, master, entry["role"]))
 
 
+# Spare gates and ties are untouchable and spare flops are not; each
+# keeps its own flag once the edit is done.
+spare_flags = {}
 for inst in block.getInsts():
     if inst.getName().startswith("spare_"):
+        spare_flags[inst.getName()] = inst.isDoNotTouch()
         inst.setDoNotTouch(False)
 
 # Hold flops, each the nearest idle state-cluster flop to its engine
@@ -495,9 +499,8 @@ assign()
 apply()
 connect(load_inst, load_pin, "eco2_read_bit3_n")
 
-for inst in block.getInsts():
-    if inst.getName().startswith("spare_"):
-        inst.setDoNotTouch(True)
+for name, flag in spare_flags.items():
+    block.findInst(name).setDoNotTouch(flag)
 for name in untouchable:
     block.findNet(name).setDoNotTouch(True)
 

@@ -24,7 +24,8 @@ VT_CHECK           = $(CHECK_ENV) $(OPENROAD) scripts/check_vt.tcl
 
 # The spare check times its flops at FF in two sessions of its own, and
 # reads SPEF_FF when it is given instead of estimating or extracting.
-SPARES_CHECK       = $(CHECK_ENV) $(if $(SPEF_FF),SPEF_FF=$(SPEF_FF)) $(OPENROAD) scripts/check_spares.tcl
+# SPARES_USED names the list of spares that a metal-only change used.
+SPARES_CHECK       = $(CHECK_ENV) $(if $(SPEF_FF),SPEF_FF=$(SPEF_FF)) $(if $(SPARES_USED),SPARES_USED=$(SPARES_USED)) $(OPENROAD) scripts/check_spares.tcl
 
 # check_floorplan.tcl writes no report of its own, so its output is kept.
 FLOORPLAN_CHECK = $(CHECK_ENV) SETTINGS=$(SETTINGS) $(OPENROAD) scripts/check_floorplan.tcl \

@@ -127,6 +127,7 @@ set cells       0
 set excluded    {}
 set delay_cells {}
 set spare_delay_cells 0
+set used_spares {}
 set busy_spares {}
 
 # A spare delay cell is set apart only while it is idle: its input on a
@@ -166,11 +167,19 @@ foreach inst [$block getInsts] {
   # Spare cells (spare_*, flow/spares.tcl) are standard cells of the
   # budget, but their delay cells serve no path until a metal-only
   # change uses them, so they are set apart here; the spare check
-  # (scripts/check_spares.tcl) covers their ties and places.
+  # (scripts/check_spares.tcl) covers their ties and places. A delay
+  # cell of a state cluster that a change has wired in counts as a
+  # delay cell, and any other busy spare_* delay cell fails below.
   if {[string match spare_* [$inst getName]]} {
     if {[string match HB* $name]} {
-      incr spare_delay_cells
-      if {![spare_idle $inst]} { lappend busy_spares [$inst getName] }
+      if {[spare_idle $inst]} {
+        incr spare_delay_cells
+      } elseif {[regexp {^spare_state_\w+_\d+_delay_[01]$} [$inst getName]]} {
+        lappend used_spares [$inst getName]
+        dict set delay_cells [$inst getName] $inst
+      } else {
+        lappend busy_spares [$inst getName]
+      }
     }
     continue
   }
@@ -400,12 +409,12 @@ result [expr {$cells > 0}] "standard cells" [format "%d cells, %.1f um2" $cells 
 # Hold repair always leaves delay cells on this block, so none at all
 # means that repair has not run or named them otherwise.
 result [expr {[dict size $delay_cells] > 0}] "delay cells found" \
-  "[dict size $delay_cells] cells, $by_end_points on an end point's worst hold path, [expr {$in_func - $by_end_points}] of $searched more by search; $spare_delay_cells spare delay cells set apart"
+  "[dict size $delay_cells] cells, $by_end_points on an end point's worst hold path, [expr {$in_func - $by_end_points}] of $searched more by search; $spare_delay_cells spare delay cells set apart[expr {[llength $used_spares] ? ", [llength $used_spares] in use and counted" : ""}]"
 
 # Spare delay cells are left out of the census only while idle.
 result [expr {![llength $busy_spares]}] "spare delay cells idle" \
-  [expr {[llength $busy_spares] ? "[llength $busy_spares] spare_* delay cells not on ties or driving a load, such as [lrange $busy_spares 0 4]"
-                                : "$spare_delay_cells set apart, each with its input on a tie cell and its output open"}]
+  [expr {[llength $busy_spares] ? "[llength $busy_spares] spare_* delay cells not on ties or driving a load, and not of a state cluster, such as [lrange $busy_spares 0 4]"
+                                : "$spare_delay_cells set apart, each with its input on a tie cell and its output open[expr {[llength $used_spares] ? "; used and counted: [join $used_spares {, }]" : ""}]"}]
 
 # A delay cell that serves no path in either mode is area without use.
 result [expr {![llength $unserved]}] "every cell serves a path" \

@@ -6,6 +6,8 @@
 # openroad -exit scripts/check_spares.tcl, with CHECK_DB naming the
 # database, REPORT_DIR the folder for check_spares.rpt, the SPARE_*
 # settings, and the libraries and corners that flow/load.tcl reads.
+# SPARES_USED, where given, names the list of spares that a metal-only
+# change has wired in (eco/eco2_change.py writes spares_used.tsv).
 # The timing at FF runs in two more sessions of this script, one for
 # each mode, which CHECK_SPARES_SESSION selects.
 
@@ -309,6 +311,52 @@ if {$area_limit ne "" && $area_limit > $target_area} {
 }
 if {$tile_pitch eq "" || $area_limit eq "" || $channel eq ""} {
   finish
+}
+
+# Spares that a metal-only change has wired in, one a row under the
+# header spare, master, x_um, y_um, role (tab separated). Without
+# SPARES_USED every spare must be idle.
+set used_list   {}
+set list_faults {}
+set list_given  [expr {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""}]
+if {$list_given} {
+  if {[catch {open $::env(SPARES_USED)} stream]} {
+    result 0 "used spares list" "cannot read $::env(SPARES_USED)"
+    finish
+  }
+  set rows [lmap row [split [read $stream] \n] {expr {[string trim $row] eq "" ? [continue] : $row}}]
+  close $stream
+  set header  [lmap field [split [string trim [lindex $rows 0]] \t] {string trim $field}]
+  set columns {}
+  foreach column {spare master x_um y_um role} {
+    set index [lsearch -exact $header $column]
+    if {$index < 0} {
+      lappend list_faults "no column $column in the header"
+    }
+    dict set columns $column $index
+  }
+  if {![llength $list_faults]} {
+    foreach row [lrange $rows 1 end] {
+      set fields [split [string trimright $row \r] \t]
+      if {[llength $fields] != [llength $header]} {
+        lappend list_faults "unparsed row '$row'"
+        continue
+      }
+      set entry {}
+      dict for {column index} $columns {
+        dict set entry $column [string trim [lindex $fields $index]]
+      }
+      set name [dict get $entry spare]
+      if {[dict exists $used_list $name]} {
+        lappend list_faults "$name listed twice"
+        continue
+      }
+      dict set used_list $name $entry
+    }
+    if {![dict size $used_list]} {
+      lappend list_faults "no spare listed"
+    }
+  }
 }
 
 # ==============================================================
@@ -842,6 +890,7 @@ set input_faults  {}
 set output_faults {}
 set inputs_tied   0
 set outputs_open  0
+set idle          {}
 dict for {cluster members} $clusters {
   set own  {}
   set cells [dict values $members]
@@ -873,6 +922,10 @@ dict for {cluster members} $clusters {
 
   dict for {role inst} $members {
     if {[string match tie_* $role]} continue
+
+    # Listed spares are judged as used further down.
+    if {[dict exists $used_list [$inst getName]]} continue
+    set faults_before [expr {[llength $input_faults] + [llength $output_faults]}]
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
       set pin_name [[$iterm getMTerm] getName]
@@ -890,15 +943,19 @@ dict for {cluster members} $clusters {
       }
       incr inputs_tied
     }
-    if {[string match flop_* $role]} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [llength [other_ends $net $iterm]]} {
-        lappend output_faults "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
-      } else {
-        incr outputs_open
+    if {![string match flop_* $role]} {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [other_ends $net $iterm]]} {
+          lappend output_faults "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+        } else {
+          incr outputs_open
+        }
       }
+    }
+    if {[llength $input_faults] + [llength $output_faults] == $faults_before} {
+      dict set idle [$inst getName] 1
     }
   }
 }
@@ -1064,6 +1121,7 @@ dict for {cluster kind} $kinds {
 }
 
 set domains      {}
+set flop_loads   {}
 set clock_faults {}
 set chain_faults {}
 set links        {}
@@ -1116,7 +1174,9 @@ dict for {name cluster} $flops {
     set from [expr {[lindex $source 0] eq "port" ? [lindex $source 1] : "[lindex $source 1]/CLK"}]
     lappend links [list in $name $from $name/SI]
   }
-  if {[llength $targets] != 1 || [llength $others]} {
+  # A used flop's QN keeps its chain link and also drives the new logic.
+  dict set flop_loads $name $others
+  if {[llength $targets] != 1 || ([llength $others] && ![dict exists $used_list $name])} {
     lappend chain_faults "$name/QN drives [llength $targets] scan inputs or outputs[expr {[llength $others] ? " and [first_of $others 2]" : ""}]"
   } else {
     set target [lindex $targets 0]
@@ -1144,13 +1204,216 @@ result [expr {[dict size $flops] > 0 && ![llength $clock_faults]}] "flop clocks"
   [expr {![dict size $flops] ? "no spare flop"
          : [llength $clock_faults] ? [first_of $clock_faults 3]
          : "[dict size $flops] flops on ungated leaves of their unit's domain"}]
+set listed_flops [llength [lmap name [dict keys $flops] {expr {[dict exists $used_list $name] ? $name : [continue]}}]]
 result [expr {[dict size $flops] > 0 && ![llength $chain_faults]}] "flop chains" \
   [expr {![dict size $flops] ? "no spare flop"
          : [llength $chain_faults] ? [first_of $chain_faults 3]
-         : "[dict size $flops] flops stitched, SI from a chain, QN to the next SI or a scan output, SE from $enable_port"}]
+         : "[dict size $flops] flops stitched, SI from a chain, QN to the next SI or a scan output[expr {$listed_flops ? " (and to the logic of the $listed_flops used)" : ""}], SE from $enable_port"}]
 
 # ==============================================================
-# 6 Timing at FF
+# 6 Used spares
+# ==============================================================
+
+# A net is a tie net when a tie cell drives it.
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# {untied floating loads output}: the inputs off the tie nets, the
+# inputs on no net, the loads of the output and its net. A flop counts
+# D alone, and the loads of QN beside its chain link.
+proc wiring {inst role} {
+  global flop_loads
+  set flop     [string match flop_* $role]
+  set untied   {}
+  set floating {}
+  set loads    0
+  set output   "(none)"
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$flop && $pin ne "D"} continue
+      if {$net eq "NULL"} {
+        lappend floating $pin
+      } elseif {![tied $net]} {
+        lappend untied "$pin on [$net getName]"
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      set output [$net getName]
+      if {!$flop} {
+        incr loads [llength [other_ends $net $iterm]]
+      }
+    }
+  }
+  if {$flop && [dict exists $flop_loads [$inst getName]]} {
+    set loads [llength [dict get $flop_loads [$inst getName]]]
+  }
+  return [list $untied $floating $loads $output]
+}
+
+if {$list_given} {
+  dict for {name entry} $used_list {
+    if {![dict exists $spares $name]} {
+      lappend list_faults "$name is no spare of $start_db"
+      continue
+    }
+    set inst [dict get $spares $name]
+    regexp "_($role_pattern)\$" $name -> role
+    if {[string match tie_* $role]} {
+      lappend list_faults "$name is a tie cell"
+    }
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $entry master]} {
+      lappend list_faults "$name is $master, listed as [dict get $entry master]"
+    }
+    lassign [centre $inst] x y
+    set listed_x [dict get $entry x_um]
+    set listed_y [dict get $entry y_um]
+    if {![string is double -strict $listed_x] || ![string is double -strict $listed_y]
+        || abs($x - $listed_x) > 0.01 || abs($y - $listed_y) > 0.01} {
+      lappend list_faults [format "%s at (%.3f, %.3f), listed at (%s, %s)" $name $x $y $listed_x $listed_y]
+    }
+    if {[dict get $entry role] eq ""} {
+      lappend list_faults "$name without a role"
+    }
+  }
+  line ""
+  result [expr {![llength $list_faults]}] "used spares list" \
+    [expr {[llength $list_faults] ? "$::env(SPARES_USED): [first_of $list_faults]"
+           : "[dict size $used_list] spares in $::env(SPARES_USED), each placed as listed"}]
+
+  # A listed spare has an input off the ties and a loaded output. Any
+  # other spare that has either is used without being listed.
+  set used_rows     {}
+  set listed_idle   {}
+  set unlisted_used {}
+  set remaining     {}
+  dict for {name inst} $spares {
+    regexp "_($role_pattern)\$" $name -> role
+    if {[string match tie_* $role]} continue
+    lassign [wiring $inst $role] untied floating loads output
+    set flop [string match flop_* $role]
+    if {[dict exists $used_list $name]} {
+      set reasons {}
+      if {![llength $untied]} {
+        lappend reasons [expr {$flop ? "D on a tie" : "inputs all on ties"}]
+      }
+      if {[llength $floating]} {
+        lappend reasons "[join $floating ,] on no net"
+      }
+      if {!$loads} {
+        lappend reasons [expr {$flop ? "QN only on its chain" : "output open"}]
+      }
+      if {[llength $reasons]} {
+        lappend listed_idle "$name ([join $reasons {, }])"
+      }
+      dict set used_rows $name [format "  %-32s %-22s %-34s %5d  %s" $name [[$inst getMaster] getName] \
+        $output $loads [dict get $used_list $name role]]
+    } elseif {[llength $untied] || $loads} {
+      set facts $untied
+      if {$loads} {
+        lappend facts "[expr {$flop ? {QN} : $output}] with $loads [expr {$loads == 1 ? {load} : {loads}}][expr {$flop ? { beside the chain} : {}}]"
+      }
+      lappend unlisted_used "$name ([join $facts {, }])"
+    } elseif {[dict exists $idle $name]} {
+      dict lappend remaining [regsub {_[01]$} $role {}] $name
+    }
+  }
+
+  line ""
+  line "Used spares, with the loads of each output (of QN beside the chain for a flop):"
+  line "  %-32s %-22s %-34s %5s  %s" spare master "output net" loads role
+  dict for {name entry} $used_list {
+    if {[dict exists $used_rows $name]} {
+      line "%s" [dict get $used_rows $name]
+    }
+  }
+  result [expr {![llength $listed_idle]}] "listed spares used" \
+    [expr {[llength $listed_idle] ? "listed but idle: [first_of $listed_idle]"
+           : "[dict size $used_rows] listed spares each with an input off the ties and a loaded output"}]
+  result [expr {![llength $unlisted_used]}] "unlisted spares idle" \
+    [expr {[llength $unlisted_used] ? "used but not listed: [first_of $unlisted_used]"
+           : "no spare outside the list has an input off the ties or a loaded output"}]
+
+  # Roles name the engine last, which the count by role leaves out.
+  set by_use    {}
+  set by_master {}
+  dict for {name entry} $used_list {
+    if {![dict exists $spares $name]} continue
+    set group [regsub {, (all engines|engines? [0-9].*)$} [dict get $entry role] {}]
+    set master [[[dict get $spares $name] getMaster] getName]
+    dict lappend by_use $group $master
+    dict incr by_master $master
+  }
+  line ""
+  line "Used spares by role:"
+  line "  %-48s %6s  %s" role spares masters
+  dict for {group masters} $by_use {
+    line "  %-48s %6d  %s" $group [llength $masters] [join [lsort -unique $masters] ", "]
+  }
+  line "  %-48s %6d" total [tcl::mathop::+ 0 {*}[dict values $by_master]]
+
+  line ""
+  line "Used spares by master:"
+  line "  %-28s %6s %10s" master spares "area um2"
+  foreach master [lsort [dict keys $by_master]] {
+    set count [dict get $by_master $master]
+    line "  %-28s %6d %10.2f" $master $count [expr {$count * [area_of [[ord::get_db] findMaster $master]]}]
+  }
+
+  # Idle spares of each cluster by kind, ties left out
+  set cell_kinds {nand2 nor2 inv aoi22 oai21 xor2 buf flop delay}
+  set idle_by_cluster {}
+  set used_by_cluster {}
+  dict for {kind names} $remaining {
+    foreach name $names {
+      regexp "^spare_(.+)_($role_pattern)\$" $name -> cluster
+      dict incr idle_by_cluster [list $cluster $kind]
+      dict incr idle_by_cluster [list all $kind]
+    }
+  }
+  dict for {name entry} $used_list {
+    if {[regexp "^spare_(.+)_($role_pattern)\$" $name -> cluster] && [dict exists $kinds $cluster]} {
+      dict incr used_by_cluster $cluster
+      dict incr used_by_cluster all
+    }
+  }
+  line ""
+  line "Idle spares by cluster and kind, ties left out, with the used ones last:"
+  line "  %-20s %-8s %-5s [join [lrepeat [llength $cell_kinds] %6s]] %6s %6s" cluster region tile {*}$cell_kinds idle used
+  set ordered {}
+  foreach region {tile channel strip state} {
+    foreach cluster [lsort -dictionary [dict keys $kinds]] {
+      if {[dict get $kinds $cluster] eq $region} {
+        lappend ordered $cluster
+      }
+    }
+  }
+  foreach cluster [concat $ordered all] {
+    set counts [lmap kind $cell_kinds {
+      expr {[dict exists $idle_by_cluster [list $cluster $kind]] ? [dict get $idle_by_cluster [list $cluster $kind]] : 0}
+    }]
+    set used [expr {[dict exists $used_by_cluster $cluster] ? [dict get $used_by_cluster $cluster] : 0}]
+    if {$cluster eq "all"} {
+      set region -
+      set tile   -
+    } else {
+      set region [dict get $kinds $cluster]
+      set tile   [join [tile_of {*}[dict get $cluster_centres $cluster]] _]
+    }
+    line "  %-20s %-8s %-5s [join [lrepeat [llength $cell_kinds] %6d]] %6d %6d" $cluster $region $tile \
+      {*}$counts [tcl::mathop::+ {*}$counts] $used
+  }
+}
+
+# ==============================================================
+# 7 Timing at FF
 # ==============================================================
 
 if {[llength $clock_faults] || [llength $chain_faults] || ![dict size $flops]} {
@@ -1299,6 +1562,33 @@ foreach link $links {
 result [expr {[llength $links] > 0 && ![llength $hold_faults]}] "chain link hold at FF" \
   [expr {[llength $hold_faults] ? [first_of $hold_faults]
          : [format "worst %+.1f ps over %d links" $worst_hold [llength $links]]}]
+
+# Used flops, gathered from the two tables above
+set used_flops [lmap name [dict keys $flops] {expr {[dict exists $used_list $name] ? $name : [continue]}}]
+if {[llength $used_flops]} {
+  line ""
+  line "Used spare flops: clock leaf, offset from the leaf mean at FF in func, link hold at FF in shift:"
+  line "  %-32s %-30s %8s %9s %9s  %s" flop "leaf net" offset "link in" "link out" role
+  foreach name $used_flops {
+    set leaf   [net_name [[[dict get $spares $name] findITerm CLK] getNet]]
+    set offset -
+    if {[dict exists $offsets $name]} {
+      lassign [dict get $offsets $name] leaf count arrival mean
+      if {[string is double -strict $arrival] && [string is double -strict $mean]} {
+        set offset [format %+.1f [expr {$arrival - $mean}]]
+      }
+    }
+    set link_slack {in - out -}
+    foreach entry $slacks {
+      lassign $entry direction measured_flop from to slack
+      if {$measured_flop eq $name && [string is double -strict $slack]} {
+        dict set link_slack $direction [format %+.1f $slack]
+      }
+    }
+    line "  %-32s %-30s %8s %9s %9s  %s" $name $leaf $offset [dict get $link_slack in] [dict get $link_slack out] \
+      [dict get $used_list $name role]
+  }
+}
 line ""
 
 finish

@@ -277,3 +277,64 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 81
+
+# ==============================================================
+# Faults for the project's own checks
+# ==============================================================
+
+# The own checks of release 1.3 run on a copy of its build folder with
+# one planted fault each, and must fail there. The spare check reads the
+# change's list of used spares. The checks that need release 1.2's
+# earlier stages (floorplan, clock tree) are tested in its configuration.
+[[fault]]
+name    = "vt_slvt_swap"
+build   = "env FAULT_DB=$build/final.odb openroad -no_init -no_splash -exit tests/cases/vt_slvt_swap.tcl"
+command = "make check-vt BUILD_DIR=$build CHECK_DB=$build/final.odb THREADS=2"
+says    = "FAIL  SLVT share"
+needs   = ["$build/final.odb"]
+
+[[fault]]
+name    = "four_state_port_undriven"
+build   = "tclsh tests/cases/four_state_port_undriven.tcl $build/final.v"
+command = "make four-state BUILD_DIR=$build"
+says    = "a control output was unknown"
+needs   = ["$build/final.v"]
+
+[[fault]]
+name    = "spares_used_unlisted"
+build   = "env FAULT_DB=$build/final.odb openroad -no_init -no_splash -exit tests/cases/spares_used_unlisted.tcl"
+command = "make check-spares BUILD_DIR=$build CHECK_DB=$build/final.odb SPARES_USED=$build/reports/spares_used.tsv THREADS=2"
+says    = "FAIL  unlisted spares idle"
+needs   = ["$build/final.odb", "$build/reports/spares_used.tsv"]
+
+[[fault]]
+name    = "spares_input_untied"
+build   = "env FAULT_DB=$build/final.odb openroad -no_init -no_splash -exit tests/cases/spares_input_untied.tcl"
+command = "make check-spares BUILD_DIR=$build CHECK_DB=$build/final.odb SPARES_USED=$build/reports/spares_used.tsv THREADS=2"
+says    = "FAIL  gate inputs on ties"
+needs   = ["$build/final.odb", "$build/reports/spares_used.tsv"]
+release = true
+
+[[fault]]
+name    = "hold_buffers_oversized"
+build   = "env FAULT_DB=$build/final.odb openroad -no_init -no_splash -exit tests/cases/hold_buffers_oversized.tcl"
+command = "make check-hold-buffers BUILD_DIR=$build CHECK_DB=$build/final.odb THREADS=2"
+says    = "FAIL  hold buffer area"
+needs   = ["$build/final.odb"]
+release = true
+
+[[fault]]
+name    = "hold_buffers_spare_named"
+build   = "env FAULT_DB=$build/final.odb openroad -no_init -no_splash -exit tests/cases/hold_buffers_spare_named.tcl"
+command = "make check-hold-buffers BUILD_DIR=$build CHECK_DB=$build/final.odb THREADS=2"
+says    = "FAIL  spare delay cells idle"
+needs   = ["$build/final.odb"]
+release = true
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "tclsh tests/cases/scan_chain_cut.tcl $build/final.v"
+command = "make scan-shift BUILD_DIR=$build THREADS=2"
+says    = "not every chain shifted"
+needs   = ["$build/final.v", "$build/reports/scan_chains.tsv"]
+release = true
