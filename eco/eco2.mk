@@ -213,3 +213,19 @@ eco2-survey: | $(LIBS_SS) $(LIBS_FF)
 
 eco2-hand-mutants: $(ECO2_DIR)/design.json
 	eco/eco2_hand_mutants.sh $(THREADS)
+
+# ==============================================================
+# Picture of the change
+# ==============================================================
+
+# The changed nets (yellow) and used spares over the placed cells,
+# framed on the change, and a copy at 40% for the README
+.PHONY: eco2-picture
+
+eco2-picture: $(ECO2_DIR)/final.odb
+	env PICTURE_DB=$(ECO2_DIR)/final.odb PICTURE_NETS=$(ECO2_DIR)/reports/nets_changed.txt \
+	  PICTURE_SPARES=$(ECO2_DIR)/reports/spares_used.tsv PICTURE_OUT=$(ECO2_DIR)/reports/eco2_change.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads 2 eco/eco2_picture.tcl \
+	  > $(ECO2_DIR)/logs/eco2_picture.log 2>&1 || { tail -20 $(ECO2_DIR)/logs/eco2_picture.log; exit 1; }
+	@test -s $(ECO2_DIR)/reports/eco2_change.png || { echo "eco2-picture: no picture written"; exit 1; }
+	convert $(ECO2_DIR)/reports/eco2_change.png -resize 40% -colors 64 $(ECO2_DIR)/reports/eco2_change_small.png
