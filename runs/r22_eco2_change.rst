@@ -205,7 +205,25 @@ rerouted 81. Two checks failed:
 The own spare check then found all 24 spare flops marked untouchable: the
 script had set the flag on every spare cell after the edit, where 1.2 keeps
 spare flops open to the tree builder and hold repair. The script now gives
-each spare its own flag back.
+each spare its own flag back, and the spare check passes (42 spares used,
+576 idle, clock offsets within -1.7 ps of the leaf mean at FF, chain links
++15.5 ps or more at FF).
+
+The whole sign-off run of the rebuilt database at 8c8d233, with the
+corrected layer list and the faults of the ECO's own checks::
+
+    signoff run signoff/dubline_hao_eco2.toml -j 4 --record --out build/eco2/signoff/full
+    PASS  frozen       12 of 12 items passed, 252 s
+    PASS  equiv        6 of 6 items passed, 759 s
+    PASS  slack        42 of 42 items passed, 494 s
+    PASS  goals        15 of 15 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 203 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dubline_hao_eco2: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+It ran from 05:47 to 06:33 UTC beside the release run r23's early stages.
+The four release-only faults were not planted in this run; r23 runs with
+``--release``.
 
 7 Not Checked
 =============

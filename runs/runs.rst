@@ -319,3 +319,36 @@ does not give yet.
      - 15,431.9
      - 92,755
      - r20_release_12.rst
+   * - r21
+     - a13a6e3 (working tree, survey script not yet committed)
+     - survey of release 1.2's final database of r20 before ECO 2: make eco2-survey THREADS=4 (4 min 15 s); spares within reach of the changed registers, pin access (198 pins, none blocked), core reset tree, slack of every path that the change loads, clocks of the spare flops
+     - +46.8
+     - --
+     - +10.1
+     - --
+     - --
+     - --
+     - --
+     - r21_eco2_survey.rst
+   * - r22
+     - a13a6e3 to 8c8d233 (working tree; build/dubline_hao a copy of r20's)
+     - ECO 2 on r20's final database: change with 42 spares (third drawing), 81 nets routed again in one window, final database, views, own checks; whole sign-off run of release 1.3 first failed frozen (layer list) and record with 28 passed, then after the fixes SIGNOFF PASS (30 passed)
+     - +46.3
+     - 0
+     - +9.3
+     - --
+     - 0 router markers in the window, 0 of 93,298 other nets changed; drc passes
+     - 15,431.9
+     - 92,755
+     - r22_eco2_change.rst
+   * - r23
+     - 8c8d233 (fresh clone)
+     - release run of 1.3: make signoff THREADS=8 SIGNOFF_FLAGS="--record --release" on a fresh clone in an empty build folder, no swap; started at 05:47 UTC on 2026-12-24, running. RELEASE RUN RESULT: to be filled
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
