@@ -488,3 +488,42 @@ as follows.
        passes 7 of 7 items with the 744 spares and no allow entry for them
        (the 42 listed constant outputs and 42 unread inputs are the reserved
        fabric cell header bits).
+   * - H1
+     - Bench (patched copy, ``runs/eco2_bench.rst``): the read-back items of
+       ``+test=config`` pass, and the hand mutant ``hold_read_unqualified``,
+       which ORs ``hold`` into every answer without the ``WAIT_ENGINE`` and
+       ``wait_read`` qualification, fails them (a write answered 0x8,
+       ``RAMP_TICK`` read 0x108 for 0x100). r22: the term enters at pin A1
+       of the answer cone's OA211, beside the complement of ``WAIT_ENGINE``
+       and ``wait_read``; equiv passes 6 of 6 items in the whole sign-off run,
+       which ends SIGNOFF PASS.
+   * - H2
+     - Bench: the mid-ramp hold and release items pass, and the hand mutant
+       ``hold_no_stop`` fails them. r22: engine 0's begin condition and the D
+       pins of engines 1 to 3 are gated, each checked by the change script's
+       simulation of all three state bits and the pending tick; equiv
+       passes.
+   * - H3
+     - r21: 54 spare gates in six logic clusters and two ramp spare flops lie
+       within 25 um of the changed registers. r22: the change uses 38 gates
+       and 4 flops from six logic and three state clusters, reusing 13 nets
+       found by function; ``tile_3_4`` is used up. The spare check lists the
+       42 used spares by role and the 576 idle ones by cluster.
+   * - H4
+     - r21: four reset tree nets feed the ramp state logic, with +139.2 to
+       +501.0 ps of setup at SS. r22: the hold flops take ``net2225``
+       (+236.0 ps) through one spare BUFx2; func setup at SS is +46.3 ps on
+       the ECO's database against +46.8 ps on 1.2's, and the worst path is
+       the begin-step gate of engine 2, not a reset path.
+   * - H5
+     - Bench: the items that hold during the last step and one cycle before
+       it pass on the patched copy.
+   * - H6
+     - Bench: the mid-ramp item holds for 6 ticks while a lowering of
+       ``high`` waits and completes, and compares the thresholds after it.
+       A held ramp that waits only for such a lowering is not tested.
+   * - H7
+     - r21: no spare pin in reach is blocked (198 pins, 1,038 of 1,403
+       access points free). r22: the 76 routed nets ended with 0 markers, no
+       pin unreached, and no net outside the change routed again or with
+       other wiring; routing passes in the whole sign-off run.
