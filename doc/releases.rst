@@ -252,7 +252,8 @@ SIGNOFF PASS with every own check and view check passing.
 
 The lock check at 6426f21 now fails on the limits file of ECO 2 alone,
 because ``signoff/dubline_hao_eco2.limits.toml`` joined the locked files
-after that commit. This is expected.
+after that commit: ``signoff lock`` in a clone of 6426f21 ends LOCK FAIL and
+names that file only.
 
 5 Release 1.3
 =============

@@ -75,7 +75,7 @@ Each release is listed with its commit and the command that rebuilds it.
 |---|---|---|---|---|
 | 1.0 | The block as specified, tick floor 64 | d62ca0d | `git checkout d62ca0d && make signoff THREADS=8` (release 1.0 in `build/dubline_hao`) | Signed off: SIGNOFF PASS in r10, r12 and the release run r14 |
 | 1.1 | ECO 1 on 1.0's routed database: tick floor 256, a `done` flag per engine (`ENGINE_CONTROL` bit 2) | d62ca0d | the same command (release 1.1 in `build/eco1`) | Signed off: SIGNOFF PASS in the release run r14 |
-| 1.2 | A new base layout: 1.1's function in the RTL, 744 spare cells for metal-only changes, detailed routing within the machine | 6426f21 | `git checkout 6426f21 && make signoff THREADS=8` | Signed off: SIGNOFF PASS in the release run r20. The lock check at 6426f21 now fails on the ECO 2 limits file alone (`signoff/dubline_hao_eco2.limits.toml`, locked after that commit), as expected |
+| 1.2 | A new base layout: 1.1's function in the RTL, 744 spare cells for metal-only changes, detailed routing within the machine | 6426f21 | `git checkout 6426f21 && make signoff THREADS=8` | Signed off: SIGNOFF PASS in the release run r20. The lock check at 6426f21 now fails on the ECO 2 limits file alone (`signoff/dubline_hao_eco2.limits.toml`, locked after that commit): `signoff lock` in a clone of 6426f21 gave LOCK FAIL naming that file only |
 | 1.3 | ECO 2 on 1.2's final database in metal alone: a `hold` bit per engine (`ENGINE_CONTROL` bit 3) | 8c8d233 | `make signoff THREADS=8` from main (1.3 in `build/eco2`) | **RELEASE RUN RESULT: to be filled** |
 
 ## Closed and open
