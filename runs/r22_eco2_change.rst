@@ -185,6 +185,29 @@ nearer the engines hold only two OAI21 gates. The hold loss of 0.8 ps on the
 block's worst hold path comes from the rerouted nets; the path is not through
 the change.
 
+The worst paths of both final databases, from ``make paths`` (one mode and
+corner a session, extracted wires), are set side by side below.
+
+==============  ===============================================  ==========  ==========
+Check           Endpoint                                         r20 (1.2)   r22 (1.3)
+==============  ===============================================  ==========  ==========
+func setup SS   ``u_ramp.engine_state[2][0]`` D                  +156.5      +46.3
+func setup SS   ``u_reassembly.address_hot[8]`` D                +46.9       +46.5
+func setup SS   ``u_reassembly.read_address[24][4]`` D           +46.8       +46.8
+shift setup SS  ``u_pacer.g_flow[11].pacing_nonzero`` D (reset)  +81.8       +80.6
+func hold FF    ``u_packer.g_bank[13].data[4]`` D                +10.1       +9.3
+shift hold FF   ``u_packer.g_bank[13].data[4]`` D                +10.1       +9.3
+==============  ===============================================  ==========  ==========
+
+The packer's hold paths lie far from the change. Their data arrive as before
+(258.8 and 259.0 ps), and their capture clock 1.0 ps later (required time
+248.7 against 249.7 ps). No clock net or cell changed (frozen keeps the clock
+tree), so the difference comes from the wiring near the clock nets, most
+likely the core reset net ``net2225``, which was routed again across the
+west half of the block. It was not traced further. The clock-tree check
+reads the same kind of change: clk_core insertion 312.8 ps and skew 73.3 ps
+at SS against r20's 311.4 and 72.1 ps.
+
 6 Sign-off
 ==========
 
