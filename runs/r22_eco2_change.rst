@@ -246,7 +246,11 @@ corrected layer list and the faults of the ECO's own checks::
 
 It ran from 05:47 to 06:33 UTC beside the release run r23's early stages.
 The four release-only faults were not planted in this run; r23 runs with
-``--release``.
+``--release``. Planted by hand on copies of r22's final database, with each
+entry's build and command lines of ``signoff/dubline_hao_eco2.toml``, all four
+made their check fail with the text the entry expects
+(``spares_input_untied``, ``hold_buffers_oversized``,
+``hold_buffers_spare_named`` and ``scan_chain_cut``).
 
 7 Not Checked
 =============
