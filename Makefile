@@ -87,9 +87,10 @@ ci:
 # views of both releases (VIEW_JOBS at a time, VIEW_THREADS each), each
 # followed by its own checks (layout with the spares, scan shift,
 # four-state and the hand-off SDCs). Every job runs, and the target
-# fails if any failed. Only SIGNOFF PASS signs off. A release run records
-# release 1.3's figures in runs/signoff.csv and takes the release bars:
-#   make signoff THREADS=8 SIGNOFF_FLAGS="--record --release"
+# fails if any failed. Only SIGNOFF PASS signs off. The release bars
+# compare a run's figures with runs/signoff.csv, which a run of its own
+# writes (--record), so a release run takes the committed record:
+#   make signoff THREADS=8 SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 5
 VIEW_JOBS     ?= 3

@@ -44,7 +44,8 @@ releases are listed below with the runs that signed them off.
      - ECO 2 on 1.2's final database in metal alone: a ``hold`` bit per
        engine (``ENGINE_CONTROL`` bit 3)
      - 8c8d233 (release 1.3 in ``build/eco2``)
-     - Release run r23 (section 5)
+     - SIGNOFF PASS with ``--release`` on the final database of the release
+       run r23, whose own checks and views pass
 
 The function of each release at the ports and in the registers is given in
 the Interface Specification, section 10.
@@ -277,7 +278,9 @@ other wire held, ending with 0 markers. The sign-off configuration is
 ``signoff/dubline_hao_eco2.toml``, with a ``[frozen]`` table that starts from
 1.2's final database. Its whole sign-off run in r22 on r20's database ended
 SIGNOFF PASS with 30 checks passed. The release run of 1.3 is r23, one
-``make signoff`` from commit 8c8d233 (``runs/runs.rst``).
+``make signoff`` from commit 8c8d233 (``runs/r23_release_13.rst``), in which
+1.2 ended SIGNOFF PASS with ``--release`` and the release bars on 1.3's final
+database ended SIGNOFF PASS in a run of its own.
 
 6 Targets and Results of Releases 1.0 to 1.2
 ============================================

@@ -343,12 +343,12 @@ does not give yet.
      - r22_eco2_change.rst
    * - r23
      - 8c8d233 (fresh clone)
-     - release run of 1.3: make signoff THREADS=8 SIGNOFF_FLAGS="--record --release" on a fresh clone in an empty build folder, no swap; started at 05:47 UTC on 2026-12-24, running. RELEASE RUN RESULT: to be filled
-     - --
-     - --
-     - --
-     - --
-     - --
-     - --
-     - --
-     - --
+     - release run of 1.2 and 1.3: make signoff THREADS=8 SIGNOFF_FLAGS="--record --release" on a fresh clone in an empty build folder, no swap, 3 h 40 min; 1.2 SIGNOFF PASS with --release (30 passed, faults 9 of 9); 1.3's run refused the two flags; own checks and views of both pass; release bars on 1.3's final database in a run of its own: SIGNOFF PASS (31 passed)
+     - +46.3 (1.3), +46.8 (1.2)
+     - 0
+     - +9.3 (1.3), +10.1 (1.2)
+     - 0
+     - 0 router markers (1 h 33 min, router peak 31,207 MB, no swap); ECO window 0 markers; drc passes
+     - 15,431.9
+     - 92,755
+     - r23_release_13.rst

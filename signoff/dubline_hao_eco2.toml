@@ -283,7 +283,9 @@ max    = 81
 # ==============================================================
 
 # The own checks of release 1.3 run on a copy of its build folder with
-# one planted fault each, and must fail there. The spare check reads the
+# one planted fault each, and must fail there. The build folder must lie
+# inside the project: given as a path outside it (-D build=/elsewhere),
+# it is not copied, and each fault is planted in the folder itself (r23). The spare check reads the
 # change's list of used spares. The checks that need release 1.2's
 # earlier stages (floorplan, clock tree) are tested in its configuration.
 [[fault]]
