@@ -446,6 +446,16 @@ package dubline_model;
     return done;
   endfunction
 
+  // hold after one core cycle. Every write to ENGINE_CONTROL sets it to
+  // bit 3, whatever becomes of a start in the same write.
+  function automatic bit hold_next(bit hold, bit control_write, bit written, bit core_reset);
+    if (core_reset)
+      return 1'b0;
+    if (control_write)
+      return written;
+    return hold;
+  endfunction
+
   // done of one engine, followed through the answers to its ENGINE_CONTROL
   // requests in the order in which the block handles them. A busy read
   // shows done 0, and the idle read after it shows what the fall left. A
@@ -527,6 +537,7 @@ package dubline_model;
     int high;
     int low_target;
     int high_target;
+    bit held;
 
     static function rate_t toward(rate_t now, rate_t target, rate_t step);
       if (now < target)
@@ -563,7 +574,10 @@ package dubline_model;
       return (distance % step) == 0;
     endfunction
 
+    // A held engine drops the tick
     function void tick();
+      if (held)
+        return;
       in_rate = toward(in_rate, in_target, in_step);
       out_rate = toward(out_rate, out_target, out_step);
       low = cell_toward(low, low_target);
@@ -600,6 +614,7 @@ package dubline_model;
     bit flow_busy[FLOWS];
     bit flow_owner_known[FLOWS];
     bit thresholds_moving[FLOWS];
+    bit hold[16];
     engine_completion completion[16];
 
     function new(int engines = 8);
@@ -619,6 +634,7 @@ package dubline_model;
         if (completion[e] == null)
           completion[e] = new;
         completion[e].reset();
+        hold[e] = hold_next(1'b1, 1'b0, 1'b0, 1'b1);
       end
     endfunction
 
@@ -682,7 +698,7 @@ package dubline_model;
       end
       if (is_engine(address, index, offset)) begin
         case (offset)
-          ENGINE_CONTROL:   return 32'h0000_1F07;
+          ENGINE_CONTROL:   return 32'h0000_1F0F;
           THRESHOLD_TARGET: return 32'h00FF_00FF;
           default:          return 32'hFFFF_FFFF;
         endcase
@@ -752,6 +768,12 @@ package dubline_model;
         expected.data = stored(request.address) & read_mask(request.address);
         if (volatile_read(request.address))
           data_mask = 32'h0;
+
+        // hold follows the writes alone, so it is known in every read
+        if (engine_register && engine_offset == ENGINE_CONTROL) begin
+          expected.data[3] = hold[engine];
+          data_mask = 32'h0000_0008;
+        end
         return expected;
       end
 
@@ -772,6 +794,8 @@ package dubline_model;
           end
           if (!expected.error && !(engine_register && engine_offset == ENGINE_CONTROL))
             value[request.address] = request.data;
+          if (engine_register && engine_offset == ENGINE_CONTROL)
+            hold[engine] = hold_next(hold[engine], 1'b1, request.data[3], 1'b0);
           if (flow_register && flow_offset == FLOW_CONTROL) begin
             if (!request.data[1])
               thresholds_moving[flow] = 1'b0;
