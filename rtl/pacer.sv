@@ -49,6 +49,8 @@ module pacer (
   logic [4:0]       read_flow;
   logic [63:0]      read_word;
   logic [FLOWS-1:0] read_hot;
+  logic [63:0]      word_written;
+  logic             read_written;
 
   assign read_flow = round_slot + 5'd1;
 
@@ -63,6 +65,21 @@ module pacer (
     .read_data     (read_word)
   );
 
+  // The macro keeps its words through a core reset. A flag per word,
+  // cleared by the reset, makes an unwritten word read as 0. The flag is
+  // registered with the read, so only an AND follows the macro output.
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      word_written <= '0;
+    end else if (pacer_rate_write) begin
+      word_written[pacer_rate_address] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    read_written <= word_written[{read_flow, pacer_bank[read_flow]}];
+  end
+
   always_ff @(posedge clk_core) begin
     if (reset_core) begin
       pacer_rate_read_valid <= 1'b0;
@@ -76,7 +93,7 @@ module pacer (
     read_hot             <= 32'd1 << read_flow;
   end
 
-  assign pacer_rate_read_data = read_word[31:0];
+  assign pacer_rate_read_data = read_word[31:0] & {32{read_written}};
 
   // ===========================================================
   // Sigma-delta step

@@ -56,6 +56,9 @@ module playout
   // ===========================================================
 
   logic [63:0] table_read_data;
+  logic [63:0] word_written;
+  logic        read_written;
+  logic [31:0] table_rate;
   logic [31:0] update_hot;
   logic        update_slower;
   logic [19:0] update_fraction;
@@ -70,6 +73,23 @@ module playout
     .read_address  ({next_slot, playout_bank[next_slot]}),
     .read_data     (table_read_data)
   );
+
+  // The macro keeps its words through a core reset. A flag per word,
+  // cleared by the reset, makes an unwritten word read as 0. The flag is
+  // registered with the read, so only an AND follows the macro output.
+  always_ff @(posedge clk_core) begin
+    if (reset_core) begin
+      word_written <= '0;
+    end else if (rate_write) begin
+      word_written[rate_write_address] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    read_written <= word_written[{next_slot, playout_bank[next_slot]}];
+  end
+
+  assign table_rate = table_read_data[31:0] & {32{read_written}};
 
   always_ff @(posedge clk_core) begin
     if (reset_core) begin
@@ -86,9 +106,9 @@ module playout
   // cycle
   always_ff @(posedge clk_core) begin
     rate_read_flow  <= round_slot;
-    rate_read_data  <= table_read_data[31:0];
+    rate_read_data  <= table_rate;
     update_slower   <= (rate_class == CLASS_SLOW);
-    update_fraction <= ((rate_class == CLASS_SLOW) | (rate_class == CLASS_FAST)) ? table_read_data[31:12] : 20'd0;
+    update_fraction <= ((rate_class == CLASS_SLOW) | (rate_class == CLASS_FAST)) ? table_rate[31:12] : 20'd0;
   end
 
   // ===========================================================

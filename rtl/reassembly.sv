@@ -116,7 +116,7 @@ module reassembly
   logic [7:0]  write_pointer [FLOWS];
   logic [7:0]  read_address  [FLOWS];
   logic [8:0]  owed          [FLOWS];
-  logic [10:0] drain_rounds  [FLOWS];
+  logic [11:0] drain_rounds  [FLOWS];
   logic [1:0]  state         [FLOWS];
   logic [31:0] absolute_pending;
   logic [31:0] accepting;
@@ -407,7 +407,7 @@ module reassembly
   logic [7:0]  ahead_size;
   logic [8:0]  ahead_owed;
   logic [1:0]  ahead_state;
-  logic [10:0] ahead_drain;
+  logic [11:0] ahead_drain;
   logic        ahead_absolute;
   logic        ahead_negative;
   logic        ahead_positive;
@@ -424,9 +424,12 @@ module reassembly
   logic        visible_above_target;
   logic        visible_below_size;
   logic [1:0]  ahead_class;
+  logic        ahead_drain_end;
   logic        ahead_flush_done;
   logic        ahead_fill_to_run;
-  logic [10:0] drain_initial;
+  logic        ahead_zero;
+  logic        ahead_take_absolute;
+  logic [11:0] drain_initial;
   logic        low_up;
   logic        low_down;
   logic [7:0]  low_moved;
@@ -437,6 +440,11 @@ module reassembly
   logic        visible_down;
   logic        owed_up;
   logic        owed_down;
+  logic        owed_taken;
+  logic        ahead_owed_one;
+  logic [7:0]  ahead_owed_less;
+  logic [7:0]  relative_count;
+  logic [7:0]  visible_moved;
   logic        ahead_take;
   logic        carry_serve;
 
@@ -457,7 +465,7 @@ module reassembly
       ahead_high        = ahead_high        | (high[i]         & {8{next_limit_hot[i]}});
       ahead_start_level = ahead_start_level | (start_level[i]  & {8{next_region_hot[i]}});
       ahead_size        = ahead_size        | (region_size[i]  & {8{next_region_hot[i]}});
-      ahead_drain       = ahead_drain       | (drain_rounds[i] & {11{next_region_hot[i]}});
+      ahead_drain       = ahead_drain       | (drain_rounds[i] & {12{next_region_hot[i]}});
     end
   end
 
@@ -487,11 +495,12 @@ module reassembly
 
   // Flow state steps
   assign ahead_entry       = ((entry_waiting & next_hot) != 32'd0);
-  assign ahead_flush_done  = (ahead_state == FLUSH) & (ahead_drain <= 11'd1);
+  assign ahead_drain_end   = (ahead_drain <= 12'd1);
+  assign ahead_flush_done  = (ahead_state == FLUSH) & ahead_drain_end & !ahead_absolute;
   assign ahead_fill_to_run = (ahead_state == FILL) & (ahead_fill >= ahead_start_level);
 
   // The flush is counted in whole rounds, at least one
-  assign drain_initial = 11'(({1'b0, drain_cycles} + 17'd31) >> 5);
+  assign drain_initial = 12'(({1'b0, drain_cycles} + 17'd31) >> 5);
 
   // The visible high is compared as high, corrected by one where high + 1
   // meets the other side, so that no add comes before the compares.
@@ -539,8 +548,24 @@ module reassembly
   assign owed_up      = raise & !ahead_fresh;
   assign owed_down    = lower & !ahead_fresh;
 
-  // Credit return, in a slot without a move
-  assign ahead_take = !move_valid & (ahead_state != IDLE) & (ahead_absolute | ahead_positive);
+  assign visible_moved = ahead_visible + {{7{visible_down}}, visible_up | visible_down};
+
+  // Credit return, taken in the slot whatever the move. The absolute 0 is
+  // taken on entry to Flush, and the absolute of Fill in the slot in
+  // which the flush ends. A pending absolute 0 holds the flush for a
+  // round, so that no absolute return replaces another.
+  assign ahead_take_absolute = ahead_entry | ahead_flush_done | ahead_absolute;
+  assign ahead_zero = ahead_entry | ((ahead_state == FLUSH) & !ahead_flush_done);
+
+  // A lowering in the slot of an owed return takes its cell from the
+  // return, which is then not taken if nothing is left
+  assign owed_taken      = owed_down & ahead_positive;
+  assign ahead_owed_one  = (ahead_owed == 9'd1);
+  assign ahead_owed_less = ahead_owed[7:0] - 8'd1;
+  assign relative_count  = owed_taken ? ahead_owed_less : ahead_owed[7:0];
+
+  assign ahead_take = ahead_entry | ahead_flush_done |
+                      ((ahead_state != IDLE) & (ahead_absolute | (ahead_positive & !(owed_taken & ahead_owed_one))));
 
   // A serve of this flow in the current cycle is added on again in the
   // slot, because the slot writes owed from the value read here.
@@ -551,21 +576,21 @@ module reassembly
   // ===========================================================
 
   logic        slot_entry;
-  logic        slot_flush;
+  logic        slot_zero;
   logic        slot_flush_done;
   logic        slot_fill_to_run;
   logic        slot_drain_write;
-  logic [10:0] slot_drain_next;
+  logic [11:0] slot_drain_next;
   logic [7:0]  slot_fill;
   logic [7:0]  slot_visible;
   logic [8:0]  slot_owed;
+  logic [7:0]  slot_relative;
   logic [7:0]  slot_target_low;
   logic [7:0]  slot_target_high;
   logic        slot_owed_up;
   logic        slot_owed_down;
   logic [7:0]  slot_low_next;
   logic [7:0]  slot_high_next;
-  logic [8:0]  slot_visible_next;
   logic        slot_take;
   logic        slot_take_absolute;
   logic [7:0]  absolute_count;
@@ -575,6 +600,7 @@ module reassembly
   logic        serve_same_slot;
   logic [2:0]  slot_owed_step;
   logic [2:0]  slot_owed_step_served;
+  logic [1:0]  slot_owed_kept;
   logic [9:0]  slot_owed_sum;
   logic [9:0]  slot_owed_sum_served;
   logic [8:0]  slot_owed_held;
@@ -599,7 +625,7 @@ module reassembly
       slot_entry       <= ahead_entry;
       slot_flush_done  <= ahead_flush_done;
       slot_fill_to_run <= ahead_fill_to_run;
-      slot_drain_write <= ahead_entry | (ahead_state == FLUSH);
+      slot_drain_write <= ahead_entry | ((ahead_state == FLUSH) & !ahead_drain_end);
       slot_move        <= move_valid;
       move_hot         <= move_valid ? next_hot : 32'd0;
       slot_take        <= ahead_take;
@@ -608,13 +634,14 @@ module reassembly
   end
 
   always_ff @(posedge clk_core) begin
-    slot_drain_next    <= ahead_entry ? drain_initial : ahead_drain - 11'd1;
-    slot_flush         <= (ahead_state == FLUSH);
+    slot_drain_next    <= ahead_entry ? drain_initial : ahead_drain - 12'd1;
+    slot_zero          <= ahead_zero;
     slot_fill          <= ahead_fill;
-    slot_visible       <= ahead_visible;
+    slot_visible       <= visible_moved;
     slot_low_next      <= low_moved;
     slot_high_next     <= high_moved;
     slot_owed          <= ahead_owed;
+    slot_relative      <= relative_count;
     slot_target_low    <= move_low;
     slot_target_high   <= move_high;
     slot_raise         <= raise;
@@ -623,7 +650,7 @@ module reassembly
     slot_owed_down     <= owed_down;
     slot_visible_up    <= visible_up;
     slot_visible_down  <= visible_down;
-    slot_take_absolute <= ahead_absolute;
+    slot_take_absolute <= ahead_take_absolute;
     rate_class         <= ahead_class;
   end
 
@@ -632,33 +659,33 @@ module reassembly
   assign serve_same_slot = ((served_hot & slot_hot) != 32'd0);
 
   // Targets reached after the move
-  assign slot_visible_next = {1'b0, slot_visible} + 9'(slot_visible_up) - 9'(slot_visible_down);
   assign move_done = slot_move;
-  assign move_at_target = (slot_low_next == slot_target_low) &
-                          (slot_visible_next == {1'b0, slot_target_high});
+  assign move_at_target = (slot_low_next == slot_target_low) & (slot_visible == slot_target_high);
 
-  // Absolute credit: the visible high minus the fill
+  // Absolute credit: the visible high after the move minus the fill
   always_comb begin
-    if (slot_flush | (slot_visible <= slot_fill)) begin
+    if (slot_zero | (slot_visible <= slot_fill)) begin
       absolute_count = 8'd0;
     end else begin
       absolute_count = slot_visible - slot_fill;
     end
   end
 
-  assign slot_count = slot_take_absolute ? absolute_count : slot_owed[7:0];
+  assign slot_count = slot_take_absolute ? absolute_count : slot_relative;
 
   // Owed credit written in the slot: the value read ahead, or zero when
-  // it is returned or the flow enters Flush, moved by the step, plus the
-  // serves of this flow in the two cycles since the read. The four
+  // a return is taken or the flow enters Flush, moved by the step, plus
+  // the serves of this flow in the two cycles since the read. The four
   // results are formed before the return and the serve of this cycle
-  // are known.
+  // are known. A taken return carries any lowering's cell, so only a
+  // raise and the serves stay owed.
   assign slot_owed_step = 3'(slot_carry & !slot_entry) + 3'(slot_owed_up) - 3'(slot_owed_down);
   assign slot_owed_step_served = slot_owed_step + 3'd1;
+  assign slot_owed_kept = 2'(slot_carry & !slot_entry) + 2'(slot_owed_up);
   assign slot_owed_sum = {slot_owed[8], slot_owed} + {{7{slot_owed_step[2]}}, slot_owed_step};
   assign slot_owed_sum_served = {slot_owed[8], slot_owed} + {{7{slot_owed_step_served[2]}}, slot_owed_step_served};
-  assign slot_owed_cleared = {{6{slot_owed_step[2]}}, slot_owed_step};
-  assign slot_owed_cleared_served = {{6{slot_owed_step_served[2]}}, slot_owed_step_served};
+  assign slot_owed_cleared = 9'(slot_owed_kept);
+  assign slot_owed_cleared_served = 9'(slot_owed_kept) + 9'd1;
 
   always_comb begin
     if (!slot_owed_sum[9] & (slot_owed_sum[8:0] > OWED_MAX)) begin
@@ -676,7 +703,7 @@ module reassembly
     end
   end
 
-  assign slot_owed_clear = slot_entry | (take_now & !slot_take_absolute);
+  assign slot_owed_clear = slot_entry | take_now;
   assign slot_owed_serve = serve_same_slot & !slot_entry;
 
   always_comb begin
@@ -758,7 +785,7 @@ module reassembly
     logic [7:0]  start_level_register;
     logic [7:0]  low_register;
     logic [7:0]  high_register;
-    logic [10:0] drain_register;
+    logic [11:0] drain_register;
     logic [7:0]  fill_up;
     logic [7:0]  fill_down;
     logic [7:0]  high_next;
@@ -864,10 +891,8 @@ module reassembly
     always_ff @(posedge clk_core) begin
       if (reset_core | !egress_enable[f]) begin
         absolute_pending[f] <= 1'b0;
-      end else if (slot_here & (slot_entry | slot_flush_done)) begin
-        absolute_pending[f] <= 1'b1;
-      end else if (slot_here & take_now & slot_take_absolute) begin
-        absolute_pending[f] <= 1'b0;
+      end else if (slot_here) begin
+        absolute_pending[f] <= (absolute_pending[f] | slot_entry | slot_flush_done) & !(take_now & slot_take_absolute);
       end
     end
 
