@@ -136,6 +136,7 @@ module dubline_hao #(
   logic [4:0]   round_slot;
   logic [31:0]  ingress_enable;
   logic [31:0]  pacer_bank;
+  logic [31:0]  pacer_written;
   logic         pacer_rate_write;
   logic [5:0]   pacer_rate_address;
   logic [31:0]  pacer_rate_data;
@@ -217,6 +218,7 @@ module dubline_hao #(
     .round_slot            (round_slot),
     .ingress_enable        (ingress_enable),
     .pacer_bank            (pacer_bank),
+    .pacer_written         (pacer_written),
     .pacer_rate_write      (pacer_rate_write),
     .pacer_rate_address    (pacer_rate_address),
     .pacer_rate_data       (pacer_rate_data),
@@ -284,6 +286,7 @@ module dubline_hao #(
     .round_slot            (round_slot),
     .ingress_enable        (ingress_enable),
     .pacer_bank            (pacer_bank),
+    .pacer_written         (pacer_written),
     .pacer_rate_write      (pacer_rate_write),
     .pacer_rate_address    (pacer_rate_address),
     .pacer_rate_data       (pacer_rate_data),

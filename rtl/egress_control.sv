@@ -24,6 +24,7 @@ module egress_control #(
   output logic [4:0]   round_slot,
   output logic [31:0]  ingress_enable,
   output logic [31:0]  pacer_bank,
+  output logic [31:0]  pacer_written,
   output logic         pacer_rate_write,
   output logic [5:0]   pacer_rate_address,
   output logic [31:0]  pacer_rate_data,
@@ -114,6 +115,7 @@ module egress_control #(
   logic         move_at_target;
 
   logic [31:0]  playout_bank;
+  logic [31:0]  playout_written;
   logic         playout_rate_write;
   logic [5:0]   playout_rate_address;
   logic [31:0]  playout_rate_data;
@@ -230,6 +232,7 @@ module egress_control #(
     .next_slot          (next_slot),
     .slot_hot           (slot_hot),
     .playout_bank       (playout_bank),
+    .playout_written    (playout_written),
     .rate_write         (playout_rate_write),
     .rate_write_address (playout_rate_address),
     .rate_write_data    (playout_rate_data),
@@ -286,10 +289,12 @@ module egress_control #(
     .move_done            (move_done),
     .move_at_target       (move_at_target),
     .pacer_bank           (pacer_bank),
+    .pacer_written        (pacer_written),
     .pacer_rate_write     (pacer_rate_write),
     .pacer_rate_address   (pacer_rate_address),
     .pacer_rate_data      (pacer_rate_data),
     .playout_bank         (playout_bank),
+    .playout_written      (playout_written),
     .playout_rate_write   (playout_rate_write),
     .playout_rate_address (playout_rate_address),
     .playout_rate_data    (playout_rate_data)

@@ -11,6 +11,7 @@ module pacer (
 
   // Rate table
   input  logic [31:0] pacer_bank,
+  input  logic [31:0] pacer_written,
   input  logic        pacer_rate_write,
   input  logic [5:0]  pacer_rate_address,
   input  logic [31:0] pacer_rate_data,
@@ -49,7 +50,6 @@ module pacer (
   logic [4:0]       read_flow;
   logic [63:0]      read_word;
   logic [FLOWS-1:0] read_hot;
-  logic [63:0]      word_written;
   logic             read_written;
 
   assign read_flow = round_slot + 5'd1;
@@ -65,19 +65,11 @@ module pacer (
     .read_data     (read_word)
   );
 
-  // The macro keeps its words through a core reset. A flag per word,
-  // cleared by the reset, makes an unwritten word read as 0. The flag is
-  // registered with the read, so only an AND follows the macro output.
+  // The macro keeps its words through a core reset, so a flow's word
+  // reads as 0 until its first flip. The flag is registered beside the
+  // macro read, and only an AND follows the macro output.
   always_ff @(posedge clk_core) begin
-    if (reset_core) begin
-      word_written <= '0;
-    end else if (pacer_rate_write) begin
-      word_written[pacer_rate_address] <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    read_written <= word_written[{read_flow, pacer_bank[read_flow]}];
+    read_written <= pacer_written[read_flow];
   end
 
   always_ff @(posedge clk_core) begin

@@ -17,6 +17,7 @@ module playout
 
   // Rate table write port
   input  logic [31:0] playout_bank,
+  input  logic [31:0] playout_written,
   input  logic        rate_write,
   input  logic [5:0]  rate_write_address,
   input  logic [31:0] rate_write_data,
@@ -56,7 +57,6 @@ module playout
   // ===========================================================
 
   logic [63:0] table_read_data;
-  logic [63:0] word_written;
   logic        read_written;
   logic [31:0] table_rate;
   logic [31:0] update_hot;
@@ -74,19 +74,11 @@ module playout
     .read_data     (table_read_data)
   );
 
-  // The macro keeps its words through a core reset. A flag per word,
-  // cleared by the reset, makes an unwritten word read as 0. The flag is
-  // registered with the read, so only an AND follows the macro output.
+  // The macro keeps its words through a core reset, so a flow's word
+  // reads as 0 until its first flip. The flag is registered beside the
+  // macro read, and only an AND follows the macro output.
   always_ff @(posedge clk_core) begin
-    if (reset_core) begin
-      word_written <= '0;
-    end else if (rate_write) begin
-      word_written[rate_write_address] <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    read_written <= word_written[{next_slot, playout_bank[next_slot]}];
+    read_written <= playout_written[next_slot];
   end
 
   assign table_rate = table_read_data[31:0] & {32{read_written}};

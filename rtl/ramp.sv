@@ -55,10 +55,12 @@ module ramp
 
   // Rate tables
   output logic [31:0] pacer_bank,
+  output logic [31:0] pacer_written,
   output logic        pacer_rate_write,
   output logic [5:0]  pacer_rate_address,
   output logic [31:0] pacer_rate_data,
   output logic [31:0] playout_bank,
+  output logic [31:0] playout_written,
   output logic        playout_rate_write,
   output logic [5:0]  playout_rate_address,
   output logic [31:0] playout_rate_data
@@ -303,7 +305,9 @@ module ramp
 
   // A write goes to the shadow word as seen in the cycle of the write.
   // Its flip waits for the round boundary after that cycle, so a word
-  // becomes active only once it has been written.
+  // becomes active only once it has been written. The tables keep their
+  // words through a core reset, so a flow's active word counts as written
+  // only from its first flip after the reset, and reads as 0 before it.
   logic        pacer_issue;
   logic        playout_issue;
   logic [31:0] pacer_flip;
@@ -320,15 +324,19 @@ module ramp
 
   always_ff @(posedge clk_core) begin
     if (reset_core) begin
-      pacer_bank   <= 32'd0;
-      playout_bank <= 32'd0;
-      pacer_flip   <= 32'd0;
-      playout_flip <= 32'd0;
+      pacer_bank      <= 32'd0;
+      playout_bank    <= 32'd0;
+      pacer_written   <= 32'd0;
+      playout_written <= 32'd0;
+      pacer_flip      <= 32'd0;
+      playout_flip    <= 32'd0;
     end else begin
-      pacer_bank   <= pacer_bank_next;
-      playout_bank <= playout_bank_next;
-      pacer_flip   <= (round_last ? 32'd0 : pacer_flip) | (pacer_issue ? write_decoded : 32'd0);
-      playout_flip <= (round_last ? 32'd0 : playout_flip) | (playout_issue ? write_decoded : 32'd0);
+      pacer_bank      <= pacer_bank_next;
+      playout_bank    <= playout_bank_next;
+      pacer_written   <= pacer_written | (round_last ? pacer_flip : 32'd0);
+      playout_written <= playout_written | (round_last ? playout_flip : 32'd0);
+      pacer_flip      <= (round_last ? 32'd0 : pacer_flip) | (pacer_issue ? write_decoded : 32'd0);
+      playout_flip    <= (round_last ? 32'd0 : playout_flip) | (playout_issue ? write_decoded : 32'd0);
     end
   end
 

@@ -116,7 +116,7 @@ module reassembly
   logic [7:0]  write_pointer [FLOWS];
   logic [7:0]  read_address  [FLOWS];
   logic [8:0]  owed          [FLOWS];
-  logic [11:0] drain_rounds  [FLOWS];
+  logic [10:0] drain_rounds  [FLOWS];
   logic [1:0]  state         [FLOWS];
   logic [31:0] absolute_pending;
   logic [31:0] accepting;
@@ -407,7 +407,7 @@ module reassembly
   logic [7:0]  ahead_size;
   logic [8:0]  ahead_owed;
   logic [1:0]  ahead_state;
-  logic [11:0] ahead_drain;
+  logic [10:0] ahead_drain;
   logic        ahead_absolute;
   logic        ahead_negative;
   logic        ahead_positive;
@@ -429,7 +429,7 @@ module reassembly
   logic        ahead_fill_to_run;
   logic        ahead_zero;
   logic        ahead_take_absolute;
-  logic [11:0] drain_initial;
+  logic [10:0] drain_initial;
   logic        low_up;
   logic        low_down;
   logic [7:0]  low_moved;
@@ -465,7 +465,7 @@ module reassembly
       ahead_high        = ahead_high        | (high[i]         & {8{next_limit_hot[i]}});
       ahead_start_level = ahead_start_level | (start_level[i]  & {8{next_region_hot[i]}});
       ahead_size        = ahead_size        | (region_size[i]  & {8{next_region_hot[i]}});
-      ahead_drain       = ahead_drain       | (drain_rounds[i] & {12{next_region_hot[i]}});
+      ahead_drain       = ahead_drain       | (drain_rounds[i] & {11{next_region_hot[i]}});
     end
   end
 
@@ -495,12 +495,14 @@ module reassembly
 
   // Flow state steps
   assign ahead_entry       = ((entry_waiting & next_hot) != 32'd0);
-  assign ahead_drain_end   = (ahead_drain <= 12'd1);
+  assign ahead_drain_end   = (ahead_drain == 11'd0);
   assign ahead_flush_done  = (ahead_state == FLUSH) & ahead_drain_end & !ahead_absolute;
   assign ahead_fill_to_run = (ahead_state == FILL) & (ahead_fill >= ahead_start_level);
 
-  // The flush is counted in whole rounds, at least one
-  assign drain_initial = 12'(({1'b0, drain_cycles} + 17'd31) >> 5);
+  // The flush lasts whole rounds, at least one. The drain register holds
+  // the rounds left after the current one, so it fits 11 bits for every
+  // value of DRAIN_CYCLES (65535 gives 2047, 2048 rounds in all).
+  assign drain_initial = (drain_cycles == 16'd0) ? 11'd0 : 11'((drain_cycles - 16'd1) >> 5);
 
   // The visible high is compared as high, corrected by one where high + 1
   // meets the other side, so that no add comes before the compares.
@@ -580,7 +582,7 @@ module reassembly
   logic        slot_flush_done;
   logic        slot_fill_to_run;
   logic        slot_drain_write;
-  logic [11:0] slot_drain_next;
+  logic [10:0] slot_drain_next;
   logic [7:0]  slot_fill;
   logic [7:0]  slot_visible;
   logic [8:0]  slot_owed;
@@ -634,7 +636,7 @@ module reassembly
   end
 
   always_ff @(posedge clk_core) begin
-    slot_drain_next    <= ahead_entry ? drain_initial : ahead_drain - 12'd1;
+    slot_drain_next    <= ahead_entry ? drain_initial : ahead_drain - 11'd1;
     slot_zero          <= ahead_zero;
     slot_fill          <= ahead_fill;
     slot_visible       <= visible_moved;
@@ -785,7 +787,7 @@ module reassembly
     logic [7:0]  start_level_register;
     logic [7:0]  low_register;
     logic [7:0]  high_register;
-    logic [11:0] drain_register;
+    logic [10:0] drain_register;
     logic [7:0]  fill_up;
     logic [7:0]  fill_down;
     logic [7:0]  high_next;
