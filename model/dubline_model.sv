@@ -24,6 +24,16 @@ package dubline_model;
   localparam int MIN_RAMP_TICK     = 256;
   localparam int RESET_EDGES       = 3;
 
+  // Core cycles of the block's own return and judging paths, counted in
+  // edges. A return taken in a slot is on fab_tx RETURN_LATENCY edges after
+  // the slot's last edge. A data cell taken from fab_rx at an edge meets
+  // the flow state of the slot that ends JUDGE_LATENCY edges later, so a
+  // cell taken at the last edge of the slot of Fill entry is stored.
+  // DRAIN_CYCLES must exceed the fabric round trip by their sum.
+  localparam int RETURN_LATENCY    = 2;
+  localparam int JUDGE_LATENCY     = 0;
+  localparam int DRAIN_MARGIN      = RETURN_LATENCY + JUDGE_LATENCY;
+
   typedef logic [255:0] payload_t;
   typedef logic [319:0] cell_t;
   typedef logic [31:0]  rate_t;
@@ -225,11 +235,23 @@ package dubline_model;
     return (cap > 63) ? 63 : cap;
   endfunction
 
-  // Cycles of Flush for a DRAIN_CYCLES value: whole rounds, at least one
-  function automatic int flush_cycles(int drain_cycles);
+  // Rounds of Flush for a DRAIN_CYCLES value, 1 to 2048 over the register's
+  // whole 16-bit range
+  function automatic int flush_rounds(int drain_cycles);
     int rounds;
     rounds = (drain_cycles + ROUND_CYCLES - 1) / ROUND_CYCLES;
-    return ((rounds < 1) ? 1 : rounds) * ROUND_CYCLES;
+    return (rounds < 1) ? 1 : rounds;
+  endfunction
+
+  function automatic int flush_cycles(int drain_cycles);
+    return flush_rounds(drain_cycles) * ROUND_CYCLES;
+  endfunction
+
+  // A data cell that arrives offset cycles after the flow's absolute 0 left
+  // on fab_tx meets Flush, and is dropped, when it is judged before the
+  // slot of Fill entry
+  function automatic bit stale_cell_dropped(int drain_cycles, int offset);
+    return offset < flush_cycles(drain_cycles) - DRAIN_MARGIN;
   endfunction
 
   // Playout allowance growth for one slot, corrected by the fill
@@ -249,6 +271,46 @@ package dubline_model;
     sum = longint'(value) + longint'(increment);
     return (sum > 64'hFFFF_FFFF) ? 32'hFFFF_FFFF : rate_t'(sum);
   endfunction
+
+  // =============================================================
+  // Rate tables
+  // =============================================================
+
+  // Active and shadow words of one rate table. A word that has not been
+  // written since the last core reset reads 0, whatever the table's RAM
+  // held, so a ramp or a flow started before the first rate write runs
+  // from rate 0.
+  class rate_table_model;
+    rate_t word[FLOWS][2];
+    bit    written[FLOWS][2];
+    bit    bank[FLOWS];
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      for (int f = 0; f < FLOWS; f++) begin
+        written[f][0] = 1'b0;
+        written[f][1] = 1'b0;
+        bank[f] = 1'b0;
+      end
+    endfunction
+
+    function void write(int flow, rate_t rate);
+      word[flow][!bank[flow]] = rate;
+      written[flow][!bank[flow]] = 1'b1;
+    endfunction
+
+    // Round boundary after a write or a ramp step
+    function void flip(int flow);
+      bank[flow] = !bank[flow];
+    endfunction
+
+    function rate_t active(int flow);
+      return written[flow][bank[flow]] ? word[flow][bank[flow]] : 32'h0;
+    endfunction
+  endclass
 
   // =============================================================
   // Ingress packing
@@ -416,6 +478,25 @@ package dubline_model;
       end else begin
         withheld = 1;
       end
+    endfunction
+
+    // Flush entry: the region is emptied and the absolute 0 is taken in
+    // the same slot
+    function int enter_flush();
+      state = STATE_FLUSH;
+      fill = 0;
+      owed = 0;
+      withheld = 0;
+      return 0;
+    endfunction
+
+    // Fill entry, in the slot in which the flush ends. A threshold move of
+    // that slot is applied first, and the absolute credit replaces any
+    // credit that the move owes.
+    function int enter_fill();
+      state = STATE_FILL;
+      owed = 0;
+      return high - fill;
     endfunction
 
     // Far end credit that a correct block leaves outstanding at rest

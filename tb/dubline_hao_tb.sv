@@ -190,7 +190,7 @@ module dubline_hao_tb;
     if ($value$plusargs("period_ns=%f", period))
       env::core_ns = period;
     test_random = new(longint'(env::seed) * 13 + 5);
-    watchdog_us = 200.0;
+    watchdog_us = (test_name == "credit") ? 400.0 : 200.0;
     drain_cycles = 1024;
     poll_stop = 1;
     poll_count = 0;
@@ -1447,6 +1447,147 @@ module dubline_hao_tb;
     settle_and_check(1);
   endtask
 
+  // -------------------------------------------------------------
+  // Rate words never written since power-up or a core reset
+  // -------------------------------------------------------------
+
+  rate_table_model in_rates;
+  rate_table_model out_rates;
+
+  // Flow enabled both ways before any rate write. Cells wait at both ends
+  // for three rounds, then an engine ramps from the active words, which
+  // must read 0 whatever the rate RAMs held.
+  task automatic check_unwritten_flow(int flow, int engine);
+    int fill;
+    int credit;
+    int stored;
+    int state;
+    longint released;
+    int returns;
+    longint start;
+    rate_t in_first;
+    rate_t out_first;
+    rate_t in_now;
+    rate_t out_now;
+    rate_t in_seen;
+    rate_t out_seen;
+    longint finished;
+    ramp_model ramp;
+
+    // Flow with egress and ingress enabled and no rate write
+    env::set_far_mode(flow, 1);
+    post_write(flow_address(flow, REGION), 32'h0000_1400);
+    post_write(flow_address(flow, THRESHOLDS), 32'h000A_0201);
+    post_write(flow_address(flow, FLOW_CONTROL), 32'h3);
+    config_sync();
+    core_cycles(flush_cycles(64) + 4 * env::fabric_delay + 64);
+
+    // Cells at both ends, none of which may move at rate 0
+    released = env::far_rx_cells[flow];
+    returns = env::relative_seen[flow];
+    grant(flow, 4, 0);
+    far_send_cells(flow, 3, 0);
+    source_words(flow, 2);
+    core_cycles(3 * ROUND_CYCLES);
+    read_status(flow, fill, credit, stored, state);
+    if (fill != 3 || stored != 2 || credit != 4 || state != STATE_RUN)
+      report::fail($sformatf("flow %0d enabled before any rate write: fill %0d, stored %0d, credit %0d, state %0d, expected 3, 2, 4 and Run at rate 0",
+                             flow, fill, stored, credit, state));
+    if (env::far_rx_cells[flow] != released)
+      report::fail($sformatf("flow %0d released %0d cells with its ingress rate never written", flow,
+                             env::far_rx_cells[flow] - released));
+    if (env::relative_seen[flow] != returns)
+      report::fail($sformatf("flow %0d played out and returned credit with its egress rate never written",
+                             flow));
+
+    // Ramp from the active words
+    ramp = new;
+    ramp.in_rate = in_rates.active(flow);
+    ramp.out_rate = out_rates.active(flow);
+    ramp.in_target = 5;
+    ramp.in_step = 1;
+    ramp.out_target = 7;
+    ramp.out_step = 1;
+    ramp.low = 1;
+    ramp.high = 10;
+    ramp.low_target = 1;
+    ramp.high_target = 10;
+    ramp.tick();
+    in_first = ramp.in_rate;
+    out_first = ramp.out_rate;
+    post_write(engine_address(engine, IN_TARGET), 32'd5);
+    post_write(engine_address(engine, IN_STEP), 32'd1);
+    post_write(engine_address(engine, OUT_TARGET), 32'd7);
+    post_write(engine_address(engine, OUT_STEP), 32'd1);
+    post_write(engine_address(engine, THRESHOLD_TARGET), 32'h000A_0001);
+    config_sync();
+    ramp_flow[engine] = flow;
+    start_engine(engine);
+    config_sync();
+
+    // First step: the first pair that is neither the start nor 0
+    start = env::core_cycle;
+    in_seen = 0;
+    out_seen = 0;
+    while ((in_seen == 0 && out_seen == 0) && env::core_cycle - start < 3 * MIN_RAMP_TICK) begin
+      config_read(engine_address(engine, IN_RATE_NOW), in_now);
+      config_read(engine_address(engine, OUT_RATE_NOW), out_now);
+      if (in_now != 0 || out_now != 0) begin
+        in_seen = in_now;
+        out_seen = out_now;
+      end
+    end
+    if (in_seen != in_first || out_seen != out_first)
+      report::fail($sformatf("flow %0d, engine %0d: IN_RATE_NOW %h and OUT_RATE_NOW %h after the first step, expected %h and %h from unwritten rate words",
+                             flow, engine, in_seen, out_seen, in_first, out_first));
+    wait_idle(engine, 8 * MIN_RAMP_TICK, finished);
+    env::registers.flow_busy[flow] = 0;
+    env::registers.thresholds_moving[flow] = 0;
+    env::far_send[flow] = 0;
+
+    // The core reset that follows discards the two stored cells
+    env::ingress_order.announce_resume(0, flow, env::source_cells(flow));
+    env::egress_order.announce_resume(0, flow, env::source_cells(flow));
+  endtask
+
+  task automatic core_reset_alone();
+    env::announce_gap_all(1, 1);
+    env::registers.reset();
+    in_rates.reset();
+    out_rates.reset();
+    pulse_reset(0, 0, 0.3, 16 * env::lrx_ns + 0.37);
+    while (!env::core_ready)
+      @(posedge clk_core);
+    core_cycles(4);
+  endtask
+
+  // Flow 10 after power-up on engine 0, then flow 14, whose rates were
+  // written and made active before a core reset, on engine 3
+  task automatic check_unwritten_rates();
+    in_rates = new;
+    out_rates = new;
+    config_write(REG_RAMP_TICK, 32'(MIN_RAMP_TICK));
+    set_drain(64);
+    check_unwritten_flow(10, 0);
+
+    // Both banks of flow 14 written and made active in turn
+    for (int i = 0; i < 2; i++) begin
+      post_write(flow_address(14, IN_RATE), 32'h0034_5678 + 32'(i));
+      post_write(flow_address(14, OUT_RATE), 32'h0234_5678 + 32'(i));
+      config_sync();
+      in_rates.write(14, 32'h0034_5678 + 32'(i));
+      out_rates.write(14, 32'h0234_5678 + 32'(i));
+      in_rates.flip(14);
+      out_rates.flip(14);
+      core_cycles(4 * ROUND_CYCLES);
+    end
+    core_reset_alone();
+    config_write(REG_RAMP_TICK, 32'(MIN_RAMP_TICK));
+    set_drain(64);
+    check_unwritten_flow(14, 3);
+    core_reset_alone();
+  endtask
+
   // Engine 1 ends a one-step ramp of the far flow's egress rate, so that its
   // done is set, and engine 0 is in the middle of a long ramp of the same
   // rate when the core reset comes
@@ -1526,6 +1667,7 @@ module dubline_hao_tb;
     poll = flows;
     poll.push_back(far_flow);
 
+    check_unwritten_rates();
     set_drain(480);
     setup_flows(far_setups);
     setup_flows(loop_setups);
@@ -3229,6 +3371,328 @@ module dubline_hao_tb;
                                f, paced, rounds, fewest, most));
     end
     config_write(REG_INGRESS_DROPS, 32'h0);
+    check_flush_returns();
+  endtask
+
+  // -------------------------------------------------------------
+  // Absolute returns of Flush and Fill
+  // -------------------------------------------------------------
+
+  localparam int STALE_FLOW = 17;
+  localparam int LONG_FLOW  = 18;
+  localparam int MOVE_FLOW  = 19;
+
+  longint absolute_cycles[$];
+  int     absolute_counts[$];
+  int     return_latency;
+
+  // Absolute returns of a flow on fab_tx from a point of the log on,
+  // until count have left or limit cycles have passed
+  task automatic collect_absolutes(int flow, int first, int count, int limit);
+    longint start;
+    int index;
+    absolute_cycles.delete();
+    absolute_counts.delete();
+    start = env::core_cycle;
+    index = first;
+    while (absolute_cycles.size() < count) begin
+      while (index < env::absolute_log_flow.size() && absolute_cycles.size() < count) begin
+        if (env::absolute_log_flow[index] == flow) begin
+          absolute_cycles.push_back(env::absolute_log_cycle[index]);
+          absolute_counts.push_back(env::absolute_log_count[index]);
+        end
+        index++;
+      end
+      if (absolute_cycles.size() >= count || env::core_cycle - start >= limit)
+        break;
+      core_cycles(8);
+      #0.1;
+    end
+  endtask
+
+  // Egress enabled, then the absolute 0 and the absolute of Fill exactly
+  // one flush apart
+  task automatic flush_once(int flow, int drain, string what, output bit complete);
+    int first;
+    first = env::absolute_log_flow.size();
+    config_write(flow_address(flow, FLOW_CONTROL), 32'h2);
+    collect_absolutes(flow, first, 2, flush_cycles(drain) + 40 * ROUND_CYCLES);
+    complete = 0;
+    if (absolute_cycles.size() == 0) begin
+      report::fail($sformatf("%s: flow %0d returned no absolute credit after egress was enabled", what,
+                             flow));
+      return;
+    end
+    if (absolute_counts[0] != 0) begin
+      report::fail($sformatf("%s: flow %0d returned absolute %0d before any absolute 0", what, flow,
+                             absolute_counts[0]));
+      return;
+    end
+    if (absolute_cycles.size() < 2) begin
+      report::fail($sformatf("%s: flow %0d returned no absolute credit of Fill", what, flow));
+      return;
+    end
+    foreach (absolute_cycles[i])
+      if ((absolute_cycles[i] - env::round_origin - flow) % ROUND_CYCLES != RETURN_LATENCY)
+        report::fail($sformatf("%s: flow %0d absolute %0d left %0d cycles after the end of a slot of the flow, expected %0d",
+                               what, flow, absolute_counts[i],
+                               (absolute_cycles[i] - env::round_origin - flow) % ROUND_CYCLES,
+                               RETURN_LATENCY));
+    if (absolute_cycles[1] - absolute_cycles[0] != flush_cycles(drain))
+      report::fail($sformatf("%s: flow %0d absolute %0d left %0d cycles after the absolute 0, a flush of DRAIN_CYCLES %0d is %0d",
+                             what, flow, absolute_counts[1], absolute_cycles[1] - absolute_cycles[0],
+                             drain, flush_cycles(drain)));
+    complete = 1;
+  endtask
+
+  // One stale data cell of the far end arrives offset cycles after the
+  // absolute 0 left, for every offset up to a round past the flush. The
+  // model says which are dropped, and the first stored offset gives the
+  // block's own share of the round trip.
+  task automatic check_stale_sweep(int drain);
+    int fill;
+    int credit;
+    int stored;
+    int state;
+    int dropped;
+    int first_stored;
+    int enable_min;
+    int enable_max;
+    int latency;
+    bit complete;
+    string what;
+    set_drain(drain);
+    first_stored = -1;
+    enable_min = 1000;
+    enable_max = 0;
+    for (int offset = 1; offset <= flush_cycles(drain) + 3; offset++) begin
+      what = $sformatf("DRAIN_CYCLES %0d, stale cell %0d cycles after the absolute 0", drain, offset);
+      config_write(flow_address(STALE_FLOW, FLOW_CONTROL), 32'h0);
+      core_cycles(2 * ROUND_CYCLES);
+      env::stale_due = -1;
+      env::stale_arrival = -1;
+      env::stale_offset = offset;
+      env::stale_flow = STALE_FLOW;
+      flush_once(STALE_FLOW, drain, what, complete);
+      if (!complete)
+        continue;
+      latency = int'(absolute_cycles[0] - env::control_arrival[STALE_FLOW]);
+      if (latency < enable_min)
+        enable_min = latency;
+      if (latency > enable_max)
+        enable_max = latency;
+      core_cycles(16);
+      if (env::stale_arrival != absolute_cycles[0] + offset)
+        report::fail($sformatf("%s: the cell arrived at %0d, the absolute 0 left at %0d", what,
+                               env::stale_arrival, absolute_cycles[0]));
+      read_status(STALE_FLOW, fill, credit, stored, state);
+      read_counter(REG_EGRESS_DISABLED_DROPS, dropped);
+      config_write(REG_EGRESS_DISABLED_DROPS, 32'h0);
+      if (fill + dropped != 1)
+        report::fail($sformatf("%s: fill %0d and %0d dropped", what, fill, dropped));
+      if (fill == 1 && first_stored < 0)
+        first_stored = offset;
+      if (dropped != int'(stale_cell_dropped(drain, offset)))
+        report::fail($sformatf("%s: %s, expected %s with a block latency of %0d", what,
+                               outcome_name(dropped), outcome_name(!dropped), DRAIN_MARGIN));
+      if (stale_cell_dropped(drain, offset) && fill + absolute_counts[1] != flow_table[STALE_FLOW].high)
+        report::fail($sformatf("%s: fill %0d and absolute credit %0d of Fill, high %0d", what, fill,
+                               absolute_counts[1], flow_table[STALE_FLOW].high));
+    end
+    report::note($sformatf("DRAIN_CYCLES %0d: stale cells stored from %0d cycles after the absolute 0, block latency %0d; enable to absolute 0 %0d to %0d cycles",
+                           drain, first_stored, flush_cycles(drain) - first_stored, enable_min,
+                           enable_max));
+    config_write(flow_address(STALE_FLOW, FLOW_CONTROL), 32'h0);
+  endtask
+
+  function automatic string outcome_name(bit dropped);
+    return dropped ? "dropped" : "stored";
+  endfunction
+
+  // Slot of a flow's owed return against the round counter, which runs
+  // from the first edge at which the block takes a transfer
+  task automatic measure_return_latency(int flow);
+    int seen;
+    longint start;
+    return_latency = ROUND_CYCLES;
+    seen = env::relative_seen[flow];
+    start = env::core_cycle;
+    while (env::relative_seen[flow] < seen + 4 && env::core_cycle - start < 40 * ROUND_CYCLES) begin
+      @(posedge clk_core);
+      #0.1;
+      if (env::relative_seen[flow] != seen && env::relative_cycle[flow] == env::core_cycle) begin
+        seen = env::relative_seen[flow];
+        latency_sample(flow);
+      end
+    end
+    report::note($sformatf("owed return of flow %0d leaves %0d cycles after the end of its slot; judging takes %0d",
+                           flow, return_latency, DRAIN_MARGIN - return_latency));
+    if (return_latency != RETURN_LATENCY)
+      report::fail($sformatf("owed return of flow %0d left %0d cycles after its slot, expected %0d", flow,
+                             return_latency, RETURN_LATENCY));
+  endtask
+
+  function automatic void latency_sample(int flow);
+    int latency;
+    latency = int'((env::relative_cycle[flow] - env::round_origin - flow) % ROUND_CYCLES);
+    if (latency < return_latency)
+      return_latency = latency;
+  endfunction
+
+  // Threshold moves of an engine meet the entry to Flush and to Fill.
+  // The engine waits held while egress is disabled, and is released at a
+  // fixed phase of the ramp tick, so that its one step falls in the same
+  // slot in every pass. Egress is enabled one round later in each pass,
+  // so the step meets every round from before Flush to after Fill. High
+  // and low rise by one in one pass and fall back in the next.
+  localparam int MOVE_FIRST = -3;
+  localparam int MOVE_LAST  = 9;
+
+  task automatic check_move_meets_flush(int drain);
+    int fill;
+    int credit;
+    int stored;
+    int state;
+    int low;
+    int start_level;
+    int high;
+    int high_target;
+    int low_target;
+    longint base;
+    longint finished;
+    bit enabled;
+    bit released;
+    bit complete;
+    bit flushed;
+    string what;
+    set_drain(drain);
+    for (int pass = MOVE_FIRST; pass <= MOVE_LAST; pass++) begin
+      high_target = (flow_table[MOVE_FLOW].high == 21) ? 22 : 21;
+      low_target = (flow_table[MOVE_FLOW].low == 2) ? 3 : 2;
+      what = $sformatf("DRAIN_CYCLES %0d, high %0d to %0d enabled %0d rounds after the release", drain,
+                       flow_table[MOVE_FLOW].high, high_target, pass);
+      post_write(engine_address(0, THRESHOLD_TARGET), {8'h0, 8'(high_target), 8'h0, 8'(low_target)});
+      ramp_flow[0] = MOVE_FLOW;
+      env::registers.flow_busy[MOVE_FLOW] = 1;
+      env::registers.thresholds_moving[MOVE_FLOW] = 1;
+      post_write(engine_address(0, ENGINE_CONTROL), {19'h0, 5'(MOVE_FLOW), 8'h09});
+      config_sync();
+      config_write(flow_address(MOVE_FLOW, FLOW_CONTROL), 32'h0);
+      env::registers.thresholds_moving[MOVE_FLOW] = 1;
+      env::egress_order.announce_gap(1, MOVE_FLOW);
+
+      // Release and enable at their phases of the tick
+      base = (env::core_cycle / MIN_RAMP_TICK + 2) * MIN_RAMP_TICK;
+      enabled = 0;
+      released = 0;
+      while (!enabled || !released) begin
+        @(negedge clk_core);
+        if (!released && env::core_cycle == base) begin
+          post_write(engine_address(0, ENGINE_CONTROL), {19'h0, 5'(MOVE_FLOW), 8'h00});
+          released = 1;
+        end
+        if (!enabled && env::core_cycle == base + ROUND_CYCLES * pass) begin
+          enabled = 1;
+          flushed = 0;
+          fork
+            begin
+              flush_once(MOVE_FLOW, drain, what, complete);
+              flushed = 1;
+            end
+          join_none
+        end
+      end
+      config_sync();
+      wait (flushed);
+
+      // Move done, then the far end's credit against the region at rest
+      wait_idle(0, 8 * MIN_RAMP_TICK, finished);
+      env::registers.flow_busy[MOVE_FLOW] = 0;
+      env::registers.thresholds_moving[MOVE_FLOW] = 0;
+      flow_table[MOVE_FLOW].high = high_target;
+      flow_table[MOVE_FLOW].low = low_target;
+      env::registers.value[flow_address(MOVE_FLOW, THRESHOLDS)] =
+        {8'h0, 8'(high_target), 8'(flow_table[MOVE_FLOW].start_level), 8'(low_target)};
+      env::far_send[MOVE_FLOW] = 0;
+      core_cycles(14 * ROUND_CYCLES);
+      read_status(MOVE_FLOW, fill, credit, stored, state);
+      read_thresholds(MOVE_FLOW, low, start_level, high);
+      if (high != high_target || low != low_target)
+        report::fail($sformatf("%s: low %0d and high %0d after the move", what, low, high));
+      if (env::far_credit[MOVE_FLOW].balance + fill != high)
+        report::fail($sformatf("%s: far end holds %0d cells of credit with fill %0d and high %0d", what,
+                               env::far_credit[MOVE_FLOW].balance, fill, high));
+      env::far_send[MOVE_FLOW] = 1;
+    end
+  endtask
+
+  // DRAIN_CYCLES at the top of its range
+  task automatic check_long_flush();
+    int values[3] = '{65535, 65505, 65504};
+    bit complete;
+    post_write(flow_address(LONG_FLOW, REGION), 32'h0000_06FA);
+    post_write(flow_address(LONG_FLOW, THRESHOLDS), 32'h0006_0201);
+    config_sync();
+    foreach (values[i]) begin
+      set_drain(values[i]);
+      config_write(flow_address(LONG_FLOW, FLOW_CONTROL), 32'h0);
+      core_cycles(2 * ROUND_CYCLES);
+      flush_once(LONG_FLOW, values[i], $sformatf("DRAIN_CYCLES %0d", values[i]), complete);
+      if (complete)
+        report::note($sformatf("DRAIN_CYCLES %0d: Flush of %0d cycles", values[i],
+                               absolute_cycles[1] - absolute_cycles[0]));
+    end
+    config_write(flow_address(LONG_FLOW, FLOW_CONTROL), 32'h0);
+  endtask
+
+  task automatic check_flush_returns();
+    int fabric_delay;
+
+    // Stale cells against the flush
+    env::set_far_mode(STALE_FLOW, 1);
+    flow_table[STALE_FLOW] = line_flow(STALE_FLOW, 100, 40, 2, 4, 20, 0.0);
+    post_write(flow_address(STALE_FLOW, FLOW_CONTROL), 32'h0);
+    post_write(flow_address(STALE_FLOW, REGION), 32'h0000_2864);
+    post_write(flow_address(STALE_FLOW, THRESHOLDS), 32'h0014_0402);
+    post_write(flow_address(STALE_FLOW, OUT_RATE), rate_word(64.0));
+    config_sync();
+    check_stale_sweep(32);
+    check_stale_sweep(64);
+    check_stale_sweep(96);
+
+    // Moves against the flush, with a round trip of 9 cycles
+    fabric_delay = env::fabric_delay;
+    env::fabric_delay = 8;
+    env::set_far_mode(MOVE_FLOW, 1);
+    flow_table[MOVE_FLOW] = line_flow(MOVE_FLOW, 150, 100, 2, 4, 21, 0.0);
+    config_write(REG_RAMP_TICK, 32'(MIN_RAMP_TICK));
+    post_write(flow_address(MOVE_FLOW, FLOW_CONTROL), 32'h0);
+    post_write(flow_address(MOVE_FLOW, REGION), 32'h0000_6496);
+    post_write(flow_address(MOVE_FLOW, THRESHOLDS), 32'h0015_0402);
+    post_write(flow_address(MOVE_FLOW, IN_RATE), 32'h0);
+    post_write(flow_address(MOVE_FLOW, OUT_RATE), rate_word(32.0));
+    post_write(engine_address(0, IN_TARGET), 32'h0);
+    post_write(engine_address(0, IN_STEP), 32'h1);
+    post_write(engine_address(0, OUT_TARGET), rate_word(32.0));
+    post_write(engine_address(0, OUT_STEP), 32'h1);
+    post_write(flow_address(MOVE_FLOW, FLOW_CONTROL), 32'h2);
+    config_sync();
+    env::far_rate[MOVE_FLOW] = 1.0 / ROUND_CYCLES;
+    env::far_phase[MOVE_FLOW] = -1;
+    env::far_ignore_credit[MOVE_FLOW] = 0;
+    env::far_quota[MOVE_FLOW] = -1;
+    env::far_burst[MOVE_FLOW] = 0;
+    env::far_send[MOVE_FLOW] = 1;
+    core_cycles(flush_cycles(480) + 16 * ROUND_CYCLES);
+    measure_return_latency(MOVE_FLOW);
+    check_move_meets_flush(32);
+    check_move_meets_flush(64);
+    env::far_send[MOVE_FLOW] = 0;
+    config_write(flow_address(MOVE_FLOW, FLOW_CONTROL), 32'h0);
+    env::fabric_delay = fabric_delay;
+
+    check_long_flush();
+    set_drain(480);
   endtask
 
   function automatic void all_flows_list(ref int flows[$]);

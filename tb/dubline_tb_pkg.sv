@@ -279,6 +279,22 @@ package dubline_tb_pkg;
     static int     far_waiting_cycles[FLOWS];
     static longint far_rx_cells[FLOWS];
 
+    // Return timing at the ports
+    static longint round_origin = 0;
+    static longint relative_cycle[FLOWS];
+    static int     relative_seen[FLOWS];
+    static longint control_arrival[FLOWS];
+    static longint absolute_log_cycle[$];
+    static int     absolute_log_flow[$];
+    static int     absolute_log_count[$];
+
+    // One stale data cell, sent to arrive a set number of cycles after
+    // the flow's absolute 0 leaves on fab_tx
+    static int     stale_flow = -1;
+    static int     stale_offset = 0;
+    static longint stale_due = -1;
+    static longint stale_arrival = -1;
+
     // Cycle of every 16 in which a far flow sends, or -1 for any
     static int     far_phase[FLOWS];
 
@@ -330,6 +346,9 @@ package dubline_tb_pkg;
         far_cells_at_absolute[f] = 0;
         far_waiting_cycles[f] = 0;
         far_rx_cells[f] = 0;
+        relative_cycle[f] = -1;
+        relative_seen[f] = 0;
+        control_arrival[f] = -1;
       end
     endfunction
 

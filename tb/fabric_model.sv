@@ -199,6 +199,17 @@ module fabric_model
         env::far_absolute_cycle[flow] = env::core_cycle;
         env::far_absolute_count[flow] = int'(header.credit_count);
         env::far_absolute_seen[flow]++;
+        env::absolute_log_cycle.push_back(env::core_cycle);
+        env::absolute_log_flow.push_back(flow);
+        env::absolute_log_count.push_back(int'(header.credit_count));
+      end else begin
+        env::relative_cycle[flow] = env::core_cycle;
+        env::relative_seen[flow]++;
+      end
+      if (header.credit_absolute && header.credit_count == 0 && flow == env::stale_flow &&
+          env::stale_due < 0) begin
+        env::stale_due = env::core_cycle + env::stale_offset;
+        env::stale_arrival = -1;
       end
     end
     if (carry_credit) begin
@@ -223,7 +234,14 @@ module fabric_model
   function automatic void taken_by_block(cell_t fabric_cell);
     header_t header;
     int flow;
+    config_t request;
     header = cell_header(fabric_cell);
+    if (header.kind == TYPE_CONFIG) begin
+      request = config_t'(cell_payload(fabric_cell));
+      if (request.write && request.address >= FLOW_BASE && request.address < FLOW_BASE + 16 * FLOWS &&
+          request.address[3:0] == 4'(FLOW_CONTROL))
+        env::control_arrival[(int'(request.address) - int'(FLOW_BASE)) / 16] = env::core_cycle;
+    end
     if (header.credit_valid) begin
       flow = int'(header.credit_flow);
       env::ingress_credit[flow].apply(header.credit_absolute, int'(header.credit_count));
@@ -348,6 +366,8 @@ module fabric_model
       end
     end else if (edges_since_reset < env::reset_edges) begin
       edges_since_reset++;
+      if (edges_since_reset == env::reset_edges)
+        env::round_origin = env::core_cycle;
     end
     accepted_now = rst_n && edges_since_reset >= env::reset_edges;
     env::core_ready = rst_n && edges_since_reset >= env::reset_edges - 1;
@@ -363,7 +383,16 @@ module fabric_model
     data_allowed = !env::shaper_on || env::bucket < 2 * BURST_ALLOWANCE;
     sent = 0;
     next_cell = '0;
-    if (!env::hold_all) begin
+    if (env::stale_due == env::core_cycle + 1) begin
+      next_cell = make_cell(make_header(TYPE_DATA, env::stale_flow),
+                            stream_cell(1, env::stale_flow, env::far_next_cell[env::stale_flow]));
+      env::far_next_cell[env::stale_flow]++;
+      env::stale_arrival = env::stale_due;
+      env::stale_due = -1;
+      env::stale_flow = -1;
+      sent = 1;
+    end
+    if (!sent && !env::hold_all) begin
       if (env::illegal_idle_after == 0) begin
         env::illegal_idle_after = -1;
       end else if (!env::hold_data && held_queue.size() > 0 && held_queue[0].ready <= env::core_cycle &&
