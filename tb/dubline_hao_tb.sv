@@ -1525,7 +1525,7 @@ module dubline_hao_tb;
     start_engine(engine);
     config_sync();
 
-    // First step: the first pair that is neither the start nor 0
+    // First step, the first reading other than 0 and 0
     start = env::core_cycle;
     in_seen = 0;
     out_seen = 0;
