@@ -405,12 +405,15 @@ requires.
 ``rst_core_n``, ``rst_lrx_n`` and ``rst_ltx_n`` are active low and independent.
 The chip may assert and release each one at any time, in any order and in
 mid-traffic, because the block synchronizes each into every domain that it
-reaches. A reset must be held low for at least 16 cycles of the slowest running
-clock, which is 36 ns with both line clocks at 450 MHz. No port accepts a
-transfer while the logic behind it is in reset, and a port takes its first
-transfer on the third rising edge of its clock after its reset pin rises. The
-effect of each reset alone, from section 8 of the Interface Specification, is
-summarized below.
+reaches. A reset must be held low for at least 16 cycles of every clock that it
+reaches: ``rst_core_n`` reaches all three clocks, and a line reset reaches its
+own clock and ``clk_core``. A line clock may be stopped during such a reset only
+while its own reset is held low, and that reset then ends after the clock has
+run 16 cycles. With both line clocks at 450 MHz the shortest pulse is 36 ns. No
+port accepts a transfer while the logic behind it is in reset, and a port takes
+its first transfer on the third rising edge of its clock after its reset pin
+rises. The effect of each reset alone, from section 8 of the Interface
+Specification, is summarized below.
 
 .. list-table::
    :header-rows: 1

@@ -243,8 +243,10 @@ input never stalls. Words are packed whether or not the flow is enabled.
 
 In slot f, if flow f's ingress is enabled, its sigma-delta adds the active
 ingress rate to a 20-bit fraction. The integer carry is added to the flow's
-pacing credit, which saturates at ceil(rate) + 2 cells and at 63. If the flow's
-ingress is disabled, its fraction and pacing credit are zero.
+pacing credit, which saturates at ceil(rate) + 2 cells and at 63. The cap
+applies in every slot, so a lower rate cuts saved credit at the flow's next
+slot. If the flow's ingress is disabled, its fraction and pacing credit are
+zero.
 
 The flow's fabric credit is the number of cells that the far end can still
 accept. A received credit return for flow f adds ``credit_count`` to it (it
@@ -279,10 +281,10 @@ pending, else its whole owed credit.
 -----------
 
 The reassembly buffer holds 256 cells. Flow f's region starts at cell address
-``start`` and holds ``size`` cells. Regions must not overlap, and this is not
-checked. A region has three thresholds, measured in cells: ``low``,
-``start_level`` and ``high``, with low <= start_level <= high <= size. The fill is
-the number of cells held.
+``start`` and holds ``size`` cells. A region may run past cell 255 and continues
+at cell 0. Regions must not overlap, and this is not checked. A region has three
+thresholds, measured in cells: ``low``, ``start_level`` and ``high``, with low
+<= start_level <= high <= size. The fill is the number of cells held.
 
 5.2 Flow states
 ---------------
@@ -301,15 +303,16 @@ Each flow's egress is in one of four states, shown in ``FLOW_STATUS``.
        ``EGRESS_DISABLED_DROPS``.
    * - Flush
      - 1
-     - Entered at the flow's next slot after egress is enabled. The region is
-       emptied and an absolute credit of 0 is returned. Data cells are dropped
-       and counted in ``EGRESS_DISABLED_DROPS``. Lasts ceil(``DRAIN_CYCLES`` / 32)
-       rounds, and at least one.
+     - Entered at the flow's next slot after egress is enabled.
+       ``DRAIN_CYCLES`` is taken at the entry. The region is emptied and an
+       absolute credit of 0 is returned. Data cells are dropped and counted in
+       ``EGRESS_DISABLED_DROPS``. Lasts ceil(``DRAIN_CYCLES`` / 32) rounds, and
+       at least one.
    * - Fill
      - 2
      - An absolute credit of ``high`` minus the fill, taken when the return is
        sent, is returned on entry. Cells are stored. Playout waits until the fill
-       reaches ``start_level``.
+       reaches ``start_level``, and the flow enters Run at its next slot.
    * - Run
      - 3
      - Cells are played out at the egress rate.
@@ -367,10 +370,11 @@ chosen, and a serve counts an underrun only if it finds the flow still in Run
 5.5 Line transmit
 -----------------
 
-The egress FIFO holds 64 words. After any reset that reaches it, ``ltx_tvalid``
-stays low until the FIFO has held 32 words. From then on the FIFO's words are
-presented in order whenever it holds one, one word per ``clk_ltx`` cycle while
-``ltx_tready`` is high.
+The egress FIFO holds 64 words. With the output, skid and stage registers, up to
+67 words are played into a stalled line. After any reset that reaches it,
+``ltx_tvalid`` stays low until the FIFO has held 32 words. From then on the
+FIFO's words are presented in order whenever it holds one, one word per
+``clk_ltx`` cycle while ``ltx_tready`` is high.
 
 5.6 Burst bound
 ---------------
@@ -390,15 +394,16 @@ transmit, and the testbench asserts it.
 The block has ``RAMP_ENGINES`` ramp engines (``ENGINE_COUNT``). An engine is
 started on a flow with target rates, steps per tick and target thresholds. When
 it starts, it takes the flow's active ingress and egress rates in the flow's
-next slot. Ticks come every ``RAMP_TICK`` core cycles. On each tick, a busy
-engine that is not held (6.4) moves each rate toward its target by its step,
-stopping at the target, writes both shadow words and makes both active at the
-next round boundary. It also moves ``low`` one cell toward its target, and
-``high`` one cell toward its target as given in 6.3. The ramp ends, ``busy``
-falls and ``done`` is set, when both rates, ``low`` and ``high`` have reached
-their targets. The engine tests this on its ticks, so a lowering of ``high``
-that waits for a played cell (6.3) ends ``busy`` at the first tick after
-``high`` reaches its target, up to ``RAMP_TICK`` core cycles later.
+next slot. Ticks come every ``RAMP_TICK`` core cycles, on one count common to
+all engines, started at the end of a core reset. On each tick, a busy engine
+that is not held (6.4) moves each rate toward its target by its step, stopping
+at the target, writes both shadow words and makes both active at the next round
+boundary. It also moves ``low`` one cell toward its target, and ``high`` one
+cell toward its target as given in 6.3. The ramp ends, ``busy`` falls and
+``done`` is set, when both rates, ``low`` and ``high`` have reached their
+targets. The engine tests this on its ticks, so a lowering of ``high`` that
+waits for a played cell (6.3) ends ``busy`` at the first tick after ``high``
+reaches its target, up to ``RAMP_TICK`` core cycles later.
 
 6.2 Conflicts
 -------------
@@ -415,6 +420,9 @@ The outcome of requests that meet on one flow or one engine is fixed as follows.
        register, which stays idle.
    * - Start of a busy engine
      - Rejected, with ``rejected`` set; the engine goes on with its ramp.
+   * - Start of an engine in the cycle in which a tick comes
+     - The engine is idle in that cycle, so the tick is not kept and the first
+       step waits for the next tick.
    * - Start of an engine in the cycle in which its ``busy`` falls
      - The engine is still busy in that cycle, so the start is rejected and
        ``rejected`` is set. ``done`` is set. An accepted start never meets the
@@ -454,6 +462,8 @@ The outcome of requests that meet on one flow or one engine is fixed as follows.
      - Cannot happen, since configuration requests are handled one at a time.
    * - Rate or threshold write to a flow that a busy engine owns
      - Not done, and the answer has ``error`` set.
+   * - Disabling of egress of a flow that a busy engine owns
+     - The ramp goes on, and its moves apply in every state.
    * - Rate writes from engines and the configuration agent in one cycle
      - Served one per cycle in round-robin order. Every step is written within
        13 cycles, so within its round.
@@ -473,9 +483,11 @@ Raising ``high`` by one cell owes the far end one more cell of credit. Lowering 
 must not leave the fill plus the far end's credit above the new ``high``, so it is
 done by withholding one cell of credit: ``high`` falls by one when owed credit is
 reduced by one, or, with none owed, when the next cell is played out without
-owing credit. ``THRESHOLDS`` shows the old ``high`` until then. At most one
-lowering waits, and a raise cancels it. ``high`` never rises above ``size``.
-Moves are applied in the flow's slot.
+owing credit. ``THRESHOLDS`` shows the old ``high`` until then. A lowering
+waits while no cell of the flow is played, and a disable of the flow's egress
+completes it. At most one lowering waits. A raise cancels it, and ``high``
+keeps the value that ``THRESHOLDS`` shows. ``high`` never rises above
+``size``. Moves are applied in the flow's slot.
 
 6.4 Holding a ramp
 ------------------
@@ -585,7 +597,8 @@ on a core reset.
      - ``RAMP_TICK``
      - RW
      - 1024
-     - 15:0 core cycles between ticks; values below 256 act as 256
+     - 15:0 core cycles between ticks, reads the value written. Values below
+       256 act as 256. A write applies to the count in progress.
    * - 0x0002
      - ``DRAIN_CYCLES``
      - RW
@@ -668,8 +681,9 @@ Writes to ``REGION`` and ``THRESHOLDS`` are done only while the flow's egress is
 disabled; otherwise the answer has ``error`` set. Once egress is enabled, only a
 ramp engine moves ``low`` and ``high``, and ``THRESHOLDS`` reads their present
 values. ``IN_RATE`` and ``OUT_RATE`` read as 0. Enabling egress enters Flush.
-Disabling it empties the region and clears the owed credit. Disabling ingress
-discards the stored cells and clears the pacing state.
+Disabling it empties the region and clears the owed credit. A return already
+taken in the flow's slot still leaves. Disabling ingress discards the stored
+cells and clears the pacing state.
 
 Each engine e has the registers below at 0x0400 + 16e.
 
@@ -704,15 +718,20 @@ Each engine e has the registers below at 0x0400 + 16e.
    * - 5
      - ``THRESHOLD_TARGET``
      - RW
-     - 7:0 low, 23:16 high
+     - 7:0 low, 23:16 high. The targets must keep low <= start_level <= high
+       <= size, and with other targets the ramp does not end.
    * - 6
      - ``IN_RATE_NOW``
      - RO
-     - Ingress rate of the engine's last step
+     - Ingress rate of the engine's last step, or the active rate taken at the
+       start, until the first step
    * - 7
      - ``OUT_RATE_NOW``
      - RO
-     - Egress rate of the engine's last step
+     - Egress rate of the engine's last step, or the active rate taken at the
+       start, until the first step
+
+Targets and steps written while the engine is busy apply from its next step.
 
 The bits of ``ENGINE_CONTROL`` are given below. Bits not listed read 0 and are
 ignored on write.
@@ -778,13 +797,18 @@ as in release 1.2. The other engine registers reset to 0.
 Each reset pin is asynchronous. Its synchronizer asserts the domain's reset at
 once and releases it on the second rising edge of the domain's clock, and the
 registers clear at the first rising edge after assertion, so ``ltx_tvalid`` and
-``fab_tx_valid`` fall at that edge. A reset must be held low for at least 16
-cycles of the slowest running clock. While a domain is in reset, no port of that
-domain accepts a transfer, and after it a port takes its first transfer on the
-third rising edge of its clock after the reset pin rises. Line words are also
-dropped until the end of a core reset has been seen in ``clk_lrx``, which takes
-at most three ``clk_lrx`` edges after the core reset ends inside the block. The
-effect of each reset alone is given below.
+``fab_tx_valid`` fall at that edge. The word on the ``ltx_`` pins at the first
+``clk_ltx`` edge after ``rst_ltx_n`` falls is transferred if ``ltx_tready`` is
+high at that edge. A reset must be held low for at least 16 cycles of every
+clock that it reaches: ``rst_core_n`` reaches all three clocks, and a line reset
+reaches its own clock and ``clk_core``. A line clock may be stopped during such
+a reset only while its own reset is held low, and that reset then ends after the
+clock has run 16 cycles. While a domain is in reset, no port of that domain
+accepts a transfer, and after it a port takes its first transfer on the third
+rising edge of its clock after the reset pin rises. Line words are also dropped
+until the end of a core reset has been seen in ``clk_lrx``, which takes at most
+three ``clk_lrx`` edges after the core reset ends inside the block. The effect
+of each reset alone is given below.
 
 .. list-table::
    :header-rows: 1
