@@ -587,7 +587,9 @@ must keep the rules below.
 - Configuration. A controller keeps at most four requests outstanding, because
   the block holds four answers and drops and counts a further request.
 - Drain time. ``DRAIN_CYCLES`` (1024 core cycles, 964 ns, after reset) must be
-  set above the fabric round trip between the two ends of a flow.
+  set above the fabric round trip between the two ends of a flow plus @N@ core
+  cycles, the block's own latency from a flow's slot to ``fab_tx`` and from
+  ``fab_rx`` to the store or drop of a cell.
 
 On the line side, each flow's ``IN_RATE`` must exceed its line rate by at least
 the line clock tolerance of 20 ppm, so that its two cell slots never fill.

@@ -13,7 +13,7 @@ cells, paced to the fabric at each flow's ingress rate, reassembled from the
 fabric into per-flow regions, and played out to the line at each flow's egress
 rate. Ramp engines change a flow's ingress and egress rates together in steps, so
 that a resize takes no hit. This document defines what is seen at the ports and
-in the registers of release 1.3, and section 10 gives where releases 1.0 to 1.2
+in the registers of release 1.4, and section 10 gives where releases 1.0 to 1.3
 differ. It is the reference for the testbench and its reference model.
 
 1 Ports
@@ -270,9 +270,15 @@ ingress is disabled are discarded.
 Each cycle at most one cell leaves on ``fab_tx``. A released data cell comes
 first, then a configuration answer, then a credit-only cell when a credit return
 is pending and nothing else is sent. In cycles with nothing to send, ``fab_tx_valid``
-is low. Every cell that leaves carries at most one credit return. Flow f's return
-is offered from its slot until a cell carries it: its absolute return if one is
-pending, else its whole owed credit.
+is low. Every cell that leaves carries at most one credit return. Flow f's
+return is taken in its slot and offered from then until a cell carries it: its
+absolute return if one is pending, else its whole owed credit.
+
+A pending absolute return is taken in the flow's slot whatever threshold move or
+state change is applied there. An owed return is taken in the slot with a move
+as without. The credit that a raise owes is offered from the flow's next slot. A
+lowering in the slot of an owed return takes its cell from the credit not yet
+returned, or marks the next played cell to go unreturned (6.3).
 
 5 Egress
 ========
@@ -304,15 +310,19 @@ Each flow's egress is in one of four states, shown in ``FLOW_STATUS``.
    * - Flush
      - 1
      - Entered at the flow's next slot after egress is enabled.
-       ``DRAIN_CYCLES`` is taken at the entry. The region is emptied and an
-       absolute credit of 0 is returned. Data cells are dropped and counted in
-       ``EGRESS_DISABLED_DROPS``. Lasts ceil(``DRAIN_CYCLES`` / 32) rounds, and
-       at least one.
+       ``DRAIN_CYCLES`` is taken at the entry. The region is emptied, and an
+       absolute credit of 0 is taken in the slot of entry (4.4). Data cells are
+       dropped and counted in ``EGRESS_DISABLED_DROPS``. Lasts
+       ceil(``DRAIN_CYCLES`` / 32) rounds from the slot of entry, and at least
+       one, for every value of ``DRAIN_CYCLES`` (65535 gives 2048 rounds).
    * - Fill
      - 2
-     - An absolute credit of ``high`` minus the fill, taken when the return is
-       sent, is returned on entry. Cells are stored. Playout waits until the fill
-       reaches ``start_level``, and the flow enters Run at its next slot.
+     - Entered from Flush in the slot in which the flush ends, and from Run on
+       an underrun (5.4). On entry from Flush an absolute credit of ``high``
+       minus the fill is taken in that slot, with the fill in that slot and
+       ``high`` as it stands after a move applied there. Cells are stored.
+       Playout waits until the fill reaches ``start_level``, and the flow enters
+       Run at its next slot.
    * - Run
      - 3
      - Cells are played out at the egress rate.
@@ -320,7 +330,11 @@ Each flow's egress is in one of four states, shown in ``FLOW_STATUS``.
 The flush lets cells that the far end sent on credit from before a reset or a
 reconfiguration arrive and be discarded, so that the absolute credit sent on
 entry to Fill is the far end's whole balance. ``DRAIN_CYCLES`` must exceed the
-round trip through the fabric.
+round trip through the fabric plus @N@ core cycles, the block's own latency from
+the flow's slot to ``fab_tx`` and from ``fab_rx`` to the store or drop of a
+cell. With that rule met, every data cell that the far end sent before it
+received the absolute 0 is dropped and counted in ``EGRESS_DISABLED_DROPS``, and
+the fill plus the far end's credit never exceeds ``high``.
 
 5.3 Storing
 -----------
@@ -685,6 +699,10 @@ Disabling it empties the region and clears the owed credit. A return already
 taken in the flow's slot still leaves. Disabling ingress discards the stored
 cells and clears the pacing state.
 
+Both words of each rate are 0 from power-up and after a core reset until they
+are written. A flow whose active word has not been written runs at rate 0, and a
+ramp started on it starts from 0.
+
 Each engine e has the registers below at 0x0400 + 16e.
 
 .. list-table::
@@ -853,16 +871,19 @@ reset synchronizers are bypassed, and 16 scan chains shift from ``scan_in`` to
 10 Releases
 ===========
 
-This document specifies release 1.3. Release 1.3 is release 1.2's layout
-changed in metal alone (ECO 2). It adds ``hold`` in bit 3 of ``ENGINE_CONTROL``
-(6.4, 7.2) and changes nothing else at the ports or in the registers. Release
-1.2 is a new layout of the block whose RTL carries ECO 1's patches as they were
-signed off in release 1.1, so its function at the ports and in the registers is
-exactly release 1.1's. Its spare cells add no port or register and change no
-behaviour. The spare flops sit on the scan chains, which release 1.3 keeps, so
-in scan shift they shift like any other flop of their chain.
+This document specifies release 1.4. Release 1.4 is release 1.3 with four faults
+mended, in the rate tables, the absolute credit returns, the returns in a slot
+with a threshold move and the length of the flush. It adds no port, register or
+field. Release 1.3 is release 1.2's layout changed in metal alone (ECO 2). It
+adds ``hold`` in bit 3 of ``ENGINE_CONTROL`` (6.4, 7.2) and changes nothing else
+at the ports or in the registers. Release 1.2 is a new layout of the block whose
+RTL carries ECO 1's patches as they were signed off in release 1.1, so its
+function at the ports and in the registers is exactly release 1.1's. Its spare
+cells add no port or register and change no behaviour. The spare flops sit on
+the scan chains, which release 1.3 keeps, so in scan shift they shift like any
+other flop of their chain.
 
-Releases 1.0 to 1.2 differ from release 1.3 only in the points given below, and
+Releases 1.0 to 1.3 differ from release 1.4 only in the points given below, and
 behave as described here in every other respect.
 
 .. list-table::
@@ -872,15 +893,42 @@ behave as described here in every other respect.
      - Release 1.0
      - Releases 1.1 and 1.2
      - Release 1.3
+     - Release 1.4
    * - ``RAMP_TICK`` floor
      - Values below 64 act as 64
+     - Values below 256 act as 256
      - Values below 256 act as 256
      - Values below 256 act as 256
    * - ``ENGINE_CONTROL`` bit 2
      - Reads 0 and is ignored on write
      - ``done``, as given in 7.2
      - ``done``, as given in 7.2
+     - ``done``, as given in 7.2
    * - ``ENGINE_CONTROL`` bit 3
      - Reads 0 and is ignored on write
      - Reads 0 and is ignored on write
      - ``hold``, as given in 6.4 and 7.2
+     - ``hold``, as given in 6.4 and 7.2
+   * - Rate words from power-up and after a core reset
+     - The old contents of the rate tables
+     - The old contents of the rate tables
+     - The old contents of the rate tables
+     - 0 until written, as given in 7.2
+   * - Absolute credits of Flush and Fill
+     - Taken a round after the slot of entry
+     - Taken a round after the slot of entry
+     - Taken a round after the slot of entry
+     - Taken in the slot of entry, as given in 5.2
+   * - Return in a slot with a threshold move
+     - Held back to the flow's next slot, and an absolute 0 still pending when
+       the flush ends is lost
+     - Held back to the flow's next slot, and an absolute 0 still pending when
+       the flush ends is lost
+     - Held back to the flow's next slot, and an absolute 0 still pending when
+       the flush ends is lost
+     - Taken in the slot, as given in 4.4
+   * - Flush with ``DRAIN_CYCLES`` of 65505 to 65535
+     - One round
+     - One round
+     - One round
+     - 2048 rounds, as given in 5.2

@@ -123,7 +123,7 @@ at ``RAMP_ENGINES`` = 8, replaced by the first synthesis.
      - clk_core
      - Sigma-delta per flow, pacing credit, fabric credit per flow, round-robin
        release
-     - 64x64 register file
+     - 64x64 register file, 64 written flags
      - 3,500
    * - ``fabric_tx``
      - clk_core
@@ -147,7 +147,7 @@ at ``RAMP_ENGINES`` = 8, replaced by the first synthesis.
      - clk_core
      - Sigma-delta per flow with fill correction, round-robin cell reads, one
        whole cell per word
-     - 64x64 register file
+     - 64x64 register file, 64 written flags
      - 4,000
    * - ``egress_fifo``, ``line_tx``
      - clk_core, clk_ltx
@@ -204,6 +204,13 @@ written back, all in one cycle. The loop cannot be pipelined because
 back-to-back cells of one flow are common. The SRAM address add follows a cycle
 later.
 
+Each flow's state, owed credit and flush count are updated in its slot, together
+with any threshold move. The flow's credit return is taken into the return
+register in the same slot, whatever move or state change is applied there, and
+is carried by the next cell that leaves on ``fab_tx``. The flush is counted in
+rounds, up to 2048 for the largest ``DRAIN_CYCLES``, and every count derived
+from a 16-bit register holds the register's whole range.
+
 The two 256x128 SRAMs hold bytes 0 to 15 and 16 to 31 of each cell at one
 address, so every access moves a whole cell. Fabric writes take priority because
 the fabric has no back-pressure. The playout reads in the remaining cycles, one
@@ -236,6 +243,10 @@ step writes both shadow words and flips both bank bits at the edge that ends slo
 31, so the two loops change rate in the same round. A configuration write flips
 only its own table's bit. The engines and the configuration agent share the write
 ports, at most 13 writes a round.
+
+The register files have no reset, so each table word has a written flag in
+flops, cleared by a core reset, and a word whose flag is clear reads as 0. The
+tables therefore read 0 from power-up and after a core reset until written.
 
 The engine lowers high only by withholding credit that would otherwise return,
 one cell for each credit withheld. The fill plus the credit held by the far end
