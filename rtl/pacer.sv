@@ -11,6 +11,7 @@ module pacer (
 
   // Rate table
   input  logic [31:0] pacer_bank,
+  input  logic [31:0] pacer_written,
   input  logic        pacer_rate_write,
   input  logic [5:0]  pacer_rate_address,
   input  logic [31:0] pacer_rate_data,
@@ -49,6 +50,7 @@ module pacer (
   logic [4:0]       read_flow;
   logic [63:0]      read_word;
   logic [FLOWS-1:0] read_hot;
+  logic             read_written;
 
   assign read_flow = round_slot + 5'd1;
 
@@ -63,6 +65,13 @@ module pacer (
     .read_data     (read_word)
   );
 
+  // The macro keeps its words through a core reset, so a flow's word
+  // reads as 0 until its first flip. The flag is registered beside the
+  // macro read, and only an AND follows the macro output.
+  always_ff @(posedge clk_core) begin
+    read_written <= pacer_written[read_flow];
+  end
+
   always_ff @(posedge clk_core) begin
     if (reset_core) begin
       pacer_rate_read_valid <= 1'b0;
@@ -76,7 +85,7 @@ module pacer (
     read_hot             <= 32'd1 << read_flow;
   end
 
-  assign pacer_rate_read_data = read_word[31:0];
+  assign pacer_rate_read_data = read_word[31:0] & {32{read_written}};
 
   // ===========================================================
   // Sigma-delta step

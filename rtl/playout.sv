@@ -17,6 +17,7 @@ module playout
 
   // Rate table write port
   input  logic [31:0] playout_bank,
+  input  logic [31:0] playout_written,
   input  logic        rate_write,
   input  logic [5:0]  rate_write_address,
   input  logic [31:0] rate_write_data,
@@ -56,6 +57,8 @@ module playout
   // ===========================================================
 
   logic [63:0] table_read_data;
+  logic        read_written;
+  logic [31:0] table_rate;
   logic [31:0] update_hot;
   logic        update_slower;
   logic [19:0] update_fraction;
@@ -70,6 +73,15 @@ module playout
     .read_address  ({next_slot, playout_bank[next_slot]}),
     .read_data     (table_read_data)
   );
+
+  // The macro keeps its words through a core reset, so a flow's word
+  // reads as 0 until its first flip. The flag is registered beside the
+  // macro read, and only an AND follows the macro output.
+  always_ff @(posedge clk_core) begin
+    read_written <= playout_written[next_slot];
+  end
+
+  assign table_rate = table_read_data[31:0] & {32{read_written}};
 
   always_ff @(posedge clk_core) begin
     if (reset_core) begin
@@ -86,9 +98,9 @@ module playout
   // cycle
   always_ff @(posedge clk_core) begin
     rate_read_flow  <= round_slot;
-    rate_read_data  <= table_read_data[31:0];
+    rate_read_data  <= table_rate;
     update_slower   <= (rate_class == CLASS_SLOW);
-    update_fraction <= ((rate_class == CLASS_SLOW) | (rate_class == CLASS_FAST)) ? table_read_data[31:12] : 20'd0;
+    update_fraction <= ((rate_class == CLASS_SLOW) | (rate_class == CLASS_FAST)) ? table_rate[31:12] : 20'd0;
   end
 
   // ===========================================================
