@@ -587,7 +587,7 @@ must keep the rules below.
 - Configuration. A controller keeps at most four requests outstanding, because
   the block holds four answers and drops and counts a further request.
 - Drain time. ``DRAIN_CYCLES`` (1024 core cycles, 964 ns, after reset) must be
-  set above the fabric round trip between the two ends of a flow plus @N@ core
+  set above the fabric round trip between the two ends of a flow plus 2 core
   cycles, the block's own latency from a flow's slot to ``fab_tx`` and from
   ``fab_rx`` to the store or drop of a cell.
 

@@ -330,7 +330,7 @@ Each flow's egress is in one of four states, shown in ``FLOW_STATUS``.
 The flush lets cells that the far end sent on credit from before a reset or a
 reconfiguration arrive and be discarded, so that the absolute credit sent on
 entry to Fill is the far end's whole balance. ``DRAIN_CYCLES`` must exceed the
-round trip through the fabric plus @N@ core cycles, the block's own latency from
+round trip through the fabric plus 2 core cycles, the block's own latency from
 the flow's slot to ``fab_tx`` and from ``fab_rx`` to the store or drop of a
 cell. With that rule met, every data cell that the far end sent before it
 received the absolute 0 is dropped and counted in ``EGRESS_DISABLED_DROPS``, and

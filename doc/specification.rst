@@ -123,7 +123,7 @@ at ``RAMP_ENGINES`` = 8, replaced by the first synthesis.
      - clk_core
      - Sigma-delta per flow, pacing credit, fabric credit per flow, round-robin
        release
-     - 64x64 register file, 64 written flags
+     - 64x64 register file, 32 written flags
      - 3,500
    * - ``fabric_tx``
      - clk_core
@@ -147,7 +147,7 @@ at ``RAMP_ENGINES`` = 8, replaced by the first synthesis.
      - clk_core
      - Sigma-delta per flow with fill correction, round-robin cell reads, one
        whole cell per word
-     - 64x64 register file, 64 written flags
+     - 64x64 register file, 32 written flags
      - 4,000
    * - ``egress_fifo``, ``line_tx``
      - clk_core, clk_ltx
@@ -244,9 +244,12 @@ step writes both shadow words and flips both bank bits at the edge that ends slo
 only its own table's bit. The engines and the configuration agent share the write
 ports, at most 13 writes a round.
 
-The register files have no reset, so each table word has a written flag in
-flops, cleared by a core reset, and a word whose flag is clear reads as 0. The
-tables therefore read 0 from power-up and after a core reset until written.
+The register files have no reset, so each table keeps a written flag per flow
+in flops. A core reset clears the flags, and a flow's flag is set by its first
+bank flip after the reset. A flip follows only a write of the shadow word, so
+the active word of a flow whose flag is clear has not been written, and it reads
+as 0. The tables therefore read 0 from power-up and after a core reset until
+written.
 
 The engine lowers high only by withholding credit that would otherwise return,
 one cell for each credit withheld. The fill plus the credit held by the far end

@@ -180,20 +180,28 @@ set core_area [expr {$core_w * $core_h}]
 set measured  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
 # The outline is planned for the target once the tree, repair and hold
-# buffers are in (FLOOR_GROWTH on the synthesized cell area). The
-# planned figure may miss the target only by the outline's rounding.
+# buffers are in (FLOOR_GROWTH on the synthesized cell area). While the
+# outline follows the netlist, the planned figure may miss the target
+# only by the outline's rounding. Once it is frozen (FLOOR_CORE), changes
+# of the netlist move the planned figure, and it is held below the top of
+# the measured band instead.
 set planned_property [odb::dbDoubleProperty_find $block planned_cell_area_um2]
 if {$planned_property eq "NULL"} {
   result 0 "planned utilization" "the database holds no planned cell area"
 } else {
   set planned_area [$planned_property getValue]
   set planned [expr {100.0 * ($planned_area + $macro_area) / $core_area}]
-  result [expr {abs($planned - $target_utilization) <= 0.5}] "planned utilization" \
-    [format "%.1f%%, within 0.5 of %.0f%%" $planned $target_utilization]
+  set tolerance [setting FLOOR_TOLERANCE]
+  set planned_lowest  [expr {$target_utilization - 0.5}]
+  set planned_highest [expr {$target_utilization + 0.5}]
+  if {[llength [setting FLOOR_CORE]] == 2} {
+    set planned_highest [expr {$target_utilization + $tolerance}]
+  }
+  result [expr {$planned >= $planned_lowest && $planned <= $planned_highest}] "planned utilization" \
+    [format "%.2f%% in %.1f%% to %.1f%%" $planned $planned_lowest $planned_highest]
 
   # A database may fall short of the target by the growth still to come,
   # and exceed it by FLOOR_TOLERANCE, the error of the growth estimate.
-  set tolerance [setting FLOOR_TOLERANCE]
   set to_come [expr {max(0.0, 100.0 * ($planned_area - $cell_area) / $core_area)}]
   set lowest  [expr {$target_utilization - $to_come - $tolerance}]
   set highest [expr {$target_utilization + $tolerance}]
