@@ -236,3 +236,19 @@ final netlist of run r06. In every ``test=config`` run the disabling write met
 the serve of all 32 flows at offset 2, as on the RTL. The new draw with
 ``--seed`` was not run, and the mutant runs were made with three threads, not
 with those of CI.
+
+6 Release 1.4
+=============
+
+The RTL of release 1.4 changes the draw. In the function run on acb9b9e, 29
+of 30 mutants were caught over all modules and 19 of 20 in control logic. The
+two survivors are the equivalent mutants of section 3 under new numbers.
+
+Mutant 25 is mutant 26 of section 3.1 (``slot_drain_write`` stuck at 1). In
+1.4 the drain count is not written in the slot in which it has reached 0, and
+the mutant writes it there too, with 2047. In that slot the flow leaves Flush,
+unless an absolute 0 is still pending, which needs a take refused by the
+return register, and ``fabric_tx`` takes a return in every cycle. The value is
+therefore replaced at the next entry before it is read, as in section 3.1.
+
+Mutant 99 is the same mutant as in section 3.2, at the same line.
