@@ -10,11 +10,12 @@ Dubline-HAO Releases
 1 Releases
 ==========
 
-The block ``dubline_hao`` has been released four times. Release 1.0 is the
+The block ``dubline_hao`` has been released five times. Release 1.0 is the
 block as specified. Release 1.1 changes its function by an ECO on 1.0's routed
 database. Release 1.2 is a new base layout with 1.1's function in the RTL and
 spare cells for later changes, and release 1.3 changes its function in metal
-alone with those spares. Every release stays buildable from its commit. The
+alone with those spares. Release 1.4 is a new base layout of 1.3's function with
+four faults mended in the RTL. Every release stays buildable from its commit. The
 releases are listed below with the runs that signed them off.
 
 .. list-table::
@@ -46,6 +47,13 @@ releases are listed below with the runs that signed them off.
      - 8c8d233 (release 1.3 in ``build/eco2``)
      - SIGNOFF PASS with ``--release`` on the final database of the release
        run r23, whose own checks and views pass
+   * - 1.4
+     - A new base layout of 1.3's function with four faults mended: rate words
+       0 until written, absolute returns of Flush and Fill in the slot of
+       entry, no return held back by a threshold move, flush length for every
+       ``DRAIN_CYCLES``
+     - @COMMIT14@ (release 1.4 in ``build/dubline_hao``)
+     - @VERDICT14@
 
 The function of each release at the ports and in the registers is given in
 the Interface Specification, section 10.
@@ -282,7 +290,34 @@ SIGNOFF PASS with 30 checks passed. The release run of 1.3 is r23, one
 1.2 ended SIGNOFF PASS with ``--release`` and the release bars on 1.3's final
 database ended SIGNOFF PASS in a run of its own.
 
-6 Targets and Results of Releases 1.0 to 1.2
+6 Release 1.4
+=============
+
+Release 1.4 mends four faults of release 1.3 against the Interface
+Specification: the rate tables kept their words through a core reset and from
+power-up, the absolute credits of Flush and Fill left a round after the state
+changed, a threshold move in the flow's slot held back a return and could lose
+the absolute 0, and ``DRAIN_CYCLES`` from 65505 up gave a flush of one round.
+The mends, the new checks and their failures on 1.3 are in
+``runs/repair_bench.rst``. The change adds 64 flops for the written flags of
+the rate tables. Release 1.3's database holds 24 spare flops, two in each of
+12 state clusters, and ECO 2 used four of them, so the change cannot be made in
+metal. Release 1.4 is therefore a new layout from its RTL
+with the flow of release 1.2, and 1.2's spare stage places the same 744 spares.
+
+The sources of release 1.3 (``eco/eco2_rtl.patch`` and
+``eco/eco2_bench.patch``) are applied to ``rtl/``, ``model/`` and ``tb/`` at
+080758e, and release 1.4 changes them there. ECO 2's scripts, patches, make
+targets (``eco/eco2.mk``) and sign-off configuration
+(``signoff/dubline_hao_eco2.toml``) stay in the tree outside the build and CI.
+They run at 329a528, where ``make signoff`` rebuilds releases 1.2 and 1.3. The
+locked limits of a repair made as an ECO on 1.3's database
+(``signoff/dubline_hao_eco3.limits.toml``) are kept but unused, since the
+repair is a new layout.
+
+@RUN14@
+
+7 Targets and Results of Releases 1.0 to 1.2
 ============================================
 
 The table gives each target of the specification against release 1.0's figure
@@ -471,7 +506,7 @@ Sign-off figures come from extracted parasitics of the routed block.
      - 1 h 34 min at a router peak of 31,753 MB (sampled 30.9 GiB), 0
        markers, no swap
 
-7 Open Items of the Earlier Releases
+8 Open Items of the Earlier Releases
 ====================================
 
 The items below were open when release 1.2 was signed off and concern

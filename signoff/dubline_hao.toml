@@ -251,6 +251,13 @@ says    = "FAIL  orientation"
 needs   = ["$build/5_1_global.odb"]
 
 [[fault]]
+name    = "floorplan_planned_over"
+build   = "env FAULT_DB=$build/5_1_global.odb openroad -no_init -no_splash -exit tests/cases/floorplan_planned_over.tcl"
+command = "make check-floorplan BUILD_DIR=$build CHECK_DB=$build/5_1_global.odb THREADS=2"
+says    = "FAIL  planned utilization"
+needs   = ["$build/5_1_global.odb"]
+
+[[fault]]
 name    = "vt_slvt_swap"
 build   = "env FAULT_DB=$build/final.odb openroad -no_init -no_splash -exit tests/cases/vt_slvt_swap.tcl"
 command = "make check-vt BUILD_DIR=$build CHECK_DB=$build/final.odb THREADS=2"
