@@ -57,6 +57,19 @@ eco_mark
 # die the detailed router sweeps every tile in every pass, whatever its
 # guides (runs/r07_eco_trial.rst, r10: 47 minutes a pass for 24 nets).
 set nets [eco_nets]
+
+# A repair that resizes a cell and then sets it back to its own master
+# leaves it unmarked, but its nets have lost their wires (r24: one net of
+# the packer after the func repair). Every such net is routed with the
+# change.
+set marked [llength $nets]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && $net ni $nets} {
+    lappend nets $net
+  }
+}
+puts "eco: [llength $nets] nets to route, [expr {[llength $nets] - $marked}] of them unmarked nets without wires"
 puts "eco: wires of [eco_unroute $nets] of [llength $nets] nets removed"
 write_db $build_dir/7_3_eco_unrouted.odb
 set stream [open $build_dir/7_3_eco_nets.txt w]

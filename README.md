@@ -8,23 +8,18 @@ them out to the line at each flow's rate, and changes a flow's rates by ramps
 without a hit. It is hardened flat in ASAP7 as the level `dubline_hao`, with
 clk_core at 1.0625 GHz, two 450 MHz line clocks and nine SRAM macros.
 
-![Release 1.3, run r22: the 81 changed nets and 42 used spares of ECO 2 highlighted, framed on the change](runs/r22_eco2.png)
+![Release 1.4, run r24: the final database](runs/r24_release_14.png)
 
 ## Status
 
-Release 1.3 adds a `hold` bit to each ramp engine (ECO 2, `ENGINE_CONTROL`
-bit 3). It was drawn in metal alone, with 42 of the 744 spare cells, on
-release 1.2's final database of the release run r20, and closed in run r22
-(`runs/r22_eco2_change.rst`). Releases 1.2 and 1.3 are **signed off** in the
-release run r23 (`runs/r23_release_13.rst`): one `make signoff THREADS=8` on
-a fresh clone of 8c8d233, empty build folder, no swap, 3 h 40 min, rebuilt
-1.2 from RTL and applied ECO 2 to it. 1.2's sign-off run with `--release`
-ended **SIGNOFF PASS** (30 passed, faults 9 of 9), and the own checks and
-views of both releases passed. 1.3's run in the same target was refused at
-once, because `--record` and `--release` cannot be given together; the
-release bars were applied to 1.3's final database of r23 in a run of its own
-in the clone, which ended **SIGNOFF PASS** (31 passed, lock, frozen, record,
-faults 7 of 7). Releases 1.0 and 1.1 are signed off (`doc/releases.rst`).
+Release 1.4 is a new layout of release 1.3's function with four faults of the
+RTL mended against the interface specification: the rate words read 0 until
+written after a core reset and from power-up, the absolute credits of Flush and
+Fill are taken in the slot of entry, no threshold move holds back or replaces a
+return, and the flush lasts ceil(`DRAIN_CYCLES` / 32) rounds for every value
+(`runs/repair_bench.rst`). @STATUS14@
+
+Releases 1.0 to 1.3 are signed off (`doc/releases.rst`).
 
 ## Targets and results
 
@@ -115,24 +110,26 @@ The test command, which CI runs, is:
 
     make ci THREADS=8
 
-It runs the function checks of release 1.2 and of ECO 2's patched sources with
-its hand mutants, beside the flow to global placement and the spare stage with
-the floorplan check and `signoff --early`. It fails if any job failed.
+It runs the function checks (lock, design, bench, mutants and coverage) beside
+the flow to global placement and the spare stage with the floorplan check and
+`signoff --early`. It fails if any job failed.
 
-`make signoff THREADS=8` rebuilds release 1.2 to GDS, synthesizes the patched
-RTL as the equivalence reference, and applies ECO 2 to 1.2's final database up
-to release 1.3's GDS. It then runs the `signoff` run of each release beside the
-views of both, each followed by its own checks, and fails if any job failed.
-`SIGNOFF_FLAGS=--release` applies the release bars, which compare the
-figures with the committed `runs/signoff.csv`; `--record` renews that file in
-a run of its own.
+`make signoff THREADS=8` rebuilds release 1.4 from the checkout to GDS, then
+runs the `signoff` run of the final database beside the views, followed by
+the own checks (layout with the spares, scan shift, four-state and the
+hand-off SDCs), and fails if any job failed. `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv` in such a run, and `SIGNOFF_FLAGS=--release` applies the
+release bars, which compare the figures with the committed record.
 
-Main targets: release 1.2's stages (`make synth floorplan pdn scan global-place
-spares place cts stitch cts-repair groute droute eco eco-route finish gds
-views`, detailed routing alone on `ROUTE_THREADS` 14), ECO 2's (`make eco2-src
-eco2-synth eco2-finish eco2-views eco2-own-checks`), checks alone (`make bench
-mutants coverage own-checks eco2-bench eco2-mutants eco2-coverage`) and the
-ECO's records (`make eco2-survey eco2-timing eco2-picture`).
+Main targets: the stages (`make synth floorplan pdn scan global-place spares
+place cts stitch cts-repair groute droute eco eco-route finish gds views`,
+detailed routing alone on `ROUTE_THREADS` 14) and the checks alone (`make bench
+mutants coverage function own-checks check-layout`).
+
+ECO 2's scripts, patches and make targets (`eco/eco2.mk`, `eco/eco2_*`) and
+its sign-off configuration (`signoff/dubline_hao_eco2.toml`) stay in the tree
+outside the build and CI. They run at 329a528, where `make signoff` rebuilds
+releases 1.2 and 1.3.
 
 Tools needed: `signoff` (the project's sign-off command; only its SIGNOFF PASS
 counts as signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus
@@ -150,8 +147,8 @@ platform under `$FLOW_HOME` (`/opt/orfs/flow`).
 | `constraints/` | `func.sdc` and `shift.sdc`, in ps and fF |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
 | `scripts/` | Own checks: floorplan and chains, clock trees in both modes, hold buffers with the hand-off report by mode, domain pair and macro, Vt mix, spares, scan shift and four-state simulation |
-| `eco/` | ECO 2: RTL, testbench and hand-mutant patches, the survey, change, routing and timing scripts and their make targets (`eco2.mk`); window routing and the `[frozen]` table generator kept from ECO 1 (`eco.mk`) |
-| `signoff/` | Sign-off configurations of releases 1.2 and 1.3, locked limits and the pending list |
+| `eco/` | Window routing and the `[frozen]` table generator for a later change (`eco.mk`); ECO 2's patches, scripts and make targets (`eco2.mk`), which run at 329a528 and are not built here |
+| `signoff/` | Sign-off configuration of the block (release 1.4) and of ECO 2 (release 1.3, run at 329a528), locked limits and the pending list |
 | `tests/cases/` | Scripts that plant a fault in a copy of the build, one for each own check, named by the `[[fault]]` entries of the sign-off configurations |
 | `doc/` | Specification, interface specification, integration notes, hand-off notes, design review, releases |
 | `runs/` | Run table, run records and pictures |
