@@ -3,19 +3,19 @@ dubline_hao,bench_cycles,13010
 dubline_hao,bench_fabric_rx_cells_per_kcycle,1000
 dubline_hao,bench_line_rx_words_per_kcycle,1000
 dubline_hao,bench_line_tx_words_per_kcycle,1000
-dubline_hao,cell_area_um2,15431.9
+dubline_hao,cell_area_um2,15592.6
 dubline_hao,core_area_um2,37464.8
 dubline_hao,die_area_um2,39191
-dubline_hao,excepted_endpoints,6214
+dubline_hao,excepted_endpoints,6350
 dubline_hao,exceptions,16
-dubline_hao,hold_slack_ns,0.01014
+dubline_hao,hold_slack_ns,0.009617
 dubline_hao,max_delays_ns,0.941
 dubline_hao,period_ns,0.941176
-dubline_hao,power_mw,93.5882
-dubline_hao,setup_slack_ns,0.046787
-dubline_hao,synth_cells,81166
-dubline_hao,timed_endpoints,87129
-dubline_hao,wire_length_um,737316
+dubline_hao,power_mw,93.9549
+dubline_hao,setup_slack_ns,0.026458
+dubline_hao,synth_cells,81816
+dubline_hao,timed_endpoints,87441
+dubline_hao,wire_length_um,744439
 dubline_hao_eco1,bench_cycles,13010
 dubline_hao_eco1,bench_fabric_rx_cells_per_kcycle,1000
 dubline_hao_eco1,bench_line_rx_words_per_kcycle,1000
