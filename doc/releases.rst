@@ -52,8 +52,9 @@ releases are listed below with the runs that signed them off.
        0 until written, absolute returns of Flush and Fill in the slot of
        entry, no return held back by a threshold move, flush length for every
        ``DRAIN_CYCLES``
-     - @COMMIT14@ (release 1.4 in ``build/dubline_hao``)
-     - @VERDICT14@
+     - ea2af7d, with r24's record at da1ec3c (release 1.4 in ``build/dubline_hao``)
+     - SIGNOFF PASS in the release run r24, with its own checks and views
+       passing, and SIGNOFF PASS with ``--release`` on the same database
 
 The function of each release at the ports and in the registers is given in
 the Interface Specification, section 10.
@@ -315,7 +316,18 @@ locked limits of a repair made as an ECO on 1.3's database
 (``signoff/dubline_hao_eco3.limits.toml``) are kept but unused, since the
 repair is a new layout.
 
-@RUN14@
+The release run of 1.4 is r24 (``runs/r24_release_14.rst``), one ``make
+signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a fresh clone of acb9b9e in an
+empty build folder, resumed once at ea2af7d after its ``eco`` stage stopped on
+a net that a repair had left without wires. Detailed routing ended with 0
+markers in 1 h 53 min at a router peak of 31,134 MB. The sign-off run ended
+SIGNOFF PASS with 29 checks passed, and the own checks and views passed. Its
+figures are in the README's targets table: setup +26.5 ps at SS and hold
++9.6 ps at FF in func, utilization 57.485% against the bound of 57.5%.
+The release bars were then applied to r24's final database in a run of
+their own in the clone (``signoff run signoff/dubline_hao.toml -j 12 --release``,
+01:23 to 02:02 UTC), with the record r24 had written: SIGNOFF PASS with 30
+checks passed, faults 10 of 10 and record 19 of 19.
 
 7 Targets and Results of Releases 1.0 to 1.2
 ============================================

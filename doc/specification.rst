@@ -562,7 +562,7 @@ core area. The 24 copies set the die cost, so the outline is held to the
 utilization. The floorplan sizes the core for the synthesized cell area, with
 flops counted at their scan size and grown by 1.15 (``FLOOR_GROWTH``) for the
 clock trees, repair and hold buffers, plus the macro area. The outline was
-frozen with release 1.0's RTL (``FLOOR_CORE``) and releases 1.1 and 1.2 keep it,
+frozen with release 1.0's RTL (``FLOOR_CORE``) and every later release keeps it,
 so since then only the utilization follows the netlist. The die adds a margin of
 2.16 um (``FLOOR_MARGIN``) on every side, and the limits hold its area at most
 39,200 um2.

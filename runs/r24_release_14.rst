@@ -158,7 +158,15 @@ outline is locked and the repair's flops are paid for in utilization.
 
 The record written by this run is committed as ``runs/signoff.csv``.
 
-@RELEASE@
+The release bars were then applied in a run of their own in the clone, with
+the record that this run had written, from 01:23 to 02:02 UTC::
+
+    cd /work/rel24 && signoff run signoff/dubline_hao.toml -j 12 --release --out build/signoff/release
+    PASS  faults       10 of 10 items passed, 637 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dubline_hao: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The six release-only faults were caught with the four others.
 
 5 Own Checks and Views
 ======================

@@ -159,7 +159,10 @@ is counted. Interface specification 5.2 and integration notes 8 state it.
 * The RTL runs of the sign-off command start the memories at 0, so flow 10
   after power-up passes on release 1.3 too, and only the core-reset case
   fails there. With ``+verilator+rand+reset+2`` or all ones, flow 10 failed on
-  1.3 (``IN_RATE_NOW`` 0xfffffffe) and passed on 1.4, by hand only.
+  1.3 (``IN_RATE_NOW`` 0xfffffffe) and passed on 1.4, by hand. The sign-off
+  gate simulation starts from three random seeds and all ones, and its
+  ``test=reset_core`` passed on 1.4's synthesized and final netlists in r24.
+  No gate simulation of 1.3 with the new checks was run.
 * A stale cell that arrives one flush less 2 cycles or later after the
   absolute 0 is stored after the Fill credit was taken, so the fill plus the
   credit is ``high`` plus 1. That lies outside the round-trip rule and is not

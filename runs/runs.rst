@@ -9,7 +9,9 @@ Dubline-HAO Run Table
 
 The RTL of releases 1.0 and 1.1 is frozen at commit 79024ff, the RTL of runs
 r04 to r06. Release 1.2's RTL is frozen at commit c890611, which applies ECO 1's
-signed-off patches to it verbatim. A later RTL change needs a reason from a
+signed-off patches to it verbatim. Release 1.4's RTL is release 1.3's sources (ECO 2's
+patches applied at 080758e) with four faults mended (69396a9, merged at
+34ad641), each with a failing check recorded in ``repair_bench.rst``. A later RTL change needs a reason from a
 report, a review finding or a failing test, given in its commit and in a run
 record here.
 
@@ -352,3 +354,14 @@ does not give yet.
      - 15,431.9
      - 92,755
      - r23_release_13.rst
+   * - r24
+     - acb9b9e, resumed at ea2af7d (fresh clone)
+     - release run of 1.4: make signoff THREADS=8 SIGNOFF_FLAGS=--record on a fresh clone in an empty build folder, no swap; the eco stage stopped once on a net without wires and the run went on from eco_func after the fix; SIGNOFF PASS (29 passed, faults 4 of 4), own checks and views pass; release bars in a run of their own: SIGNOFF PASS (30 passed, faults 10 of 10, record 19 of 19)
+     - +26.5
+     - 0
+     - +9.6
+     - 0
+     - 0 router markers (1 h 53 min, router peak 31,134 MB, no swap); ECO windows 0 markers; drc passes
+     - 15,592.6
+     - 94,400
+     - r24_release_14.rst
